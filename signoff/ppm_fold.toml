@@ -1,0 +1,25 @@
+include = "signoff/ppm_fold.limits.toml"
+design = "designs/ppm_fold.json"
+
+[files]
+synth = "build/ppm_fold/synth.v"
+odb = "build/ppm_fold/final.odb"
+gds = "build/ppm_fold/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ppm_fold_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ppm_fold_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after synthesis and the chains are stitched by location after placement"

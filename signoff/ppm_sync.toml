@@ -1,0 +1,36 @@
+include = "signoff/ppm_sync.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/ppm_sync/synth.v"
+odb = "build/ppm_sync/final.odb"
+gds = "build/ppm_sync/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ppm_sync_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ppm_sync_shift.sdc"]
+
+[[macro]]
+name = "fakeram7_256x256"
+model = ["tb/models/fakeram7_256x256.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "ppm_fold"
+lef = "build/ppm_fold/views/ppm_fold.lef"
+gds = "build/ppm_fold/final.gds"
+lib = { slow = "build/ppm_fold/views/ppm_fold_SS.lib", typical = "build/ppm_fold/views/ppm_fold_TT.lib", fast = "build/ppm_fold/views/ppm_fold_FF.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after synthesis and the chains are stitched by location after placement"
