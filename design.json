@@ -5,7 +5,28 @@
     "rtl/clock_gate.sv",
     "rtl/sram_256x64.sv",
     "rtl/sram_256x256.sv",
+    "rtl/fold_acc_group.sv",
+    "rtl/fold_crossbar.sv",
+    "rtl/fold_frame_control.sv",
+    "rtl/fold_guard_search.sv",
+    "rtl/fold_ring.sv",
+    "rtl/fold_rotator.sv",
+    "rtl/fold_window_sequencer.sv",
+    "rtl/fold_window_sum.sv",
     "rtl/ppm_fold.sv",
+    "rtl/sync_aligner.sv",
+    "rtl/sync_alignment.sv",
+    "rtl/sync_control.sv",
+    "rtl/sync_correlator.sv",
+    "rtl/sync_fold_peak.sv",
+    "rtl/sync_input.sv",
+    "rtl/sync_marker_fold.sv",
+    "rtl/sync_output.sv",
+    "rtl/sync_picker.sv",
+    "rtl/sync_pipeline.sv",
+    "rtl/sync_registers.sv",
+    "rtl/sync_report.sv",
+    "rtl/sync_tracker.sv",
     "rtl/ppm_sync.sv"
   ],
   "inc": [],
@@ -32,7 +53,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+case=workload"
+      "+case=workload",
+      "+case=orders",
+      "+case=slips",
+      "+case=reset",
+      "+case=restart",
+      "+case=energy",
+      "+case=takeover",
+      "+case=fold",
+      "+case=frame4096",
+      "+case=wrap1025",
+      "+case=control",
+      "+case=lock"
     ]
   },
   "spec": "doc/spec.rst",

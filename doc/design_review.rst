@@ -1,0 +1,138 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work started.
+Each finding below has a failing case that can be worked through by hand, the
+fix that is now in the specification, and the bench run or check that shows
+it. Bench runs are named as the bench runs them (plusargs ``+case=NAME``).
+Findings DR12 to DR16 were found later, against the same plan, and are handled
+in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR1
+     - M = 16, phase 5. Beat *k* has base 0 and a -1 slip gives beat *k* + 1
+       base 15. One rotation for the two-beat window repeats bin 15 and loses
+       bin 0. With +1, a guard bin is sent as data.
+     - serious
+     - Each source beat is placed by its own base. A skipped position is sent
+       as 0 and a position sampled twice as the saturated sum.
+     - case=slips
+   * - DR2
+     - After power-up, scan, reset or a change from M = 16 to M = 128 with
+       W = 12, the first window pass sums eleven frames never written since the
+       restart, and the first fold adds onto old SRAM contents.
+     - serious
+     - The partition counts frames written since reset or restart and reports
+       only once W exist. The first frame of every fold writes without reading.
+     - case=reset, case=restart (M = 16 with W = 12, then M = 128 with W = 2,
+       see the specification's bench runs), gate simulation from random starts
+   * - DR3
+     - M = 128, N = 4,096, W = 12 gives E up to 23,592,960. A 16-bit E
+       saturates, and four 16-bit words cannot carry two energies and two
+       phases.
+     - serious
+     - 25-bit energies in five 16-bit report words.
+     - case=energy
+   * - DR4
+     - M = 128, locked. A new winner 16 slots later changes the rotation at the
+       next beat, so one symbol has nine data beats between symbol flags.
+     - serious
+     - The picker is frozen during a fold and while locked. A new alignment
+       takes effect only when the old primary is between symbols, and each
+       aligner sends nothing until its own data beat 0.
+     - case=takeover
+   * - DR5
+     - C(n) reaches 240, so two frames of a strong marker saturate an 8-bit
+       sum, and at M = 16 with full counts many offsets tie at 255.
+     - serious
+     - FOLD_SHIFT scales each correlation, chosen with F so that
+       F x (240 >> shift) stays within 255 for bright pulses.
+     - case=fold (F = 16, FOLD_SHIFT = 4)
+   * - DR6
+     - The fold SRAM draws 9 mW on 2,793 um\ :sup:`2`. Point feeds give about
+       6% drop against a 2% top share.
+     - serious
+     - Shares of 2.4% (top) and 0.6% (partition). A VDD and VSS bump pair sits
+       over the fold SRAM, and bumps are given to sign-off as pads.
+     - sign-off ir at both levels
+   * - DR7
+     - 4,096 needs 13 bits and the 12-bit field held 0.
+     - minor
+     - FRAME_LEN carries N - 1.
+     - case=frame4096
+   * - DR8
+     - N = 1,025 at M = 16 closes words 63 and 64 on consecutive symbols, and
+       a symbol arrives every 1.25 cycles, before a three-cycle
+       read-modify-write of one buffer ends.
+     - minor
+     - Two 256-bit word buffers and a pipelined read-modify-write.
+     - case=wrap1025
+   * - DR9
+     - A read request between two slot beats became the window's previous
+       beat and its bits were sent as data.
+     - minor
+     - The aligner keeps the last slot beat across gaps and control beats.
+     - case=control
+   * - DR10
+     - Eight partition chains gave top chains of 1,880 flops against 650.
+     - minor
+     - Twelve chains per partition, each top chain threading one chain of
+       every partition and a twelfth of the top's flops.
+     - scan shift simulation (chain lengths)
+   * - DR11
+     - 2 x 120 + 12 + 60 = 312 and 2 x 98 + 12 = 208 left no die margin, and a
+       30 um pin window put pins against partition faces.
+     - minor
+     - 2 um margin and west pins within 5 um of the channel centre line.
+     - floorplan check script
+   * - DR12
+     - F = 16 shifts each C by 4. Single-photon marker pulses with one missed
+       detection give C = 15, which adds 0 in every frame, so the true offset
+       ties with empty ones.
+     - serious
+     - FOLD_SHIFT is its own register (0 to 4, default 0), independent of F,
+       and fold sums saturate at 255.
+     - case=fold (weak marker, FOLD_SHIFT = 0)
+   * - DR13
+     - M = 32, phase 0. Beat *k* has base 39 and a +1 slip skips bin 15, so
+       beat *k* + 1 completes two data beats. With -1, beat *k* looks complete
+       before the second sample of bin 15 arrives, and a gap hides the next
+       beat.
+     - serious
+     - Slips are computed one beat ahead, a data beat completes on its last
+       real sample, and a +1 slip that would complete two data beats in one
+       beat is inhibited.
+     - case=slips
+   * - DR14
+     - The picker is frozen while locked and a rate write restarts, so the
+       phase cannot follow drift. Symbols are cut one slot wrong until lock is
+       lost, again and again.
+     - serious
+     - While locked, the primary follows one-slot steps of its partition's
+       reported phase between symbols, keeping lock and frame count, also
+       across the wrap between L - 1 and 0.
+     - case=lock
+   * - DR15
+     - The marker is one slot after the least-energy phase. B takes over, the
+       picker is released before the new fold and switches back to A, and lock
+       is never reached.
+     - serious
+     - A takeover swaps the candidates and keeps the picker frozen through the
+       new fold until it locks or fails.
+     - case=takeover
+   * - DR16
+     - Locked at phase *p*, a short fade drops lock. The picker chooses *p*
+       again, which is no new alignment, so no fold runs and lock never
+       returns.
+     - serious
+     - Every pick after a lost lock starts a new fold, even with the same
+       winner and phase.
+     - case=lock

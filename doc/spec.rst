@@ -1,0 +1,761 @@
+PPM synchronizer specification
+==============================
+
+``ppm_sync`` sits between the detector front-end and the SCPPM decoder of the
+optical ground receiver. The front-end sends 16 slots per cycle, each a 4-bit
+photon count. A PPM symbol is M data slots followed by G = M/4 guard slots, so
+it is L = 5M/4 slots long. The block finds the symbol phase and the codeword
+frame, drops the guard slots and sends the data slots east as 16-slot data
+beats with symbol and codeword flags. It runs at 1.1 GHz in ASAP7 and never
+stalls the stream.
+
+The design has two levels. The top ``ppm_sync`` holds the input stage with four
+rate trackers, two aligners, two marker correlators, the marker fold with its
+256x256 SRAM, the acquisition state machine and the packet logic. Four copies
+of the partition ``ppm_fold`` (``u_fold0`` to ``u_fold3``) each fold the stream
+into a phase histogram under one slot-rate hypothesis and report the phase with
+the least guard-window energy. The ports, packets and registers are in the
+interface note (Interface of the PPM synchronizer), which also gives the
+test-case format.
+
+.. contents::
+   :local:
+   :depth: 1
+
+Function
+--------
+
+The stream is folded in two ways. Across slots, each partition accumulates a
+histogram of counts per slot phase over a frame of N symbols. Data pulses fill
+the M data phases of a symbol and leave its G guard phases nearly empty, so the
+phase whose guard window holds the least energy is the symbol start. Across
+symbols, the top correlates a 16-symbol sync marker at the two best phases and
+folds the correlation per symbol offset over F frames. The offset with the
+highest fold sum ends the marker, and the next symbol starts a codeword.
+
+Normal operation runs as follows.
+
+#. After reset or a restart, the four trackers follow their rate hypotheses and
+   each partition collects W frames.
+#. Every partition reports its best and second phase at the end of each frame.
+   Once all four have reported, the picker takes the least two of the eight
+   (energy, phase) pairs as candidates A and B.
+#. The aligners switch to A (primary, which also drives the output) and B
+   (secondary) between two output symbols. Data beats leave from then on.
+#. The fold runs for F frames. If B's peak is higher, B takes over and the fold
+   runs again. If A's peak reaches ACQ_THRESH, the frame is locked and
+   ``out_cw`` marks every codeword start.
+#. While locked, the correlation at the locked offset is checked once a frame,
+   and the primary follows one-slot steps of its partition's reported phase.
+
+Orders and sizes
+----------------
+
+==========  =====  ====  ====  ==================  ==============
+order code  M      G     L     data beats/symbol   marker spacing
+==========  =====  ====  ====  ==================  ==============
+0           16     4     20    1                   1
+1           32     8     40    2                   2
+2           64     16    80    4                   4
+3           128    32    160   8                   8
+==========  =====  ====  ====  ==================  ==============
+
+Positions inside a symbol are counted from the symbol phase *p*. Positions 0 to
+M - 1 are data and M to L - 1 are guard. Data beat *j* holds data positions
+16 *j* to 16 *j* + 15.
+
+``PHASE_BINS`` sets the number of phase bins per partition (80 to 160 in steps
+of 16, 160 as built). With 80 bins, order code 3 is taken as 2.
+
+Cycle conventions
+-----------------
+
+Cycle *t* is the clock period whose closing edge samples the ports. The beat
+path of the top has five register stages:
+
+=====  ===================  ========================================================
+stage  holds a beat in      work
+=====  ===================  ========================================================
+I      cycle *t* + 1        input register, tracker bases and slips, alignment test
+T      cycle *t* + 2        transit register after the channel, packet decode
+A      cycle *t* + 3        both aligners compose data beats
+D      cycle *t* + 4        guard drop, counters, flags, correlator feed
+O      cycle *t* + 5        output register, on ``out_``
+=====  ===================  ========================================================
+
+A beat on ``in_`` in cycle *t* is said to be "in stage X" in the cycle in which
+register X holds it. The stage I register is loaded at the end of cycle *t*
+with everything the later stages need, so no later stage looks back at the
+trackers. The split of work between T and A is free, as long as the data
+beat, its flags and its source cycle reach O as stated.
+
+Hypothesis trackers
+-------------------
+
+Four trackers (*h* = 0 to 3) sit beside the input register. Tracker *h* holds
+the state for the next slot beat: ``base`` (0 to L - 1), ``slip`` (-1, 0 or +1)
+and ``frac`` (24 bits, unsigned). Its rate r\ :sub:`h` is RATE\ *h*, a 24-bit
+two's-complement value in 2\ :sup:`-24` slot per beat.
+
+When slot beat *k* is accepted in cycle *t*, stage I captures, for every
+tracker, base\ :sub:`k`, slip\ :sub:`k` and
+
+  wrap\ :sub:`k` = (base\ :sub:`k` + 16 + slip\ :sub:`k` >= L).
+
+At the end of cycle *t* each tracker steps to
+
+  base\ :sub:`k+1` = (base\ :sub:`k` + 16 + slip\ :sub:`k`) mod L
+
+and computes slip\ :sub:`k+1` for the new base, one beat ahead:
+
+#. sum = frac + r\ :sub:`h` (sign-extended).
+#. If sum >= 2\ :sup:`24`, the candidate is +1 and frac becomes
+   sum - 2\ :sup:`24`. If sum < 0, the slip is -1 and frac becomes
+   sum + 2\ :sup:`24`. Otherwise the slip is 0 and frac becomes sum.
+#. +1 inhibit: a +1 candidate is dropped when some alignment X on hypothesis
+   *h* (active primary, active secondary, pending primary or pending
+   secondary) has rel = (base\ :sub:`k+1` - p\ :sub:`X`) mod L with
+   rel mod 16 = 15 and rel < M - 16. Then slip\ :sub:`k+1` = 0 and frac keeps
+   its old value, so this beat's increment is lost.
+
+Lane *i* of beat *k* samples position base\ :sub:`k` + *i* (mod L). A +1 slip
+after beat *k* skips position base\ :sub:`k` + 16. A -1 slip makes lane 0 of
+beat *k* + 1 sample position base\ :sub:`k` + 15 a second time.
+
+The inhibit keeps the latency constant. Without it, a +1 slip after a beat
+whose lane 0 ends a data beat would skip the last position of the next data
+beat, and one source beat would complete two data beats. At M = 16 the
+condition never holds. While the residue of rel mod 16 stays at 15 the +1 is
+retried and inhibited on every beat until lane 0 leaves the data region, so at
+most M/16 - 1 increments are lost for every 16 slips and every alignment on
+the hypothesis. With r in slots per beat and both alignments on one
+hypothesis, the tracker's rate falls short by a fraction of at most 7 x abs(r) / 8,
+about 9 x 10\ :sup:`-4` at abs(r) = 2\ :sup:`-10`. The tracking rule absorbs that
+drift. At the rates of the slips run (up to 0.38 slot per beat) the loss
+is large, which the run accepts because it checks the beat path and not the
+fit of the rate.
+
+A slip is known when the beat before it is accepted, so every unit sees at
+beat *k* where beat *k* + 1 starts. The frac registers and the adders do not
+depend on ``in_data``, so the next state can be computed every cycle and
+loaded when a slot beat is accepted.
+
+Reset and restart set base = 0, slip = 0 and frac = 0. A tracker does not move
+on a control beat, a gap or a discarded beat.
+
+Alignments
+----------
+
+An alignment is a pair of (hypothesis, phase): the primary, which drives the
+output and correlator A, and the secondary, which drives correlator B only.
+Stage I holds the active alignment, a pending alignment with its kind
+(acquire or track) and an ``armed`` flag.
+
+For alignment X and slot beat *k*, rel\ :sub:`k` = (base\ :sub:`k` - p\ :sub:`X`)
+mod L using X's tracker. Beat *k* owns the positions rel\ :sub:`k` to
+rel\ :sub:`k` + 15 + slip\ :sub:`k` (mod L). These windows tile the positions
+without overlap. A position skipped by a +1 slip belongs to the beat before the
+skip, and a position sampled twice belongs to the later beat.
+
+Alignment switch test
+~~~~~~~~~~~~~~~~~~~~~
+
+The pending alignment becomes active at slot beat *k*, accepted in cycle *t*,
+when all of these hold in cycle *t*:
+
+#. a pending alignment exists and ``armed`` is set,
+#. there is no active alignment, or the active primary's rel\ :sub:`k` is in
+   S = {M, ..., L - 1} ∪ {0}.
+
+Beat *k* and all later beats are then processed under the new alignment. At the
+end of cycle *t* the pending alignment moves to active and ``armed`` is
+cleared. ``armed`` is set at the end of any cycle in which a slot beat is
+accepted while an alignment is pending and no switch is made. A new pending
+alignment clears ``armed``.
+
+The test uses only base\ :sub:`k` and slip\ :sub:`k` of the trackers and the
+registered alignments, and the trackers' inhibit uses the same registered
+alignments, so the tracker, the switch and the inhibit are computed together
+without a loop. ``armed`` guarantees that slip\ :sub:`k` was computed with the
+new alignment already known to the inhibit.
+
+Condition 2 means that the old primary has completed its last symbol and has
+not sampled any position of the next one. Every output symbol of the old
+alignment is therefore whole, and when the new alignment is the old one moved
+by one slot the symbol count continues without a lost or repeated symbol.
+
+After a switch each aligner waits for its own symbol start: completed data
+beats are suppressed until data beat 0 of a symbol completes under the new
+alignment. From that beat on every completed data beat is sent. So the first
+data beat of a new alignment carries ``out_sym``, and the correlators only see
+whole symbols.
+
+Data-beat completion
+~~~~~~~~~~~~~~~~~~~~
+
+A data beat completes at the source beat that holds its last real sample. Under
+alignment X, beat *k* completes data beat *j* when its last position
+*e* = 16 *j* + 15 is owned by beat *k*:
+
+  (*e* - rel\ :sub:`k`) mod L <= 15 + slip\ :sub:`k`
+
+With slip\ :sub:`k` = -1 the position in lane 15 completes one beat later,
+where it is sampled again. With slip\ :sub:`k` = +1 a data beat whose last
+position is skipped completes at beat *k*, on its last real sample. Because of
+the inhibit, at most one data beat completes per slot beat for each alignment.
+
+Aligner
+~~~~~~~
+
+The data beat is built from the current slot beat *k* and the previous slot
+beat, which is the last slot beat accepted before *k*. The aligner keeps it
+across gaps and control beats, together with its bases and slips.
+
+Positions are counted without wrapping, in beat *k*'s numbering. Lane *l* of
+beat *k* is position rel\ :sub:`k` + *l*, and lane *l* of the previous slot
+beat is position rel\ :sub:`k` - 16 - slip\ :sub:`k-1` + *l*, each source beat
+rotated by its own base. When beat *k* completes data beat *j*, its last
+position is
+
+  *e* = rel\ :sub:`k` + ((16 *j* + 15 - rel\ :sub:`k`) mod L)
+
+and lane *i* of the data beat is the sum of the samples at position
+*e* - 15 + *i* in the two source beats, saturated at 15. A position with no
+sample (skipped by a +1 slip) is sent as 0. No data beat needs a sample older
+than the previous slot beat. Counting without wrapping matters at L = 20 and
+40, where the two source beats span more than one symbol and a position of the
+previous symbol has the same value modulo L as one of the current symbol.
+
+Worked case (M = 16, L = 20, *p* = 5): beat *k* has base 0 (rel 15) and slips
+-1, so beat *k* + 1 has base 15 (rel 10) and completes the data beat that ends
+at relative position 15. In beat *k* + 1's numbering, beat *k* holds positions
+-5 to 10 and beat *k* + 1 holds 10 to 25. Lanes 5 to 15 of beat *k* give
+positions 0 to 10 and lanes 0 to 5 of beat *k* + 1 give 10 to 15, so position
+10 (tracker bin 15) holds the sum of both samples. Lanes 0 to 4 of beat *k*
+hold positions 15 to 19 of the previous symbol and are not used.
+
+Stage D and output flags
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A completed primary data beat that is not suppressed is a data beat in stage
+D. It leaves with ``out_sym`` when *j* = 0 and with ``out_cw`` when the rule of
+the locked frame below holds. Its source cycle is the cycle in which beat *k*
+was on ``in_``, so it is on ``out_`` five cycles later.
+
+Counters and events in stage D (only while an alignment is active):
+
+* Symbol counter *n* (0 to N - 1) and frame counter *f* (12 bits, wrapping).
+  The first data beat sent after an acquire switch starts symbol *n* = 0 of
+  frame *f* = 0. When the last data beat (*j* = M/16 - 1) of a symbol is in D,
+  *n* steps at the end of that cycle, and *f* steps when *n* wraps. A track
+  switch leaves both counters running.
+* Frame start: data beat 0 of symbol *n* = 0 is in D. It raises a status
+  packet and sets the locked-frame flag to (state = LOCKED), for that beat and
+  the rest of the frame. The flag is cleared whenever the state is not LOCKED.
+* ``out_cw``: data beat 0 of symbol (*n*\ :sub:`A` + 1) mod N, when the state
+  is LOCKED and the locked-frame flag is set in that cycle.
+* Lock-check tag: the last data beat of symbol *n*\ :sub:`A` is tagged when
+  the state is LOCKED and the locked-frame flag is set in that cycle.
+* Fold tag: the last data beat of a symbol is tagged with its *n* and *f* when
+  the fold-active flag is set and *f* < F.
+
+*n*\ :sub:`A` is the frame offset of the last completed fold (OFFSET[11:0]).
+
+The same stage feeds the correlators: each aligner's data beats in D, with *j*
+and a last-beat flag, while an alignment is active.
+
+Restart and reset at cycle level
+--------------------------------
+
+A write to a restart register on ``in_`` in cycle *t* takes effect at the end
+of cycle *t* + 1 (it is decoded from the stage I register in cycle *t* + 1).
+
+* The slot beat on ``in_`` in cycle *t* + 1 is discarded. A control beat in
+  that cycle is served.
+* At the end of cycle *t* + 1 the configuration registers take the new value,
+  the trackers are reset, the active and pending alignments are cleared, the
+  state machine goes to WAIT with no fresh reports and no takeover, the report
+  collectors wait for a cycle without ``rep_valid``, the correlators are
+  cleared together with their pulses in flight, a fold in progress is aborted
+  with its done pulse, *n*, *f*, the report buffers and the read-only registers
+  are cleared, and pending status events and a pending status packet are
+  dropped.
+* ``cfg_restart`` is high on the partition pins in cycle *t* + 2 (cycle *r*).
+  Each partition restarts at the end of cycle *t* + 3. The first slot beat of
+  the new setting (on ``in_`` in cycle *t* + 2) is on the ``slot_`` pins in
+  cycle *t* + 3 and counts into the new first frame.
+* Beats already past stage I keep their alignment and leave as data beats, five
+  cycles after their source beats, without ``out_cw``. Stage D does not count
+  them, since no alignment is active.
+
+Reset is synchronous and active low. ``rst_n`` is registered at the top
+(``rst_q``) and again at each partition's pin. The top's logic is in reset in
+every cycle in which ``rst_q`` is low, and each partition one cycle later.
+
+* A beat is accepted only when ``rst_n`` is high in its cycle and was high in
+  the cycle before, so no port takes a beat while the logic behind it is in
+  reset. A beat in the first cycle with ``rst_n`` high is ignored, and a beat in
+  the second is accepted.
+* With ``rst_n`` low in cycles *a* to *b*, the stage registers and the output
+  register are cleared at the end of cycles *a* + 1 to *b* + 1, so the outputs
+  are 0 from cycle *a* + 2 until the first beat accepted after the reset
+  leaves. The outputs in cycles *a* and *a* + 1 are the normal ones.
+* Reset does everything a restart does, sets the configuration registers to
+  their reset values and clears every stage of the beat path. The SRAMs are not
+  reset. The frames-written count and the fold's first-frame write keep their
+  old contents out of every result.
+
+The minimum reset length is 4 cycles. Every control register has a synchronous
+reset, except pipeline valid flags that are fed from a reset register through
+at most three registers. The deepest such chain is the frame engine's ring read
+path (read address, SRAM, read data register, window sum), which is flushed
+after the pass controller has been held in reset for four cycles. Since the
+partition's reset is a delayed copy of the top's, a 4-cycle pulse at ``rst_n``
+holds each level in reset for four cycles.
+
+Partition ``ppm_fold``
+----------------------
+
+Slot path
+~~~~~~~~~
+
+=====  =========================================================================
+stage  work
+=====  =========================================================================
+P1     pin registers of ``slot_valid``, ``slot_wrap``, ``slot_base``, ``slot_data``
+P2     crossbar: two 16-lane rotators and a registered 160-bit hit mask
+P3     160 accumulators of 16 bits, add and saturate at 65,535 in one cycle
+=====  =========================================================================
+
+A beat on the pins in cycle *x* is captured by P1 at the end of *x*, by P2 at
+the end of *x* + 1 and added by P3 at the end of *x* + 2. Lane *i* adds to bin
+(``slot_base`` + *i*) mod L. Bin *j* takes lane (*j* - base) mod L when that is
+below 16. One rotator serves bins at or above the base (rotation base mod 16)
+and the other the bins that wrapped below it (rotation (base - L) mod 16), so
+each rotated lane feeds only the ten bins with its index mod 16. The add is
+never split over two cycles, because a bin can be hit in consecutive beats
+(four beats in five at M = 16).
+
+Frame end, dump and ring
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The symbol counter counts beats with ``slot_wrap`` high on the pins. The beat
+that completes N = ``cfg_frame_syms`` + 1 symbols is the last beat of the
+frame, and the cycle in which it is on the pins is the frame end *c*. The
+counter then starts again from 0.
+
+Group *g* (bins 8 *g* to 8 *g* + 7, *g* = 0 to ``GROUPS`` - 1) is dumped at the
+end of cycle *c* + 3 + *g*. In that cycle its accumulators load the cycle's hits
+alone and their old values go to the ring. So for group *g*, beats on the pins
+up to cycle *c* + *g* count into the ending frame and beats from cycle
+*c* + 1 + *g* on count into the next one. Every group is dumped, also bins L and
+above, which hold 0.
+
+The ring is two 256x64 SRAMs holding the last 12 frames. The ring pointer
+*slot* (0 to 11) selects the frame. Bins 8 *g* to 8 *g* + 3 go to word
+*slot* x ``GROUPS`` + *g* of ring RAM 0 and bins 8 *g* + 4 to 8 *g* + 7 to the
+same word of ring RAM 1, bin 8 *g* + *i* in bits [16 *i* + 15 : 16 *i*]. With 20
+groups a frame takes 20 words and 12 frames take 240. The pointer steps after
+each dump and wraps after 11.
+
+Window pass and report
+~~~~~~~~~~~~~~~~~~~~~~
+
+The partition counts frames written since its last restart, saturating at 12.
+If the count is at least W after a dump, the frame engine reads the newest W
+frames (the one just written and the W - 1 before it), sums each bin into a
+20-bit S(*b*) and computes, for *p* = 0 to L - 1,
+
+  E(*p*) = S(*p* + M) + S(*p* + M + 1) + ... + S(*p* + M + G - 1), indices mod L.
+
+E needs 25 bits (12 x 65,535 x 32 < 2\ :sup:`25`). The best phase has the least
+E, the lowest *p* winning a tie. The second phase has the least E over
+*p* ≠ best, the lowest *p* winning a tie. The report leaves on ``rep_data`` in
+five words from cycle *c* + 512, whatever W and L are. Fewer than W frames
+give no report. The pass fits easily: it reads at most 240 words of each SRAM,
+and the next frame end is at least 1,205 cycles away (1,024 symbols of 20 slots
+at 17 slots a beat).
+
+The internal schedule of the pass is free. A restart aborts it and cuts off
+the report as the interface note states.
+
+Accumulator saturation
+~~~~~~~~~~~~~~~~~~~~~~
+
+With every count at 15, a bin saturates when it is hit more than
+65,535 / 15 = 4,369 times in a frame. Each wrap hits every bin once, and each
+-1 slip hits one bin a second time. A strong negative rate makes the
+re-sampled positions cluster on a few bins. The reference model's rate sweep
+(``model/hits_sweep.py``, all four orders, about 500 rates from -0.5 to 0 slot
+per beat) finds at most 4,682 hits in a 4,096-symbol frame, at RATE =
+-7,456,540 (about -0.444 slot per beat) and L = 20, and 4,552 at L = 40 to 160.
+That is 70,230 counts, so the saturation can be reached from the ports, though
+only with N near 4,096, a rate near -0.44 and nearly every count at 15. The add
+saturates at 65,535, and the energy run drives exactly this case, in which 8
+bins of the matching partition saturate.
+
+Top ``ppm_sync``
+----------------
+
+Input stage and packets
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Stage I registers the beat, the four trackers' base, slip and wrap, the
+alignment under which the beat runs (after the switch test), a switch flag with
+its kind, and for a control beat the read data (read in cycle *t* + 1). The
+four partitions take ``slot_valid``, ``slot_wrap``, ``slot_base`` and
+``slot_data`` from these registers, each its own tracker's base and wrap. A
+write is decoded from stage I in cycle *t* + 1 and takes effect at the end of
+that cycle. The read response rides the beat path and leaves in cycle *t* + 5.
+
+Report collectors
+~~~~~~~~~~~~~~~~~
+
+``rep_valid`` and ``rep_data`` of each partition are registered on entry. A
+word on the pins in cycle *x* is in the entry register in cycle *x* + 1. The
+collector takes a report in cycle *y* when the entry register held words in
+cycles *y* - 4 to *y* and was low in cycle *y* - 5, and that low cycle came
+after the last restart or reset. For a report whose frame ended in cycle *c*,
+*y* = *c* + 517. A taken report updates the partition's report buffer
+(REPORT_E\ *h*, REPORT_PHASE) in any state.
+
+Picker and acquisition state machine
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+========  ===================================================================
+state     meaning
+========  ===================================================================
+WAIT      collect one fresh report from every partition
+SWITCH    an acquire alignment is pending
+FOLD      the marker fold is running
+LOCKED    the frame offset is locked
+========  ===================================================================
+
+Transitions, with the cycle of each register update:
+
+* Reset or restart: WAIT, with no alignment.
+* WAIT: a report taken in cycle *y* while the state is WAIT is fresh. When the
+  fourth fresh report is taken in cycle *y*, the picker compares the eight
+  (E, phase) pairs as they stand at the end of *y* and registers its result at
+  the end of cycle *y* + 2. The pairs are ordered by E, then by partition
+  index, then best before second. A is the first and B the second. (A, B)
+  becomes the pending alignment of kind acquire, A primary and B secondary, the
+  state becomes SWITCH and the fresh flags and the takeover flag are cleared.
+  This happens even when (A, B) equals the active alignment, so a lost lock
+  always leads to a fresh pick and a new fold.
+* SWITCH: the switch is made at beat *k* in cycle *t*, and the state becomes
+  FOLD at the end of *t*.
+* FOLD: the fold covers F frames of N symbols, counted from the first symbol
+  sent under the new alignment. Its result comes with the done pulse in cycle
+  *d*, and at the end of *d* PEAKS and OFFSET[11:0] take its peaks and
+  offsets (in any state) and:
+
+  - if peak B > peak A and no takeover has happened since the pick, B takes
+    over. The pending alignment of kind acquire is (B, A), B primary and A
+    secondary, the takeover flag is set and the state is SWITCH. The picker
+    stays frozen through the new fold, until it locks or fails.
+  - else if peak A >= ACQ_THRESH, the state is LOCKED with frame offset
+    *n*\ :sub:`A` (A's argmax) and a lock-gained status packet is raised.
+  - else the state is WAIT.
+
+* LOCKED: at the correlation pulse of a tagged symbol (lock-check tag above),
+  if the state is still LOCKED, the correlation is stored as the check value
+  and, if it is below LOCK_THRESH, the state becomes WAIT at the end of that
+  cycle and a lock-lost status packet is raised. The alignment stays active and
+  data keeps flowing without ``out_cw``.
+* Tracking while LOCKED: a report from the primary's partition taken in cycle
+  *y*, whose best phase differs from that partition's previous best phase (the
+  buffer before the update) by +1 or -1 mod L, with the state LOCKED in cycle
+  *y* + 1, registers a pending alignment of kind track at the end of *y* + 2.
+  Its primary is (*h*\ :sub:`A`, (*p*\ :sub:`A` + step) mod L), with
+  *p*\ :sub:`A` as it stands in cycle *y* + 1, and its secondary is unchanged.
+  The state, the lock, *n*\ :sub:`A`, *n* and *f* are kept, and the wrap
+  between L - 1 and 0 is a step like any other. The primary follows the step of
+  the reported phase rather than the reported phase itself, because after a
+  takeover the primary sits one slot away from its partition's best phase on
+  purpose.
+
+Other reports are ignored outside WAIT, but always update the report buffers.
+
+``out_cw`` is sent only in locked frames, which begin at the first frame start
+after LOCKED is entered. When LOCKED is entered at the done pulse, the fold's
+frame F has usually started, so the first ``out_cw`` falls in frame F + 1.
+
+An acquire switch clears both correlators in the cycle in which beat *k* is in
+stage D, before that cycle's data beat is added. A track switch leaves them
+running.
+
+Marker correlators
+~~~~~~~~~~~~~~~~~~
+
+The sync marker is 16 symbols whose pulse positions are m\ :sub:`k` x M/16
+(*k* = 0 to 15), with
+
+  m = 2, 8, 9, 12, 4, 14, 10, 15, 13, 7, 6, 3, 11, 1, 5, 0.
+
+This is the exponential Welch construction for 17 (m\ :sub:`k` = 3\ :sup:`k+1`
+mod 17 - 1), a Costas sequence. A shift by any number of symbols gives no
+coincident pulse (off-peak maximum 0 of 16), and a shift of symbols and slots
+together gives at most 1.
+
+Each correlator takes x\ :sub:`k`\ (*s*), the count at marker position *k* of
+symbol *s*, from the data beats of its aligner in stage D, and a 16-stage
+partial-sum chain gives
+
+  C(*n*) = x\ :sub:`0`\ (*n* - 15) + x\ :sub:`1`\ (*n* - 14) + ... + x\ :sub:`15`\ (*n*)
+
+at most 240 in 8 bits. Symbols before the last clear count 0. C(*n*) is
+computed when the last data beat of symbol *n* is in D, and its pulse
+(``corr_valid``) comes exactly 3 cycles later. A clear after that beat does not
+cancel the pulse.
+
+Marker fold
+~~~~~~~~~~~
+
+The fold takes one entry per primary symbol of the fold: correlator A's pulse,
+with the symbol's *n* and *f*, and correlator B's value from a pulse in the
+same cycle, or else B's held value. The held value is loaded by every pulse of
+correlator B and set to 0 by the acquire clear, which wins over a pulse in the
+same cycle. A symbol belongs to the fold when its last data beat is in D with
+*f* < F after the first symbol of the fold and before the done pulse (a
+fold-active flag set by that first symbol and cleared by the done pulse).
+
+One word of the 256x256 SRAM holds 16 symbol offsets: offset *n* is in word
+*n* / 16, lane *n* mod 16, candidate A in bits [16 *lane* + 7 : 16 *lane*] and
+B in bits [16 *lane* + 15 : 16 *lane* + 8], so 256 words cover 4,096 offsets.
+
+* Frame 0 writes C >> FOLD_SHIFT without reading, so old SRAM contents never
+  enter a sum.
+* Frames 1 to F - 1 add C >> FOLD_SHIFT to the stored sum, saturating at 255.
+* In frame F - 1 each candidate's peak and argmax are tracked as words are
+  written, the lowest *n* winning a tie.
+* The done pulse comes exactly 8 cycles after the pulse of symbol N - 1 of
+  frame F - 1, with both peaks and offsets.
+
+FOLD_SHIFT is its own register (0 to 4, default 0) and does not follow F.
+Scaling every correlation by F erases a weak marker: with F = 16, single-photon
+pulses and one missed detection give C = 15 at the true offset, and 15 >> 4 is
+0 in every frame. Unshifted, the same fold sums to 240. With bright pulses the
+shift keeps F x (240 >> s) within 255 (s = 4 for F = 16), so no sum saturates.
+
+Sixteen symbols are collected in one of two 256-bit word buffers while the other
+is written back by a pipelined read-modify-write. At N = 1,025 and M = 16, words
+63 and 64 close on consecutive symbols, 1.25 cycles apart, and the two buffers
+keep them apart. The last word of a frame closes at *n* = N - 1 even when it is
+not full.
+
+Status packets
+~~~~~~~~~~~~~~
+
+A status event in cycle *x* (frame start, lock gained or lock lost) writes the
+pending packet at the end of cycle *x* + 1 from the register values in cycle
+*x* + 1. Lock events in the same cycle as a frame start win. The pending packet
+is loaded into stage O at the end of a cycle in which stage D holds no data
+beat and no read response, and leaves on ``out_`` in the next cycle. If a new
+packet is written in the same cycle, the new one stays pending.
+
+Output stage
+~~~~~~~~~~~~
+
+Stage O registers ``out_valid``, ``out_ctrl``, ``out_sym``, ``out_cw`` and
+``out_data`` at the east edge. Each output cycle holds a data beat, a read
+response, a status packet or nothing.
+
+Memories
+--------
+
+========================  ===================  =====================================================
+instance                  macro (wrapper)      contents
+========================  ===================  =====================================================
+two in each partition     fakeram_256x64       ring, 12 frames x 20 words, bins 8g..8g+3 and 8g+4..8g+7
+(``sram_256x64``)         16.72 x 42.0 um
+one in the top            fakeram7_256x256     marker fold, 256 words of 16 offsets x 2 candidates x 8 bits
+(``sram_256x256``)        33.25 x 84.0 um
+========================  ===================  =====================================================
+
+Read data is registered before any logic. The macros have typical timing only,
+so sign-off derates them by 10% and every figure that rests on them is an
+estimate. Their pins are all on the left edge (M4), so a macro is placed R0 or
+MY with the pin edge facing its logic.
+
+Clocking
+--------
+
+There is one clock, ``clk``, at 1.1 GHz (909 ps) in mode ``func`` and 100 MHz in
+mode ``shift``. It enters on the west edge at the channel. The top's tree runs a
+trunk along the horizontal channel to the four partitions' clock pins and its
+own registers, and its sinks are balanced against the partitions' insertion
+delay taken from their timing views. Clock gates are ICG cells behind
+``clock_gate``, with the test enable on ``scan_en``. The accumulator groups, the
+frame engine, the fold buffers and the correlators are gated.
+
+Every partition port is registered on the partition side and every partition
+output comes from a register, so a port budget is one wire and a few buffers.
+The first budgets are 450 ps after the mean clock arrival for partition inputs
+and 450 ps before the next edge for its outputs.
+
+Modes and scan
+--------------
+
+========  ======  ==============================================
+mode      period  use
+========  ======  ==============================================
+func      909 ps  normal operation, setup at SS and hold at FF
+shift     10 ns   scan shift with ``scan_en`` high
+========  ======  ==============================================
+
+Each partition has 12 chains of about 310 flops. Top chain *i* runs through
+chain *i* of ``u_fold0`` to ``u_fold3`` in series and then through a twelfth of
+the top's own flops, about 1,500 flops a chain. The scan ports are in the RTL
+at both levels and the chains are stitched after placement.
+
+Floorplan
+---------
+
+The sizes below are the first estimate and will be recomputed from the first
+synthesis.
+
+Partition. 26,000 cells are about 4,000 um\ :sup:`2`, and the two ring SRAMs
+are 2 x 16.72 x 42.0 = 1,404 um\ :sup:`2`. At 46% utilization the core is
+(4,000 + 1,404) / 0.46 = 11,750 um\ :sup:`2`, which we take as 120 x 98 um.
+Utilization is (standard cells + macros) / core area. All signal pins are on
+the north edge on M5, with ``clk`` at the midpoint, ``slot_`` and ``cfg_``
+around it and ``rep_`` and ``scan_out`` towards the east end. The SRAMs are
+stacked at the west edge, MY, pins facing east, the accumulator array fills the
+middle and the frame engine sits between the array and the SRAM pins.
+
+Top. The partitions form a 2 x 2 array on the west, ``u_fold0`` (south-west)
+and ``u_fold2`` (south-east) in R0 and ``u_fold1`` and ``u_fold3`` above them
+in MX, so every pin edge faces the horizontal channel between the rows. Both
+channels are 12 um. With a 2 um margin at the die edge:
+
+* height = 2 + 98 + 12 + 98 + 2 = 212 um,
+* width = 1.5 x 212 = 318 um,
+* east strip = 318 - 2 - 120 - 12 - 120 - 2 = 62 um, a 12 um gap beside the
+  partitions and a 50 um strip, which takes the 33.25 um wide fold SRAM.
+
+The fold SRAM sits in the north-east corner (R0, pins facing west) and the
+output registers by the ``out_`` pins in the south half of the east edge. The
+input pins and ``clk`` sit on the west edge within 5 um of the channel's centre
+line, on M4 and M6, so none lands against a partition's face. The channel
+carries about 230 signal wires (slot bus 66, bases and wraps 36, configuration
+19, reports 68, scan 36) on M2, M4 and M6, which have about 770 tracks in
+12 um, so about 30% are used.
+
+Layers and power. Partitions route M1 to M6 with pins on M5, and the top routes
+M1 to M7 with M8 and M9 for power. The partition grid has M1/M2 rails and M5
+vertical and M6 horizontal straps, the M6 straps being its supply pins. The top
+has M8 horizontal and M9 vertical straps over the die and via stacks to the
+partitions' M6 straps. The 3% static drop is shared as 2.4% for the top and
+0.6% for the partition. The fold SRAM draws about 3.2 W/mm\ :sup:`2`, so a VDD
+and VSS bump pair sits over it and the bumps on the 50 um pitch are given to
+sign-off as pads on the M9 straps.
+
+Threshold flavours. LVT everywhere, SLVT only where repair needs it and at most
+32% of cells.
+
+Late change readiness
+---------------------
+
+The guard window may later have to skip its first slot, spanning bins
+*p* + M + 1 to *p* + M + G - 1. That change falls in the partition's
+guard-window search only. Each partition holds about 1% spare cells from the
+first placement, with a denser group beside the search logic.
+
+Verification
+------------
+
+The self-checking testbench ``ppm_sync_tb`` drives each run from a case file
+pair and compares every output cycle with the reference model (see the
+interface note for the format and the comparison rules). The runs, selected by
+``+case=NAME``, are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 60 10
+
+   * - run
+     - what it shows
+     - cycles
+   * - workload
+     - M = 16, N = 1,024, ``in_valid`` in every cycle. After lock, a window of
+       2,560 cycles (stimulus bit 70) measures throughput and gives the
+       activity for power.
+     - 8,105
+   * - orders
+     - M = 32 and M = 64 to lock and ``out_cw``, then M = 128 to its first
+       aligned data beats, all by restarts in one run.
+     - 39,786
+   * - slips
+     - Rates of +0.37, -0.30, +0.38 and -0.27 slot per beat at M = 16 and
+       M = 128 with 15% gaps. Slips of both signs at the first and last
+       position of every data beat, and inhibited +1 slips, except +1 slips at
+       the first position of data beats 0, 3, 5, 6 and 7 at M = 128, which the
+       rates did not produce (the same rotation is exercised at data beats 1,
+       2 and 4 and at M = 16).
+     - 37,659
+   * - reset
+     - Reset of 4 cycles at power-up and twice in mid-traffic, the first during
+       a window pass, with reads and with slot beats in the first and second
+       cycles after each reset, then a new lock.
+     - 10,573
+   * - restart
+     - M = 16 with W = 12 for 13 frames (the ring pointer wraps), then a
+       restart that cuts a report in progress, to M = 128 with W = 2.
+     - 39,900
+   * - energy
+     - N = 4,096, every count 15, RATE = -7,456,540, W = 2. Energies above
+       2\ :sup:`16` and 8 saturated bins.
+     - 11,128
+   * - takeover
+     - M = 32. The marker is one slot after the least-energy phase, B takes
+       over and locks. A jump of 13 slots then drops lock and a far winner is
+       switched in while beats flow.
+     - 16,236
+   * - fold
+     - F = 16 with full-count pulses and FOLD_SHIFT = 4 (peak 240), then F = 16
+       with single-photon pulses, one missed marker detection a frame and
+       FOLD_SHIFT = 0.
+     - 49,138
+   * - frame4096
+     - N = 4,096 to lock and ``out_cw``.
+     - 20,540
+   * - wrap1025
+     - M = 16, N = 1,025, F = 2, so fold words close on consecutive symbols at
+       the frame wrap.
+     - 6,455
+   * - control
+     - Reads of every register, unknown opcodes, a write to a read-only
+       register, reads and writes between slot beats while data flows, back to
+       back control beats, a read while a status packet is pending, and a
+       restart with a slot beat in the discard cycle.
+     - 4,830
+   * - lock
+     - One-slot phase steps while locked (LOCK_THRESH = 0), from 19 to 0 and
+       back, then a fade of one frame's marker with LOCK_THRESH = 40, a fresh
+       pick of the same winner, a new fold and a new lock.
+     - 18,183
+
+The twelve runs take 262,533 cycles together.
+
+The restart run does not use W = 12 at M = 128, because twelve frames of
+M = 128 take 123,000 cycles. The hazard is that stale frames are summed after
+a restart. Before the restart the ring holds twelve L = 20 frames in every
+slot, so any frame read too early is stale, and the frames-written count, the
+pointer reset and the choice of the newest W slots are the same logic for every
+W. W = 12 itself is run at M = 16, where the pointer also wraps.
+
+Reference model
+---------------
+
+``model/ppm_model.py`` is a cycle-accurate model of the top's ports, with the
+four partitions inside. It has one class per unit (tracker, partition, picker,
+aligner, correlator, fold, control) with a step per cycle, and follows the
+rules above exactly. ``model/cases.py`` writes the bench's case files and
+``model/check_model.py`` replays every case through the model and checks its
+outputs against invariants of this specification (constant latency, one data
+beat per source cycle, M data slots between symbol flags, codeword starts a
+whole number of frames apart, read responses five cycles after their requests,
+and the share of data beats in the throughput window). ``make cases``
+regenerates the files, ``make model-check`` runs the check, and
+``make model-check-corrupt`` shows it failing on a case with one beat moved.

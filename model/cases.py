@@ -1,0 +1,660 @@
+import argparse
+import math
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import ppm_model as pm  # noqa: E402
+
+COMMAND = "python3 model/cases.py"
+NO_SOURCE = 0xFFFFFF
+RATE_FAR = [0x060000, -0x058000, 0x048000, -0x070000]
+SATURATING_RATE = -7456540
+
+
+def rate_field(rate):
+    return rate & 0xFFFFFF
+
+
+class Channel:
+    """The received slot stream: PPM symbols, marker, background and slips."""
+
+    def __init__(self, seed, order=0, rate=0, frame=1024, marker_offset=100,
+                 pulse_mean=6.0, background=0.05):
+        self.rng = random.Random(seed)
+        self.set_order(order)
+        self.rate = rate
+        self.frame = frame
+        self.marker_offset = marker_offset
+        self.pulse_mean = pulse_mean
+        self.background = background
+        self.position = 0
+        self.slip = 0
+        self.frac = 0
+        self.symbols = {}
+        self.data_positions = None
+        self.prepulse = 0.0
+        self.full_count = False
+        self.weak = False
+        self.all_fifteen = False
+        self.fade = set()
+        self.steps = {}
+        self.beats = 0
+
+    def set_order(self, order):
+        self.m, self.guard, self.length = pm.sizes(order)
+        self.symbols = {}
+
+    def realign(self, phase):
+        # symbol start at tracker bin `phase` for a tracker that restarts at base 0
+        ahead = self.position + 4 * self.length
+        self.position = ahead - (ahead % self.length) - phase
+        if self.position < ahead - self.length:
+            self.position += self.length
+        self.slip = 0
+        self.frac = 0
+
+    def poisson(self, mean):
+        if mean <= 0:
+            return 0
+        limit = math.exp(-mean)
+        count = 0
+        product = self.rng.random()
+        while product > limit:
+            count += 1
+            product *= self.rng.random()
+        return count
+
+    def pulse(self, symbol):
+        entry = self.symbols.get(symbol)
+        if entry is not None:
+            return entry
+        frame, offset = divmod(symbol, self.frame)
+        k = offset - self.marker_offset
+        marker = 0 <= k < 16
+        if marker:
+            position = pm.MARKER[k] * self.m // 16
+        elif self.data_positions is not None:
+            position = self.rng.choice(self.data_positions)
+        else:
+            position = self.rng.randrange(self.m)
+        if self.full_count:
+            count = 15
+        elif self.weak:
+            count = 1
+            if marker and k == (frame * 7) % 16:
+                count = 0
+        else:
+            count = self.poisson(self.pulse_mean)
+        if marker and frame in self.fade:
+            count = 0
+        entry = (position, count)
+        if len(self.symbols) > 4096:
+            self.symbols = {s: v for s, v in self.symbols.items() if s >= symbol - 64}
+        self.symbols[symbol] = entry
+        return entry
+
+    def beat(self):
+        step = self.steps.pop(self.beats, 0)
+        self.position += step
+        word = 0
+        for lane in range(16):
+            if self.all_fifteen:
+                count = 15
+            else:
+                symbol, place = divmod(self.position + lane, self.length)
+                count = self.poisson(self.background)
+                if place < self.m:
+                    position, pulse = self.pulse(symbol)
+                    if place == position:
+                        count += pulse
+                elif place == self.length - 1 and self.prepulse:
+                    count += self.poisson(self.prepulse)
+            word |= min(15, count) << (4 * lane)
+        self.position += 16 + self.slip
+        total = self.frac + self.rate
+        if total >= 1 << 24:
+            self.slip, self.frac = 1, total - (1 << 24)
+        elif total < 0:
+            self.slip, self.frac = -1, total + (1 << 24)
+        else:
+            self.slip, self.frac = 0, total
+        self.beats += 1
+        return word
+
+
+class Scenario:
+    """Drives the model cycle by cycle and records stimulus and expected lines."""
+
+    def __init__(self, name, channel, seed=1):
+        self.name = name
+        self.model = pm.PpmSync()
+        self.channel = channel
+        self.rng = random.Random(seed)
+        self.stim = []
+        self.expect = []
+        self.outputs = []
+        self.window = False
+        self.rst_history = [0]
+        self.realign_phase = None
+        self.realign_from = 0
+        self.compare_from = 0
+        self.notes = []
+        self.slip_coverage = None
+
+    @property
+    def cycle(self):
+        return self.model.cycle
+
+    def apply(self, rst_n=1, valid=0, ctrl=0, data=0):
+        t = self.model.cycle
+        out = self.model.step(rst_n, valid, ctrl, data)
+        self.stim.append((1 << 70 if self.window else 0) | (rst_n << 66) | (ctrl << 65)
+                         | (valid << 64) | data)
+        line = NO_SOURCE << 72
+        if t < self.compare_from:
+            line |= 1 << 70
+        if out is not None:
+            if out.get("src") is not None:
+                line = (out["src"] << 72) | (line & ((1 << 72) - 1))
+            line |= (out.get("status", False) << 68) | (out["cw"] << 67) | (out["sym"] << 66)
+            line |= (out["ctrl"] << 65) | (out["valid"] << 64) | out["data"]
+        self.expect.append(line)
+        self.outputs.append(out)
+        self.rst_history.append(rst_n)
+
+    # STIMULUS STEPS
+    def reset(self, cycles=4, traffic=False):
+        for _ in range(cycles):
+            if traffic:
+                self.apply(rst_n=0, valid=1, data=self.channel.beat())
+            else:
+                self.apply(rst_n=0)
+        self.realign_from = self.cycle + 1
+
+    def idle(self, cycles=1):
+        for _ in range(cycles):
+            self.apply()
+
+    def slot(self):
+        if self.realign_phase is not None and self.cycle >= self.realign_from:
+            self.channel.realign(self.realign_phase)
+            self.realign_phase = None
+        inhibits = [tracker.inhibits for tracker in self.model.trackers]
+        self.apply(valid=1, data=self.channel.beat())
+        beat = self.model.stage_i
+        if self.slip_coverage is None or beat is None or beat["kind"] != "slot" or not self.model.active:
+            return
+        hypothesis, phase = self.model.active["prim"]
+        m, guard, length = self.model.sizes()
+        tracker = self.model.trackers[hypothesis]
+        if tracker.inhibits != inhibits[hypothesis]:
+            position = (tracker.base + 16 - phase) % length
+            self.slip_coverage.add((m, 0, position))
+        slip = beat["slips"][hypothesis]
+        if slip:
+            position = (beat["bases"][hypothesis] + (16 if slip > 0 else 15) - phase) % length
+            if position < m and position % 16 in (0, 15):
+                self.slip_coverage.add((m, slip, position))
+
+    def write(self, address, data):
+        self.apply(valid=1, ctrl=1, data=pm.control_word(pm.OP_WRITE, address, 0, data))
+        if address in pm.RESTART_ADDRESSES:
+            self.realign_from = self.cycle + 1
+
+    def read(self, address, tag):
+        self.apply(valid=1, ctrl=1, data=pm.control_word(pm.OP_READ, address, tag))
+
+    def configure(self, phase, order=0, frame=1024, window=1, fold=1, shift=0, rates=None,
+                  acq=None, lock=None):
+        rates = rates or [0, 0, 0, 0]
+        self.write(pm.ORDER, order)
+        self.write(pm.FRAME_LEN, frame - 1)
+        self.write(pm.WINDOW, window)
+        self.write(pm.FOLD_COUNT, fold)
+        self.write(pm.FOLD_SHIFT, shift)
+        for h in range(4):
+            self.write(pm.RATE0 + h, rate_field(rates[h]))
+        if acq is not None:
+            self.write(pm.ACQ_THRESH, acq)
+        if lock is not None:
+            self.write(pm.LOCK_THRESH, lock)
+        self.idle(1)
+        self.channel.set_order(order)
+        self.channel.frame = frame
+        self.realign_phase = phase
+
+    def traffic(self, cycles, gap=0.0):
+        for _ in range(cycles):
+            if gap and self.rng.random() < gap:
+                self.idle()
+            else:
+                self.slot()
+
+    def until(self, predicate, limit, gap=0.0):
+        start = self.cycle
+        while not predicate():
+            if self.cycle - start > limit:
+                raise RuntimeError(f"{self.name}: condition not met within {limit} cycles")
+            self.traffic(1, gap)
+
+    def wait_state(self, state, limit, gap=0.0):
+        self.until(lambda: self.model.state == state, limit, gap)
+
+    def wait_cw(self, limit=None, gap=0.0):
+        m, guard, length = self.model.sizes()
+        limit = 3 * (self.model.cfg.frame_len + 1) * length // 16 + 1000
+        self.until(lambda: self.outputs and self.outputs[-1] is not None
+                   and self.outputs[-1]["cw"], limit, gap)
+
+    def wait_log(self, kind, limit, gap=0.0):
+        count = sum(1 for entry in self.model.log if entry[1] == kind)
+        self.until(lambda: sum(1 for entry in self.model.log if entry[1] == kind) > count, limit, gap)
+        return [entry for entry in self.model.log if entry[1] == kind][-1]
+
+    def drain(self, cycles=12):
+        self.idle(cycles)
+
+    def events(self, kind):
+        return [entry for entry in self.model.log if entry[1] == kind]
+
+    # FILES
+    def write_files(self, folder):
+        os.makedirs(folder, exist_ok=True)
+        header = f"// {COMMAND} --case {self.name}\n"
+        with open(os.path.join(folder, self.name + ".stim"), "w") as handle:
+            handle.write(header)
+            for line in self.stim:
+                handle.write(f"{line:018x}\n")
+            handle.write(f"{1 << 71:018x}\n")
+        with open(os.path.join(folder, self.name + ".expect"), "w") as handle:
+            handle.write(header)
+            for line in self.expect:
+                handle.write(f"{line:024x}\n")
+            handle.write(f"{(NO_SOURCE << 72) | (1 << 71):024x}\n")
+
+
+def start(scenario):
+    scenario.compare_from = 2
+    scenario.reset(4)
+    scenario.idle(2)
+
+
+# SCENARIOS
+def case_workload():
+    rate = 0
+    channel = Channel(11, rate=rate, marker_offset=300)
+    s = Scenario("workload", channel, 11)
+    start(s)
+    rates = [RATE_FAR[0], RATE_FAR[1], rate, RATE_FAR[3]]
+    s.configure(phase=7, rates=rates)
+    s.wait_state(pm.LOCKED, 8000)
+    s.wait_cw(2000)
+    s.window = True
+    s.traffic(2560)
+    s.window = False
+    s.drain()
+    assert s.model.active["prim"] == (2, 7), s.model.active
+    return s
+
+
+def case_orders():
+    channel = Channel(12, marker_offset=500)
+    s = Scenario("orders", channel, 12)
+    start(s)
+    rates = [0, RATE_FAR[1], RATE_FAR[2], RATE_FAR[3]]
+    s.configure(phase=29, order=1, rates=rates)
+    s.read(pm.ORDER, 1)
+    s.wait_state(pm.LOCKED, 12000)
+    s.wait_cw(3000)
+    s.traffic(200)
+    rates = [RATE_FAR[0], 0, RATE_FAR[2], RATE_FAR[3]]
+    s.configure(phase=66, order=2, rates=rates)
+    s.read(pm.ORDER, 2)
+    s.wait_state(pm.LOCKED, 24000)
+    s.wait_cw(6000)
+    s.traffic(200)
+    rates = [RATE_FAR[0], RATE_FAR[1], RATE_FAR[2], 0]
+    s.configure(phase=150, order=3, rates=rates)
+    s.read(pm.ORDER, 3)
+    s.wait_log("switch", 14000)
+    s.traffic(600)
+    s.drain()
+    assert s.model.active["prim"] == (3, 150), s.model.active
+    return s
+
+
+def slip_cases(m):
+    """Every slip that can touch a data-beat boundary: a -1 slip re-sampling the
+    first or last position of data beat j, a +1 slip skipping the first position
+    of data beat j or the last of data beat 0, and the inhibited +1 slips."""
+    cases = set()
+    for j in range(m // 16):
+        cases.add((m, -1, 16 * j))
+        cases.add((m, -1, 16 * j + 15))
+        cases.add((m, 1, 16 * j))
+        if j:
+            cases.add((m, 0, 16 * j + 15))
+    cases.add((m, 1, 15))
+    return cases
+
+
+def covered(coverage):
+    """A +1 slip at the first position of data beat j counts as covered when it
+    was taken or was inhibited for the secondary, one phase later."""
+    result = set(coverage)
+    for m, slip, position in coverage:
+        if slip == 0 and position % 16 == 0:
+            result.add((m, 1, position))
+    return result
+
+
+def case_slips():
+    channel = Channel(13, marker_offset=40)
+    s = Scenario("slips", channel, 13)
+    s.slip_coverage = set()
+    start(s)
+    plans = [(0, 0x5EB851, 1, 3), (0, -0x4CCCCD, 2, 17), (3, 0x61C8F4, 0, 101), (3, -0x451EB8, 3, 40)]
+    for order, rate, winner, phase in plans:
+        rates = [RATE_FAR[h] for h in range(4)]
+        rates[winner] = rate
+        channel.rate = rate
+        s.configure(phase=phase, order=order, rates=rates)
+        s.wait_log("switch", 16000, gap=0.15)
+        s.traffic(1600 if order == 0 else 2400, gap=0.15)
+        assert s.model.active["prim"] == (winner, phase), (order, s.model.active)
+    s.drain()
+    for m in (16, 128):
+        wanted = slip_cases(m)
+        missing = wanted - covered(s.slip_coverage)
+        s.notes.append(f"M = {m}: {len(wanted) - len(missing)} of {len(wanted)} slip cases at "
+                       f"data-beat boundaries, missing {sorted(p for _, _, p in missing)}")
+        assert all(slip == 1 and position % 16 == 0 for _, slip, position in missing), missing
+    s.notes.append(f"inhibited +1 slips {sum(t.inhibits for t in s.model.trackers)}")
+    return s
+
+
+def case_reset():
+    channel = Channel(14, marker_offset=200)
+    s = Scenario("reset", channel, 14)
+    start(s)
+    s.configure(phase=5, rates=[0, RATE_FAR[1], RATE_FAR[2], RATE_FAR[3]])
+    s.wait_state(pm.LOCKED, 8000)
+    s.wait_cw(2000)
+
+    # reset during a window pass, with a read just after
+    partition = s.model.partitions[0]
+    s.until(lambda: partition.pass_at is None and partition.words, 3000)
+    s.traffic(20)
+    s.reset(4, traffic=True)
+    s.realign_phase = 12
+    s.read(pm.STATUS, 0x51)
+    s.read(pm.STATUS, 0x52)
+    s.traffic(300)
+
+    # reset with slot beats right after it
+    s.reset(4, traffic=True)
+    s.realign_phase = 12
+    s.slot()
+    s.slot()
+    s.wait_state(pm.LOCKED, 8000)
+    s.wait_cw(2000)
+    s.traffic(40)
+    s.drain()
+    return s
+
+
+def case_restart():
+    channel = Channel(15, marker_offset=60)
+    s = Scenario("restart", channel, 15)
+    start(s)
+    s.configure(phase=9, window=12, rates=[RATE_FAR[0], 0, RATE_FAR[2], RATE_FAR[3]])
+    reports = lambda: len(s.events("report"))
+    s.until(lambda: reports() >= 8, 20000)
+    s.traffic(300)
+    s.read(pm.REPORT_PHASE, 1)
+
+    # cut a report in progress with the restart
+    partition = s.model.partitions[1]
+    s.until(lambda: partition.words and min(partition.words) <= s.cycle + 6, 3000)
+    rates = [RATE_FAR[0], RATE_FAR[1], 0, RATE_FAR[3]]
+    s.write(pm.ORDER, 3)
+    s.slot()
+    s.write(pm.WINDOW, 2)
+    s.write(pm.RATE0 + 1, rate_field(RATE_FAR[1]))
+    s.write(pm.RATE0 + 2, 0)
+    s.idle(1)
+    channel.set_order(3)
+    s.realign_phase = 120
+    s.read(pm.STATUS, 2)
+    first = len(s.events("report"))
+    s.wait_log("switch", 24000)
+    s.traffic(400)
+    s.drain()
+    assert s.model.active["prim"] == (2, 120), s.model.active
+    s.notes.append(f"reports after restart before the pick: {len(s.events('report')) - first}")
+    return s
+
+
+def case_energy():
+    channel = Channel(16, rate=SATURATING_RATE, frame=4096)
+    channel.all_fifteen = True
+    s = Scenario("energy", channel, 16)
+    start(s)
+    s.configure(phase=0, frame=4096, window=2,
+                rates=[SATURATING_RATE, RATE_FAR[1], -0x2AAAAB, 0])
+    s.until(lambda: len(s.events("report")) >= 4, 14000)
+    s.traffic(4)
+    for h in range(4):
+        s.read(pm.REPORT_E0 + h, h)
+    s.read(pm.REPORT_PHASE, 9)
+    s.traffic(40)
+    s.drain()
+    hits = max(p.max_hits for p in s.model.partitions)
+    saturated = s.model.partitions[0].saturated
+    energy = max(entry[3]["best_e"] for entry in s.events("report"))
+    s.notes.append(f"most hits of one bin in a frame {hits}, saturated bins in partition 0 "
+                   f"{saturated}, largest best energy {energy}")
+    assert saturated > 0
+    assert energy > 1 << 16
+    return s
+
+
+def case_takeover():
+    channel = Channel(17, order=1, marker_offset=700, pulse_mean=8.0, background=0.01)
+    channel.data_positions = list(range(31))
+    channel.prepulse = 0.1
+    s = Scenario("takeover", channel, 17)
+    start(s)
+    s.configure(phase=20, order=1, rates=[RATE_FAR[0], RATE_FAR[1], RATE_FAR[2], 0], lock=48)
+    s.wait_log("takeover", 16000)
+    s.wait_state(pm.LOCKED, 12000)
+    s.wait_cw(3000)
+
+    # phase jump: lock is lost and a far winner is picked while beats flow
+    partition = s.model.partitions[3]
+    s.until(lambda: partition.pass_at is None and partition.words, 3000)
+    s.until(lambda: not partition.words, 1000)
+    channel.steps[channel.beats + 4] = 13
+    s.wait_log("lock lost", 4000)
+    first = s.events("pick")[0][2]
+    pick = s.wait_log("pick", 6000)
+    s.wait_log("switch", 200)
+    s.traffic(300)
+    s.drain()
+    assert pick[2]["prim"][1] != first["prim"][1], (first, pick)
+    return s
+
+
+def case_fold():
+    channel = Channel(18, marker_offset=333, background=0.05)
+    channel.full_count = True
+    s = Scenario("fold", channel, 18)
+    start(s)
+    s.configure(phase=14, fold=16, shift=4, rates=[RATE_FAR[0], RATE_FAR[1], 0, RATE_FAR[3]], acq=100)
+    s.wait_state(pm.LOCKED, 26000)
+    s.read(pm.PEAKS, 1)
+    s.read(pm.OFFSET, 2)
+    s.wait_cw(3000)
+    peak_full = s.model.peaks[0]
+
+    channel.full_count = False
+    channel.weak = True
+    channel.background = 0.01
+    s.configure(phase=3, fold=16, shift=0, rates=[0, RATE_FAR[1], RATE_FAR[2], RATE_FAR[3]], acq=100)
+    s.wait_state(pm.LOCKED, 26000)
+    s.read(pm.PEAKS, 3)
+    s.read(pm.OFFSET, 4)
+    s.wait_cw(3000)
+    s.traffic(20)
+    s.drain()
+    s.notes.append(f"peak with full counts {peak_full}, peak of the weak marker {s.model.peaks[0]}, "
+                   f"largest fold sum {s.model.fold.max_sum}")
+    return s
+
+
+def case_frame4096():
+    channel = Channel(19, frame=4096, marker_offset=4070)
+    s = Scenario("frame4096", channel, 19)
+    start(s)
+    s.configure(phase=18, frame=4096, rates=[RATE_FAR[0], 0, RATE_FAR[2], RATE_FAR[3]])
+    s.read(pm.FRAME_LEN, 1)
+    s.wait_state(pm.LOCKED, 16000)
+    s.read(pm.OFFSET, 2)
+    s.wait_cw(7000)
+    s.traffic(40)
+    s.drain()
+    return s
+
+
+def case_wrap1025():
+    channel = Channel(20, frame=1025, marker_offset=1009)
+    s = Scenario("wrap1025", channel, 20)
+    start(s)
+    s.configure(phase=11, frame=1025, fold=2, rates=[RATE_FAR[0], RATE_FAR[1], RATE_FAR[2], 0x012345])
+    channel.rate = 0x012345
+    s.wait_state(pm.LOCKED, 8000)
+    s.wait_cw(2000)
+    s.wait_cw(2000)
+    s.traffic(20)
+    s.drain()
+    return s
+
+
+def case_control():
+    channel = Channel(21, marker_offset=640)
+    s = Scenario("control", channel, 21)
+    start(s)
+    s.configure(phase=2, rates=[RATE_FAR[0], 0, RATE_FAR[2], RATE_FAR[3]])
+    for address in list(range(0x00, 0x0C)) + [0x0C, 0x10, 0x11, 0x12, 0x13, 0x14, 0x18, 0x19, 0xFF]:
+        s.read(address, 0x100 + address)
+    s.apply(valid=1, ctrl=1, data=pm.control_word(0, pm.ACQ_THRESH, 0, 7))
+    s.apply(valid=1, ctrl=1, data=pm.control_word(5, pm.ACQ_THRESH, 0, 7))
+    s.write(pm.STATUS, 0xFFFFFFFF)
+    s.read(pm.STATUS, 0x200)
+    s.wait_log("switch", 4000)
+
+    # control beats inside symbols while data beats flow
+    tag = 0x300
+    for _ in range(600):
+        choice = s.rng.random()
+        if choice < 0.08:
+            s.read(s.rng.choice([pm.STATUS, pm.OFFSET, pm.ACQ_THRESH, pm.REPORT_PHASE]), tag)
+            tag += 1
+        elif choice < 0.11:
+            s.write(pm.ACQ_THRESH, s.rng.randrange(1, 20))
+            s.read(pm.ACQ_THRESH, tag)
+            tag += 1
+        else:
+            s.slot()
+    s.write(pm.LOCK_THRESH, 2)
+    s.write(pm.ACQ_THRESH, 10)
+    s.read(pm.LOCK_THRESH, 0x400)
+
+    # a read while a status packet is pending
+    s.wait_state(pm.LOCKED, 6000)
+    s.until(lambda: s.model.status_pending is not None or 3 in [e for e in s.model.events.values()], 3000)
+    s.read(pm.STATUS, 0x500)
+    s.read(pm.OFFSET, 0x501)
+    s.wait_cw(2000)
+
+    # restart with a slot beat in the discard cycle and a read after it
+    s.write(pm.RESTART, 1)
+    s.slot()
+    s.read(pm.STATUS, 0x600)
+    s.traffic(30)
+    s.drain()
+    return s
+
+
+def case_lock():
+    channel = Channel(22, marker_offset=150)
+    s = Scenario("lock", channel, 22)
+    start(s)
+    rates = [RATE_FAR[0], RATE_FAR[1], RATE_FAR[2], 0]
+    s.configure(phase=19, rates=rates, lock=0)
+    s.wait_state(pm.LOCKED, 8000)
+    s.wait_cw(2000)
+    partition = s.model.partitions[3]
+
+    # one-slot steps of the phase, across the wrap between L-1 and 0
+    for step, phase in ((-1, 0), (1, 19)):
+        s.until(lambda: partition.pass_at is not None, 2000)
+        channel.steps[channel.beats + 40] = step
+        s.wait_log("track", 4000)
+        s.wait_log("switch", 200)
+        assert s.model.active["prim"] == (3, phase), s.model.active
+        assert s.model.state == pm.LOCKED
+        s.read(pm.STATUS, 0x10 + phase)
+        s.wait_cw(2000)
+
+    # a fade of one frame's marker drops lock, and a fresh pick folds again
+    s.write(pm.LOCK_THRESH, 40)
+    frame = channel.position // channel.length // channel.frame
+    channel.fade = {frame + 1}
+    s.wait_log("lock lost", 4000)
+    s.read(pm.STATUS, 0x30)
+    pick = s.wait_log("pick", 4000)
+    assert pick[2]["prim"] == (3, 19), pick
+    s.wait_state(pm.LOCKED, 4000)
+    s.wait_cw(2000)
+    s.traffic(20)
+    s.drain()
+    return s
+
+
+CASES = {
+    "workload": case_workload,
+    "orders": case_orders,
+    "slips": case_slips,
+    "reset": case_reset,
+    "restart": case_restart,
+    "energy": case_energy,
+    "takeover": case_takeover,
+    "fold": case_fold,
+    "frame4096": case_frame4096,
+    "wrap1025": case_wrap1025,
+    "control": case_control,
+    "lock": case_lock,
+}
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--case", action="append", help="case name (default: all)")
+    parser.add_argument("--out", default="tests/cases")
+    args = parser.parse_args()
+    total = 0
+    for name in args.case or list(CASES):
+        scenario = CASES[name]()
+        scenario.write_files(args.out)
+        total += scenario.cycle
+        notes = "; ".join(scenario.notes)
+        print(f"{name:10s} {scenario.cycle:7d} cycles {notes}")
+    print(f"total      {total:7d} cycles")
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,152 @@
+import argparse
+import os
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import ppm_model as pm  # noqa: E402
+
+NO_SOURCE = 0xFFFFFF
+
+
+def read_lines(path):
+    with open(path) as handle:
+        return [int(line, 16) for line in handle if line.strip() and not line.startswith("//")]
+
+
+def replay(stim):
+    """Runs the model on the stimulus; returns expected lines and per-cycle context."""
+    model = pm.PpmSync()
+    lines = []
+    context = []
+    epoch = 0
+    for word in stim:
+        if word >> 71 & 1:
+            break
+        restarts = sum(1 for entry in model.log if entry[1] == "restart")
+        rst_n = word >> 66 & 1
+        out = model.step(rst_n, word >> 64 & 1, word >> 65 & 1, word & ((1 << 64) - 1))
+        if not rst_n:
+            epoch += 1
+        context.append({"order": model.cfg.order, "frame": model.cfg.frame_len + 1,
+                        "epoch": epoch + restarts})
+        line = NO_SOURCE << 72
+        if out is not None:
+            if out.get("src") is not None:
+                line = out["src"] << 72
+            line |= (out.get("status", False) << 68) | (out["cw"] << 67) | (out["sym"] << 66)
+            line |= (out["ctrl"] << 65) | (out["valid"] << 64) | out["data"]
+        lines.append(line)
+    return lines, context
+
+
+def check_case(name, folder, corrupt):
+    stim = read_lines(os.path.join(folder, name + ".stim"))
+    expect = read_lines(os.path.join(folder, name + ".expect"))
+    errors = []
+    cycles = next(i for i, word in enumerate(stim) if word >> 71 & 1)
+    expect = expect[:cycles]
+
+    if corrupt:
+        beats = [i for i, line in enumerate(expect) if line >> 72 != NO_SOURCE]
+        victim = beats[len(beats) // 2]
+        expect[victim] += 1 << 72
+
+    # model reproduces the file
+    model_lines, context = replay(stim)
+    for t, (want, got) in enumerate(zip(expect, model_lines)):
+        if want != got and not (want >> 70 & 1):
+            errors.append(f"cycle {t}: file {want:024x} model {got:024x}")
+            break
+
+    # constant latency, at most one beat per source cycle
+    last_source = -1
+    for t, line in enumerate(expect):
+        source = line >> 72
+        if source == NO_SOURCE:
+            continue
+        if t - source != pm.LATENCY:
+            errors.append(f"cycle {t}: latency {t - source}")
+        if source <= last_source:
+            errors.append(f"cycle {t}: source cycle {source} not after {last_source}")
+        last_source = source
+
+    # whole symbols between out_sym flags, codeword starts a whole number of frames apart
+    beats_in_symbol = None
+    symbol_epoch = None
+    symbols_since_cw = None
+    for t, line in enumerate(expect):
+        if line >> 72 == NO_SOURCE:
+            continue
+        source = line >> 72
+        m = 16 << context[source]["order"]
+        epoch = context[source]["epoch"]
+        if epoch != symbol_epoch:
+            beats_in_symbol = None
+            symbols_since_cw = None
+            symbol_epoch = epoch
+        if line >> 66 & 1:
+            if beats_in_symbol is not None and beats_in_symbol != m // 16:
+                errors.append(f"cycle {t}: symbol of {16 * beats_in_symbol} data slots, M = {m}")
+            beats_in_symbol = 0
+            if symbols_since_cw is not None:
+                symbols_since_cw += 1
+        elif line >> 67 & 1:
+            errors.append(f"cycle {t}: out_cw without out_sym")
+        if line >> 67 & 1:
+            frame = context[source]["frame"]
+            if symbols_since_cw is not None and symbols_since_cw % frame:
+                errors.append(f"cycle {t}: codeword start {symbols_since_cw} symbols after the last")
+            symbols_since_cw = 0
+        if beats_in_symbol is not None:
+            beats_in_symbol += 1
+
+    # read responses five cycles after their requests
+    for t, word in enumerate(stim[:cycles]):
+        if word >> 64 & 7 != 0b011 or word >> 60 & 0xF != pm.OP_READ:
+            continue
+        if t + pm.LATENCY >= cycles:
+            continue
+        line = expect[t + pm.LATENCY]
+        same = (line >> 48 & 0xFFFFFF) == (word >> 32 & 0xFFFFFF) and line >> 60 & 0xF == 2
+        accepted = stim[t] >> 66 & 1 and t > 0 and stim[t - 1] >> 66 & 1
+        if accepted and (not same or not line >> 65 & 1):
+            errors.append(f"cycle {t}: read response missing at cycle {t + pm.LATENCY}")
+
+    # throughput window: every window cycle carries a slot beat, and the data
+    # beats sourced in it are M/L of them
+    window = [t for t, word in enumerate(stim[:cycles]) if word >> 70 & 1]
+    if window:
+        if any(stim[t] >> 64 & 7 != 0b101 for t in window):
+            errors.append("throughput window holds a cycle without a slot beat")
+        sources = {line >> 72 for line in expect if line >> 72 != NO_SOURCE}
+        data = sum(1 for t in window if t in sources)
+        m = 16 << context[window[0]]["order"]
+        share = data / len(window)
+        if abs(share - m / (m + m // 4)) > 0.01:
+            errors.append(f"throughput window: {share:.4f} data beats per slot beat")
+    return cycles, errors
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--cases", default="tests/cases")
+    parser.add_argument("--case", action="append")
+    parser.add_argument("--corrupt", action="store_true",
+                        help="shift the source cycle of one expected data beat; the check must fail")
+    args = parser.parse_args()
+    names = args.case or sorted(name[:-5] for name in os.listdir(args.cases) if name.endswith(".stim"))
+    failed = 0
+    for name in names:
+        cycles, errors = check_case(name, args.cases, args.corrupt)
+        status = "FAIL" if errors else "ok"
+        print(f"{name:10s} {cycles:7d} cycles {status}")
+        for error in errors[:5]:
+            print(f"    {error}")
+        failed += bool(errors)
+    print("MODEL CHECK " + ("FAIL" if failed else "PASS"))
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

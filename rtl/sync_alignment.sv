@@ -1,0 +1,297 @@
+// Active and pending alignments, switch test and data-beat completion at stage I.
+module sync_alignment (
+  input  logic                clk,
+  input  logic                rst_n,
+  input  logic                restart,
+  input  logic                accept,                 // slot beat accepted this cycle
+  input  logic [1:0]          order,
+  input  logic [3:0][1:0]     slip,
+  input  logic [3:0][1:0]     previous_slip,
+  input  logic                acquire_load,
+  input  logic [1:0][1:0]     acquire_hypothesis,     // index 0 primary, 1 secondary
+  input  logic [1:0][7:0]     acquire_phase,
+  input  logic [1:0][9:0]     acquire_relative,       // for the base after this cycle
+  input  logic                takeover_load,
+  input  logic                track_load,
+  input  logic                track_up,               // new primary phase is one slot later
+  output logic [3:0]          inhibit,
+  output logic                switch_now,
+  output logic                active_valid,
+  output logic [1:0][1:0]     active_hypothesis,
+  output logic [1:0][7:0]     active_phase,
+  output logic                pending_valid,
+  output logic                pending_track,
+  output logic [1:0]          beat_valid,
+  output logic [1:0][2:0]     beat_index,
+  output logic [1:0]          beat_last,
+  output logic [1:0][4:0]     beat_current_shift,     // d + 1
+  output logic [1:0][4:0]     beat_previous_shift,
+  output logic                beat_start,
+  output logic                beat_clear
+);
+
+  // Relative positions are kept in [-G, M - 1]: guard positions of the
+  // symbol before are negative, so a beat's window needs no wrap.
+  typedef logic signed [9:0] relative_t;
+
+  typedef struct packed {
+    logic       complete;
+    logic [2:0] index;
+    logic       last;
+    logic [4:0] current_shift;
+    logic [4:0] previous_shift;
+  } completion_t;
+
+  // ORDER
+  relative_t  data_length;
+  relative_t  symbol_length;
+  relative_t  guard_length;
+  logic [2:0] last_index;
+
+  assign data_length = relative_t'(16 << order);
+  assign symbol_length = relative_t'(20 << order);
+  assign guard_length = relative_t'(4 << order);
+  assign last_index = 3'((1 << order) - 1);
+
+  function automatic relative_t slip_value(input logic [1:0] code);
+    return relative_t'($signed(code));
+  endfunction
+
+  function automatic relative_t advanced(input relative_t position, input logic [1:0] code);
+    relative_t sum;
+    sum = position + 10'sd16 + slip_value(code);
+    if (sum >= data_length) begin
+      return sum - symbol_length;
+    end
+    return sum;
+  endfunction
+
+  // The next beat would start on the last slot of a data beat that is not
+  // the symbol's last, so a +1 slip would complete two data beats at once.
+  function automatic logic blocks_up(input relative_t position, input logic [1:0] code);
+    relative_t sum;
+    sum = position + 10'sd16 + slip_value(code);
+    return sum >= 0 && sum[3:0] == 4'hF && sum < data_length - 10'sd16;
+  endfunction
+
+  function automatic completion_t completion(input relative_t position, input logic [1:0] code,
+                                             input logic [1:0] previous_code);
+    completion_t result;
+    relative_t   last_owned;
+    relative_t   offset;
+    logic        full;
+
+    last_owned = position + slip_value(code);
+    full = last_owned >= data_length;
+    result.complete = last_owned >= 0 && (full || !(code == 2'b11 && last_owned[3:0] == 4'hF));
+    result.index = full ? last_index : last_owned[6:4];
+    result.last = result.index == last_index;
+    offset = full ? 10'sd15 : relative_t'({6'd0, last_owned[3:0]}) - slip_value(code);
+    result.current_shift = 5'(offset + 10'sd1);
+    result.previous_shift = 5'(10'sd16 + slip_value(previous_code) - offset);
+    return result;
+  endfunction
+
+  // STATE
+  logic [1:0][1:0] pending_hypothesis;
+  logic [1:0][7:0] pending_phase;
+  relative_t active_relative [2];
+  relative_t pending_relative [2];
+  logic      armed;
+  logic      last_switch_track;
+  logic [1:0] synced;
+
+  // INHIBIT
+  // Each alignment is tested for all three slips of its tracker, so the slip
+  // register only selects at the end.
+  logic [2:0] active_blocks [2];
+  logic [2:0] pending_blocks [2];
+
+  always_comb begin
+    for (int slot = 0; slot < 2; slot++) begin
+      active_blocks[slot] = {blocks_up(active_relative[slot], 2'b01),
+                             blocks_up(active_relative[slot], 2'b00),
+                             blocks_up(active_relative[slot], 2'b11)};
+      pending_blocks[slot] = {blocks_up(pending_relative[slot], 2'b01),
+                              blocks_up(pending_relative[slot], 2'b00),
+                              blocks_up(pending_relative[slot], 2'b11)};
+    end
+  end
+
+  always_comb begin
+    for (int tracker = 0; tracker < 4; tracker++) begin
+      logic [1:0] select;
+      select = slip[tracker] == 2'b01 ? 2'd2 : slip[tracker] == 2'b11 ? 2'd0 : 2'd1;
+      inhibit[tracker] = 1'b0;
+      for (int slot = 0; slot < 2; slot++) begin
+        if (active_valid && active_hypothesis[slot] == 2'(tracker) && active_blocks[slot][select]) begin
+          inhibit[tracker] = 1'b1;
+        end
+        if (pending_valid && pending_hypothesis[slot] == 2'(tracker) && pending_blocks[slot][select]) begin
+          inhibit[tracker] = 1'b1;
+        end
+      end
+    end
+  end
+
+  // SWITCH TEST
+  assign switch_now = accept && pending_valid && armed && (!active_valid || active_relative[0] <= 0);
+
+  // COMPLETION
+  completion_t active_completion [2];
+  completion_t pending_completion [2];
+  completion_t used [2];
+  logic [1:0]  synced_now;
+  logic [1:0]  send;
+
+  always_comb begin
+    for (int slot = 0; slot < 2; slot++) begin
+      active_completion[slot] = completion(active_relative[slot], slip[active_hypothesis[slot]],
+                                           previous_slip[active_hypothesis[slot]]);
+      pending_completion[slot] = completion(pending_relative[slot], slip[pending_hypothesis[slot]],
+                                            previous_slip[pending_hypothesis[slot]]);
+      used[slot] = switch_now ? pending_completion[slot] : active_completion[slot];
+      synced_now[slot] = synced[slot] && !switch_now;
+      send[slot] = accept && (active_valid || switch_now) && used[slot].complete
+                   && (used[slot].index == 3'd0 || synced_now[slot]);
+    end
+  end
+
+  // NEXT ALIGNMENTS
+  logic       active_valid_next;
+  logic [1:0][1:0] active_hypothesis_next;
+  logic [1:0][7:0] active_phase_next;
+  relative_t  active_relative_next [2];
+  relative_t  pending_relative_step [2];
+  logic [7:0] track_phase;
+  relative_t  track_relative;
+
+  always_comb begin
+    for (int slot = 0; slot < 2; slot++) begin
+      pending_relative_step[slot] = accept ? advanced(pending_relative[slot], slip[pending_hypothesis[slot]])
+                                           : pending_relative[slot];
+    end
+    if (switch_now) begin
+      active_valid_next = 1'b1;
+      active_hypothesis_next = pending_hypothesis;
+      active_phase_next = pending_phase;
+      active_relative_next = pending_relative_step;
+    end else begin
+      active_valid_next = active_valid;
+      active_hypothesis_next = active_hypothesis;
+      active_phase_next = active_phase;
+      for (int slot = 0; slot < 2; slot++) begin
+        active_relative_next[slot] = accept ? advanced(active_relative[slot], slip[active_hypothesis[slot]])
+                                            : active_relative[slot];
+      end
+    end
+  end
+
+  // One slot later in phase is one slot earlier in relative position.
+  always_comb begin
+    if (track_up) begin
+      track_phase = (10'(active_phase_next[0]) + 10'd1 == 10'(symbol_length)) ? 8'd0 : active_phase_next[0] + 8'd1;
+      track_relative = (active_relative_next[0] - 10'sd1 < -guard_length) ? active_relative_next[0] - 10'sd1 + symbol_length
+                                                                          : active_relative_next[0] - 10'sd1;
+    end else begin
+      track_phase = (active_phase_next[0] == 8'd0) ? 8'(symbol_length - 10'sd1) : active_phase_next[0] - 8'd1;
+      track_relative = (active_relative_next[0] + 10'sd1 >= data_length) ? active_relative_next[0] + 10'sd1 - symbol_length
+                                                                         : active_relative_next[0] + 10'sd1;
+    end
+  end
+
+  // ALIGNMENT REGISTERS
+  always_ff @(posedge clk) begin
+    if (!rst_n || restart) begin
+      active_valid <= 1'b0;
+      pending_valid <= 1'b0;
+      pending_track <= 1'b0;
+      armed <= 1'b0;
+      last_switch_track <= 1'b0;
+    end else begin
+      active_valid <= active_valid_next;
+      if (switch_now) begin
+        last_switch_track <= pending_track;
+      end
+      if (acquire_load || takeover_load) begin
+        pending_valid <= 1'b1;
+        pending_track <= 1'b0;
+        armed <= 1'b0;
+      end else if (track_load) begin
+        pending_valid <= 1'b1;
+        pending_track <= 1'b1;
+        armed <= 1'b0;
+      end else if (switch_now) begin
+        pending_valid <= 1'b0;
+        armed <= 1'b0;
+      end else if (accept && pending_valid) begin
+        armed <= 1'b1;
+      end
+    end
+  end
+
+  // The active pair reads as 0 after a reset or restart.
+  always_ff @(posedge clk) begin
+    if (!rst_n || restart) begin
+      active_hypothesis <= '0;
+      active_phase <= '0;
+    end else begin
+      active_hypothesis <= active_hypothesis_next;
+      active_phase <= active_phase_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    active_relative <= active_relative_next;
+    if (acquire_load) begin
+      pending_hypothesis <= acquire_hypothesis;
+      pending_phase <= acquire_phase;
+      pending_relative[0] <= relative_t'(acquire_relative[0]);
+      pending_relative[1] <= relative_t'(acquire_relative[1]);
+    end else if (takeover_load) begin
+      pending_hypothesis <= {active_hypothesis_next[0], active_hypothesis_next[1]};
+      pending_phase <= {active_phase_next[0], active_phase_next[1]};
+      pending_relative[0] <= active_relative_next[1];
+      pending_relative[1] <= active_relative_next[0];
+    end else if (track_load) begin
+      pending_hypothesis <= active_hypothesis_next;
+      pending_phase <= {active_phase_next[1], track_phase};
+      pending_relative[0] <= track_relative;
+      pending_relative[1] <= active_relative_next[1];
+    end else begin
+      pending_relative <= pending_relative_step;
+    end
+  end
+
+  // SYMBOL START WAIT
+  always_ff @(posedge clk) begin
+    if (!rst_n || restart) begin
+      synced <= 2'b00;
+    end else if (accept) begin
+      synced <= send | synced_now;
+    end
+  end
+
+  // STAGE I CONTROLS
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_valid <= 2'b00;
+      beat_start <= 1'b0;
+      beat_clear <= 1'b0;
+    end else begin
+      beat_valid <= send;
+      beat_start <= send[0] && !synced_now[0] && (switch_now ? !pending_track : !last_switch_track);
+      beat_clear <= switch_now && !pending_track;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int slot = 0; slot < 2; slot++) begin
+      beat_index[slot] <= used[slot].index;
+      beat_last[slot] <= used[slot].last;
+      beat_current_shift[slot] <= used[slot].current_shift;
+      beat_previous_shift[slot] <= used[slot].previous_shift;
+    end
+  end
+
+endmodule
