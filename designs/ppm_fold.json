@@ -30,6 +30,7 @@
   "bench": {
     "top": "ppm_sync_tb",
     "files": [
+      "tb/models/fakeram7_256x256.sv",
       "rtl/sram_256x256.sv",
       "rtl/sync_aligner.sv",
       "rtl/sync_alignment.sv",

@@ -44,7 +44,8 @@ module fold_frame_control
   end
 
   // DUMP SCHEDULE
-  // The frame end beat is in the pin registers in cycle c+1, so group g is dumped in cycle c+3+g.
+  // The frame end beat reaches the pin registers in cycle c+1, and group g is dumped at the
+  // end of cycle c+3+g.
   logic frame_end_q;
 
   always_ff @(posedge clk) begin
@@ -121,7 +122,7 @@ module fold_frame_control
   end
 
   // REPORT WORDS
-  // The output register loads one cycle ahead, so word 0 is on the pins in cycle c+512.
+  // The output register loads one cycle ahead to put word 0 on the pins in cycle c+512.
   logic                     report_window;
   logic [2:0]               word_index;
   logic [15:0]              word;

@@ -88,7 +88,7 @@ module fold_guard_search
 
   // WINDOW ENERGY
   // The accumulator is split in two halves, and the upper half adds the carry of the lower
-  // half one cycle later, so that a sample can arrive in every cycle.
+  // half one cycle later. A sample can then arrive in every cycle.
   localparam int LOW_W = 13;
   localparam int HIGH_W = ENERGY_W - LOW_W;
 
@@ -137,7 +137,7 @@ module fold_guard_search
   assign energy = {energy_high, energy_low_aligned};
 
   // LEAST AND SECOND LEAST
-  // Keys compare energy first and phase second, so ties go to the lower phase although
+  // Keys compare energy first and phase second. Ties then go to the lower phase, although
   // the phases arrive starting from G.
   logic [BASE_W-1:0]            phase;
   logic [ENERGY_W+BASE_W-1:0]   key;

@@ -32,14 +32,14 @@ module fold_window_sequencer
   assign total_chunks = lap_chunks + CHUNK_W'((guard_length + 8'd6) >> 3);
 
   // STEP PERIOD
-  // A chunk takes at least eight cycles, so the serializer has drained before the next one.
+  // A chunk takes at least eight cycles to let the serializer drain before the next one.
   logic [3:0] step_period;
 
   assign step_period = (window > 4'd8) ? window : 4'd8;
 
   // SEQUENCE STATE
-  // The read address steps back one frame (GROUPS words) per read, so it wraps below the
-  // ring's first frame exactly when it is below GROUPS.
+  // The read address steps back one frame (GROUPS words) per read. It wraps to the ring's
+  // last frame when it is below GROUPS, which is when it lies in the first frame.
   logic                 reading;
   logic [CHUNK_W-1:0]   chunk;
   logic [CHUNK_W-1:0]   group;
@@ -115,7 +115,8 @@ module fold_window_sequencer
   end
 
   // TAG PIPELINE
-  // Address register, macro read and read data register: the data is summed three cycles later.
+  // A request is summed three cycles after it is issued, behind the address register, the
+  // macro and the read data register.
   logic [2:0]               valid_pipe;
   logic [2:0]               first_pipe;
   logic [2:0]               last_pipe;

@@ -151,25 +151,77 @@ module ppm_sync
 
   assign scan_thread[0] = scan_in;
 
-  for (genvar hypothesis = 0; hypothesis < 4; hypothesis++) begin : g_fold
-    ppm_fold u_fold (
-      .clk            (clk),
-      .rst_n          (rst_q),
-      .slot_valid     (input_slot),
-      .slot_wrap      (input_wrap[hypothesis]),
-      .slot_base      (input_base[hypothesis]),
-      .slot_data      (input_data),
-      .cfg_order      (order),
-      .cfg_frame_syms (frame_length),
-      .cfg_window     (window),
-      .cfg_restart    (partition_restart),
-      .scan_en        (scan_en),
-      .scan_in        (scan_thread[hypothesis]),
-      .rep_valid      (rep_valid[hypothesis]),
-      .rep_data       (rep_data[hypothesis]),
-      .scan_out       (scan_thread[hypothesis + 1])
-    );
-  end
+  ppm_fold u_fold0 (
+    .clk            (clk),
+    .rst_n          (rst_q),
+    .slot_valid     (input_slot),
+    .slot_wrap      (input_wrap[0]),
+    .slot_base      (input_base[0]),
+    .slot_data      (input_data),
+    .cfg_order      (order),
+    .cfg_frame_syms (frame_length),
+    .cfg_window     (window),
+    .cfg_restart    (partition_restart),
+    .scan_en        (scan_en),
+    .scan_in        (scan_thread[0]),
+    .rep_valid      (rep_valid[0]),
+    .rep_data       (rep_data[0]),
+    .scan_out       (scan_thread[1])
+  );
+
+  ppm_fold u_fold1 (
+    .clk            (clk),
+    .rst_n          (rst_q),
+    .slot_valid     (input_slot),
+    .slot_wrap      (input_wrap[1]),
+    .slot_base      (input_base[1]),
+    .slot_data      (input_data),
+    .cfg_order      (order),
+    .cfg_frame_syms (frame_length),
+    .cfg_window     (window),
+    .cfg_restart    (partition_restart),
+    .scan_en        (scan_en),
+    .scan_in        (scan_thread[1]),
+    .rep_valid      (rep_valid[1]),
+    .rep_data       (rep_data[1]),
+    .scan_out       (scan_thread[2])
+  );
+
+  ppm_fold u_fold2 (
+    .clk            (clk),
+    .rst_n          (rst_q),
+    .slot_valid     (input_slot),
+    .slot_wrap      (input_wrap[2]),
+    .slot_base      (input_base[2]),
+    .slot_data      (input_data),
+    .cfg_order      (order),
+    .cfg_frame_syms (frame_length),
+    .cfg_window     (window),
+    .cfg_restart    (partition_restart),
+    .scan_en        (scan_en),
+    .scan_in        (scan_thread[2]),
+    .rep_valid      (rep_valid[2]),
+    .rep_data       (rep_data[2]),
+    .scan_out       (scan_thread[3])
+  );
+
+  ppm_fold u_fold3 (
+    .clk            (clk),
+    .rst_n          (rst_q),
+    .slot_valid     (input_slot),
+    .slot_wrap      (input_wrap[3]),
+    .slot_base      (input_base[3]),
+    .slot_data      (input_data),
+    .cfg_order      (order),
+    .cfg_frame_syms (frame_length),
+    .cfg_window     (window),
+    .cfg_restart    (partition_restart),
+    .scan_en        (scan_en),
+    .scan_in        (scan_thread[3]),
+    .rep_valid      (rep_valid[3]),
+    .rep_data       (rep_data[3]),
+    .scan_out       (scan_thread[4])
+  );
 
   // Chains are stitched after placement.
   assign scan_out = '0;

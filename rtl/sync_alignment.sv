@@ -24,8 +24,8 @@ module sync_alignment (
   output logic [1:0]          beat_valid,
   output logic [1:0][2:0]     beat_index,
   output logic [1:0]          beat_last,
-  output logic [1:0][4:0]     beat_current_shift,     // d + 1
-  output logic [1:0][4:0]     beat_previous_shift,
+  output logic [1:0][4:0]     beat_current_shift,     // data lane i takes current lane i + 1 - shift
+  output logic [1:0][4:0]     beat_previous_shift,    // data lane i takes previous lane i + shift
   output logic                beat_start,
   output logic                beat_clear
 );
@@ -57,13 +57,30 @@ module sync_alignment (
     return relative_t'($signed(code));
   endfunction
 
+  // The three steps are formed in parallel and the slip only selects, so a
+  // late slip or accept does not start an adder chain.
   function automatic relative_t advanced(input relative_t position, input logic [1:0] code);
-    relative_t sum;
-    sum = position + 10'sd16 + slip_value(code);
-    if (sum >= data_length) begin
-      return sum - symbol_length;
+    relative_t stepped [3];
+    for (int step = 0; step < 3; step++) begin
+      if (position >= data_length - relative_t'(15 + step)) begin
+        stepped[step] = position + relative_t'(15 + step) - symbol_length;
+      end else begin
+        stepped[step] = position + relative_t'(15 + step);
+      end
     end
-    return sum;
+    case (code)
+      2'b01: return stepped[2];
+      2'b11: return stepped[0];
+      default: return stepped[1];
+    endcase
+  endfunction
+
+  // One slot later in phase is one slot earlier in relative position.
+  function automatic relative_t moved(input relative_t position, input logic up);
+    if (up) begin
+      return (position - 10'sd1 < -guard_length) ? position - 10'sd1 + symbol_length : position - 10'sd1;
+    end
+    return (position + 10'sd1 >= data_length) ? position + 10'sd1 - symbol_length : position + 10'sd1;
   endfunction
 
   // The next beat would start on the last slot of a data beat that is not
@@ -162,6 +179,7 @@ module sync_alignment (
   logic [1:0][1:0] active_hypothesis_next;
   logic [1:0][7:0] active_phase_next;
   relative_t  active_relative_next [2];
+  relative_t  active_relative_step [2];
   relative_t  pending_relative_step [2];
   logic [7:0] track_phase;
   relative_t  track_relative;
@@ -180,23 +198,28 @@ module sync_alignment (
       active_valid_next = active_valid;
       active_hypothesis_next = active_hypothesis;
       active_phase_next = active_phase;
-      for (int slot = 0; slot < 2; slot++) begin
-        active_relative_next[slot] = accept ? advanced(active_relative[slot], slip[active_hypothesis[slot]])
-                                            : active_relative[slot];
-      end
+      active_relative_next = active_relative_step;
     end
   end
 
-  // One slot later in phase is one slot earlier in relative position.
+  // Takeover and tracking loads start from the active pair as registered,
+  // because neither can meet a switch: takeover comes in FOLD with nothing
+  // pending, and a track request comes a frame after the last switch.
+  relative_t track_relative_hold;
+  relative_t track_relative_step;
+
   always_comb begin
+    for (int slot = 0; slot < 2; slot++) begin
+      active_relative_step[slot] = accept ? advanced(active_relative[slot], slip[active_hypothesis[slot]])
+                                          : active_relative[slot];
+    end
+    track_relative_hold = moved(active_relative[0], track_up);
+    track_relative_step = moved(advanced(active_relative[0], slip[active_hypothesis[0]]), track_up);
+    track_relative = accept ? track_relative_step : track_relative_hold;
     if (track_up) begin
-      track_phase = (10'(active_phase_next[0]) + 10'd1 == 10'(symbol_length)) ? 8'd0 : active_phase_next[0] + 8'd1;
-      track_relative = (active_relative_next[0] - 10'sd1 < -guard_length) ? active_relative_next[0] - 10'sd1 + symbol_length
-                                                                          : active_relative_next[0] - 10'sd1;
+      track_phase = (10'(active_phase[0]) + 10'd1 == symbol_length) ? 8'd0 : active_phase[0] + 8'd1;
     end else begin
-      track_phase = (active_phase_next[0] == 8'd0) ? 8'(symbol_length - 10'sd1) : active_phase_next[0] - 8'd1;
-      track_relative = (active_relative_next[0] + 10'sd1 >= data_length) ? active_relative_next[0] + 10'sd1 - symbol_length
-                                                                         : active_relative_next[0] + 10'sd1;
+      track_phase = (active_phase[0] == 8'd0) ? 8'(symbol_length - 10'sd1) : active_phase[0] - 8'd1;
     end
   end
 
@@ -249,15 +272,15 @@ module sync_alignment (
       pending_relative[0] <= relative_t'(acquire_relative[0]);
       pending_relative[1] <= relative_t'(acquire_relative[1]);
     end else if (takeover_load) begin
-      pending_hypothesis <= {active_hypothesis_next[0], active_hypothesis_next[1]};
-      pending_phase <= {active_phase_next[0], active_phase_next[1]};
-      pending_relative[0] <= active_relative_next[1];
-      pending_relative[1] <= active_relative_next[0];
+      pending_hypothesis <= {active_hypothesis[0], active_hypothesis[1]};
+      pending_phase <= {active_phase[0], active_phase[1]};
+      pending_relative[0] <= active_relative_step[1];
+      pending_relative[1] <= active_relative_step[0];
     end else if (track_load) begin
-      pending_hypothesis <= active_hypothesis_next;
-      pending_phase <= {active_phase_next[1], track_phase};
+      pending_hypothesis <= active_hypothesis;
+      pending_phase <= {active_phase[1], track_phase};
       pending_relative[0] <= track_relative;
-      pending_relative[1] <= active_relative_next[1];
+      pending_relative[1] <= active_relative_step[1];
     end else begin
       pending_relative <= pending_relative_step;
     end

@@ -52,13 +52,22 @@ module sync_picker (
   assign symbol_length = relative_t'(20 << order);
   assign guard_length = relative_t'(4 << order);
 
+  // The three steps are formed in parallel and the slip only selects, so a
+  // late slip or accept does not start an adder chain.
   function automatic relative_t advanced(input relative_t position, input logic [1:0] code);
-    relative_t sum;
-    sum = position + 10'sd16 + relative_t'($signed(code));
-    if (sum >= data_length) begin
-      return sum - symbol_length;
+    relative_t stepped [3];
+    for (int step = 0; step < 3; step++) begin
+      if (position >= data_length - relative_t'(15 + step)) begin
+        stepped[step] = position + relative_t'(15 + step) - symbol_length;
+      end else begin
+        stepped[step] = position + relative_t'(15 + step);
+      end
     end
-    return sum;
+    case (code)
+      2'b01: return stepped[2];
+      2'b11: return stepped[0];
+      default: return stepped[1];
+    endcase
   endfunction
 
   // Relative position of a phase against a tracker base, brought into [-G, M - 1].
@@ -93,17 +102,20 @@ module sync_picker (
 
   // CANDIDATES
   // Each relative position is for the base of the next cycle, and the merge
-  // stage steps it once more for the cycle after.
+  // stage steps it once more for the cycle after. Both the stepped and the
+  // held form are built from registers, so the late accept only selects.
   candidate_t candidate [4][2];
 
   always_comb begin
     for (int partition = 0; partition < 4; partition++) begin
       relative_t step;
-      step = accept ? 10'sd16 + relative_t'($signed(slip[partition])) : 10'sd0;
+      step = 10'sd16 + relative_t'($signed(slip[partition]));
       candidate[partition][0] = '{best_energy[partition], 2'(partition), 1'b0, best_phase[partition],
-                                  relative(base[partition], best_phase[partition], step)};
+                                  accept ? relative(base[partition], best_phase[partition], step)
+                                         : relative(base[partition], best_phase[partition], 10'sd0)};
       candidate[partition][1] = '{second_energy[partition], 2'(partition), 1'b1, second_phase[partition],
-                                  relative(base[partition], second_phase[partition], step)};
+                                  accept ? relative(base[partition], second_phase[partition], step)
+                                         : relative(base[partition], second_phase[partition], 10'sd0)};
     end
   end
 

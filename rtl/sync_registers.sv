@@ -51,7 +51,7 @@ module sync_registers
   logic [2:0]  fold_shift_value;
 
   always_comb begin
-    order_value = (value[1:0] > MAX_ORDER) ? MAX_ORDER : value[1:0];
+    order_value = (value[1:0] == 2'd3) ? MAX_ORDER : value[1:0];
     frame_length_value = (value[11:0] < 12'd1023) ? 12'd1023 : value[11:0];
     window_value = (value[3:0] == 4'd0) ? 4'd1 : (value[3:0] > 4'd12) ? 4'd12 : value[3:0];
     fold_count_value = (value[4:0] == 5'd0) ? 5'd1 : (value[4:0] > 5'd16) ? 5'd16 : value[4:0];

@@ -47,7 +47,7 @@ module sync_report (
   always_ff @(posedge clk) begin
     if (!rst_n || !word_valid) begin
       word_count <= 3'd0;
-    end else if (word_count != 3'd7) begin
+    end else begin
       word_count <= word_count + 3'd1;
     end
   end

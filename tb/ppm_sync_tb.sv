@@ -57,6 +57,8 @@ module ppm_sync_tb;
   // RESULTS
   int          mismatches;
   int          data_beats;
+  int          codeword_starts;
+  int          read_responses;
   int          measured_latency;
 
   // OUTPUT CYCLES
@@ -230,6 +232,8 @@ module ppm_sync_tb;
     end
 
     if (want_beat) begin
+      read_responses += int'(want.ctrl);
+      codeword_starts += int'(want.cw);
       if (seen != want) begin
         report_mismatch($sformatf("cycle %0d%s: expected %s, seen %s", cycle,
                                   want.ctrl ? "" : $sformatf(" (source %0d)", source), show(want), show(seen)));
@@ -365,15 +369,26 @@ module ppm_sync_tb;
 
   // THROUGHPUT FIGURES
   // Every accepted slot is accounted for over whole symbols as a delivered data slot or a dropped
-  // guard slot, after the primary tracker's slips. Both ends of the span are data beats 0 whose
-  // source beats have the same base, so the last sample of the first data beat sits in the same
-  // lane at both ends.
+  // guard slot, after the primary tracker's slips. The span runs from the source beat of one data
+  // beat 0 to that of a later one. The lane that holds the last sample of data beat 0 (0 to 16)
+  // differs between the two ends by the base difference, which must be unambiguous modulo L.
+  function automatic int packet_epoch(int packet);
+    return epoch_at[status_seen_cycle[packet] - LATENCY_CYCLES];
+  endfunction
+
   task automatic report_throughput();
     int window_cycles;
     int window_slots;
+    int start_packet;
     int primary;
+    int phase;
+    int limit;
     int first;
     int last;
+    int symbol_slots;
+    int lane_shift;
+    int candidate;
+    int solutions;
     int slots_span;
     int guard_span;
     int input_slots;
@@ -397,22 +412,63 @@ module ppm_sync_tb;
       stop_with_failure("the workload case delivered no symbols in its throughput window");
     end
 
-    // Primary hypothesis from the last status packet before the span
-    primary = -1;
-    first = 0;
+    // Primary alignment from the status packets
+    // The span starts under the last status packet before it, or under the first packet after it
+    // when a reset or restart came between. It ends at the last packet that still shows the same
+    // alignment, because a later switch is only seen at the next packet. A reset or restart ends it
+    // at once.
+    start_packet = -1;
     for (int packet = 0; packet < status_seen.size(); packet++) begin
-      if (status_seen_cycle[packet] < mark_source[first] + LATENCY_CYCLES && status_seen[packet].data[52]) begin
-        primary = status_seen[packet].data[51:50];
+      if (status_seen_cycle[packet] <= mark_source[0] + LATENCY_CYCLES) begin
+        start_packet = packet;
       end
     end
-    if (primary < 0) begin
-      stop_with_failure("no status packet with an active alignment before the throughput window");
+    if (start_packet < 0 || packet_epoch(start_packet) != epoch_at[mark_source[0]]) begin
+      start_packet++;
+    end
+    if (start_packet >= status_seen.size() || !status_seen[start_packet].data[52]) begin
+      stop_with_failure("no status packet with an active alignment at the throughput window");
+    end
+    primary = status_seen[start_packet].data[51:50];
+    phase = status_seen[start_packet].data[47:40];
+    first = 0;
+    while (first < window_symbols && mark_source[first] + LATENCY_CYCLES < status_seen_cycle[start_packet]) begin
+      first++;
+    end
+    limit = case_cycles;
+    for (int packet = start_packet + 1; packet < status_seen.size(); packet++) begin
+      if (packet_epoch(packet) != packet_epoch(start_packet)) begin
+        limit = status_seen_cycle[packet];
+        break;
+      end
+      if (!status_seen[packet].data[52] || status_seen[packet].data[51:50] != primary
+          || status_seen[packet].data[47:40] != phase) begin
+        limit = status_seen_cycle[packet - 1];
+        break;
+      end
     end
 
+    // Last span end with an unambiguous lane shift
+    if (first >= window_symbols) begin
+      stop_with_failure("no symbol starts after the first status packet of the throughput window");
+    end
+    symbol_slots = mark_slots[first];
     last = -1;
+    lane_shift = 0;
     for (int mark = first + 1; mark < window_symbols; mark++) begin
-      if (base_at[primary][mark_source[mark]] == base_at[primary][mark_source[first]]) begin
+      if (mark_source[mark] + LATENCY_CYCLES > limit || epoch_at[mark_source[mark]] != epoch_at[mark_source[first]]) begin
+        break;
+      end
+      candidate = (int'(base_at[primary][mark_source[mark]]) - int'(base_at[primary][mark_source[first]]) + symbol_slots) % symbol_slots;
+      solutions = 0;
+      for (int shift = -16; shift <= 16; shift++) begin
+        if ((shift + symbol_slots) % symbol_slots == candidate) begin
+          solutions++;
+        end
+      end
+      if (solutions == 1) begin
         last = mark;
+        lane_shift = (candidate > 16) ? candidate - symbol_slots : candidate;
       end
     end
     if (last < 0) begin
@@ -436,11 +492,12 @@ module ppm_sync_tb;
       end
     end
     output_slots = 16 * (mark_data_beats[last] - mark_data_beats[first]) + guard_span;
-    $display("throughput: %0d symbols from source cycle %0d to %0d on hypothesis %0d, %0d slots in with %0d net slips, %0d data and %0d guard slots out",
-             last - first, mark_source[first], mark_source[last], primary, input_slots, net_slips, output_slots - guard_span, guard_span);
-    if (output_slots != slots_span || input_slots + net_slips != slots_span) begin
-      report_mismatch($sformatf("throughput: %0d slots accepted with %0d net slips, %0d accounted at the output, %0d in the symbols",
-                                input_slots, net_slips, output_slots, slots_span));
+    $display("throughput: %0d symbols from source cycle %0d to %0d on hypothesis %0d, %0d slots in, %0d net slips, lane shift %0d, %0d data and %0d guard slots out",
+             last - first, mark_source[first], mark_source[last], primary, input_slots, net_slips, lane_shift,
+             output_slots - guard_span, guard_span);
+    if (output_slots != slots_span || input_slots + net_slips != slots_span + lane_shift) begin
+      report_mismatch($sformatf("throughput: %0d slots accepted with %0d net slips and lane shift %0d, %0d accounted at the output, %0d in the symbols",
+                                input_slots, net_slips, lane_shift, output_slots, slots_span));
     end
 
     $display("FIGURE slots_per_cycle %0.3f", real'(window_slots) / real'(window_cycles));
@@ -466,6 +523,8 @@ module ppm_sync_tb;
     stopped = 1'b0;
     mismatches = 0;
     data_beats = 0;
+    codeword_starts = 0;
+    read_responses = 0;
     measured_latency = -1;
     status_matched = 0;
     symbol_open = 1'b0;
@@ -545,7 +604,8 @@ module ppm_sync_tb;
       report_throughput();
     end
     $display("FIGURE cycles %0d", case_cycles);
-    $display("case %s: %0d data beats, %0d status packets, %0d mismatches", case_name, data_beats, status_seen.size(), mismatches);
+    $display("case %s: %0d data beats, %0d codeword starts, %0d read responses, %0d status packets, %0d mismatches",
+             case_name, data_beats, codeword_starts, read_responses, status_seen.size(), mismatches);
     if (mismatches != 0) begin
       $display("BENCH FAIL");
     end else begin
