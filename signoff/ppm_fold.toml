@@ -2,7 +2,7 @@ include = "signoff/ppm_fold.limits.toml"
 design = "designs/ppm_fold.json"
 
 [files]
-synth = "build/ppm_fold/synth.v"
+synth = "build/ppm_fold/1_synth.v"
 odb = "build/ppm_fold/final.odb"
 gds = "build/ppm_fold/final.gds"
 
@@ -23,3 +23,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after synthesis and the chains are stitched by location after placement"
+
+[[timing.port]]
+name = ["*"]                       # partition budgets, the same in all four placements
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4.0

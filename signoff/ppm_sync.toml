@@ -34,3 +34,21 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after synthesis and the chains are stitched by location after placement"
+
+[[timing.port]]
+name = ["rst_n", "scan_en", "scan_in*"]    # west edge, from the same abutting front-end as the slot stream
+input_ns = [0.0, 0.365]
+
+[[timing.port]]
+name = ["scan_out*"]                       # east edge, across the channel like the beats
+output_ns = [0.0, 0.455]
+
+[[timing.port]]
+name = ["in_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.365]
+
+[[timing.port]]
+name = ["out_*"]
+modes = ["shift"]
+output_ns = [0.0, 0.455]

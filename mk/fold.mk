@@ -1,0 +1,91 @@
+# SETTINGS
+FOLD_DIR := $(BUILD)/ppm_fold
+FOLD_LOGS := $(FOLD_DIR)/logs
+FOLD_CONFIG := flow/ppm_fold/config.tcl
+FOLD_JSON ?= designs/ppm_fold.json
+FOLD_THREADS := 6
+FOLD_RTL = $(shell $(PYTHON) -c 'import json, sys; print(*json.load(open(sys.argv[1]))["files"])' $(FOLD_JSON) 2>/dev/null)
+FOLD_ENV = set -o pipefail; FLOW_CONFIG=$(FOLD_CONFIG) DESIGN_JSON=$(FOLD_JSON) RESULTS=$(FOLD_DIR) \
+	REPORTS=$(FOLD_DIR)/reports THREADS=$(FOLD_THREADS) PYTHONPATH=$(ROOT)/scripts TMPDIR=/tmp
+FOLD_TIME = /usr/bin/time -f "elapsed %e s, peak %M kB"
+FOLD_OPENROAD = $(FOLD_TIME) openroad -no_init -threads $(FOLD_THREADS) -exit
+FOLD_ODB_PYTHON = $(FOLD_TIME) openroad -python -exit
+
+FOLD_SESSION := flow/common/open.tcl flow/common/libraries.tcl constraints/ppm_fold_func.sdc $(FOLD_CONFIG)
+FOLD_PYTHON_COMMON := scripts/flow_settings.py
+
+.PHONY: fold-synth fold-floorplan fold-gpl fold-place fold-check
+fold-synth: $(FOLD_DIR)/1_synth.v
+fold-floorplan: $(FOLD_DIR)/2_floorplan.odb
+fold-gpl: $(FOLD_DIR)/3_1_gpl.odb
+fold-place: $(FOLD_DIR)/3_place.odb
+
+# A stage runs again when the content of its inputs changes. Each stamp holds the hash of its inputs and
+# is rewritten only when that hash differs, so a new date alone starts nothing.
+define fold_stamp
+	@mkdir -p $(@D) $(FOLD_LOGS)
+	@sha256sum $(filter-out FORCE,$^) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+.DELETE_ON_ERROR:
+
+# SYNTHESIS
+$(FOLD_DIR)/synth.stamp: FORCE $(FOLD_JSON) $(FOLD_RTL) flow/common/synth.tcl flow/common/libraries.tcl $(FOLD_CONFIG)
+	$(fold_stamp)
+
+$(FOLD_DIR)/1_synth.v: $(FOLD_DIR)/synth.stamp
+	$(FOLD_ENV) $(FOLD_TIME) yosys -c flow/common/synth.tcl 2>&1 | tee $(FOLD_LOGS)/1_synth.log
+
+# FLOORPLAN
+$(FOLD_DIR)/floorplan.stamp: FORCE $(FOLD_DIR)/1_synth.v $(FOLD_SESSION) $(FOLD_PYTHON_COMMON) \
+		flow/common/link.tcl flow/common/grid.tcl flow/common/checks.tcl flow/ppm_fold/pdn.tcl \
+		scripts/flow_scan_swap.py scripts/fold_floorplan.py scripts/flow_taps.py scripts/fold_pins.py
+	$(fold_stamp)
+
+$(FOLD_DIR)/2_floorplan.odb: $(FOLD_DIR)/floorplan.stamp
+	$(FOLD_ENV) OUTPUT=$(FOLD_DIR)/2_1_link.odb $(FOLD_OPENROAD) flow/common/link.tcl 2>&1 | tee $(FOLD_LOGS)/2_1_link.log
+	$(FOLD_ENV) $(FOLD_ODB_PYTHON) scripts/flow_scan_swap.py $(FOLD_DIR)/2_1_link.odb $(FOLD_DIR)/2_2_scan.odb \
+		2>&1 | tee $(FOLD_LOGS)/2_2_scan.log
+	$(FOLD_ENV) $(FOLD_ODB_PYTHON) scripts/fold_floorplan.py $(FOLD_DIR)/2_2_scan.odb $(FOLD_DIR)/2_3_outline.odb \
+		2>&1 | tee $(FOLD_LOGS)/2_3_outline.log
+	$(FOLD_ENV) $(FOLD_ODB_PYTHON) scripts/flow_taps.py $(FOLD_DIR)/2_3_outline.odb $(FOLD_DIR)/2_4_taps.odb \
+		2>&1 | tee $(FOLD_LOGS)/2_4_taps.log
+	$(FOLD_ENV) INPUT=$(FOLD_DIR)/2_4_taps.odb OUTPUT=$(FOLD_DIR)/2_5_grid.odb $(FOLD_OPENROAD) flow/common/grid.tcl \
+		2>&1 | tee $(FOLD_LOGS)/2_5_grid.log
+	$(FOLD_ENV) $(FOLD_ODB_PYTHON) scripts/fold_pins.py $(FOLD_DIR)/2_5_grid.odb $@ 2>&1 | tee $(FOLD_LOGS)/2_6_pins.log
+	$(FOLD_ENV) INPUT=$@ CHECK_SETUP=0 $(FOLD_OPENROAD) flow/common/checks.tcl 2>&1 | tee $(FOLD_LOGS)/2_7_checks.log
+
+# GLOBAL PLACEMENT
+# This is the CI form. Chains are stitched by location on the global placement, and the checks then fail
+# on an unconstrained endpoint, an SDC name that matches nothing, an illegal macro or an unconnected supply pin.
+$(FOLD_DIR)/gpl.stamp: FORCE $(FOLD_DIR)/2_floorplan.odb $(FOLD_SESSION) $(FOLD_PYTHON_COMMON) \
+		flow/common/global_place.tcl scripts/flow_scan_stitch.py flow/common/checks.tcl
+	$(fold_stamp)
+
+$(FOLD_DIR)/3_1_gpl.odb: $(FOLD_DIR)/gpl.stamp
+	$(FOLD_ENV) INPUT=$(FOLD_DIR)/2_floorplan.odb OUTPUT=$(FOLD_DIR)/3_0_global.odb $(FOLD_OPENROAD) \
+		flow/common/global_place.tcl 2>&1 | tee $(FOLD_LOGS)/3_0_global.log
+	$(FOLD_ENV) $(FOLD_ODB_PYTHON) scripts/flow_scan_stitch.py $(FOLD_DIR)/3_0_global.odb $@ \
+		2>&1 | tee $(FOLD_LOGS)/3_1_stitch.log
+	$(FOLD_ENV) INPUT=$@ CHECK_SETUP=1 $(FOLD_OPENROAD) flow/common/checks.tcl 2>&1 | tee $(FOLD_LOGS)/3_1_checks.log
+
+# PLACEMENT
+$(FOLD_DIR)/place.stamp: FORCE $(FOLD_DIR)/3_1_gpl.odb $(FOLD_SESSION) $(FOLD_PYTHON_COMMON) \
+		scripts/fold_spares.py flow/common/repair.tcl flow/common/report.tcl scripts/check_fold_floorplan.py
+	$(fold_stamp)
+
+$(FOLD_DIR)/3_place.odb: $(FOLD_DIR)/place.stamp
+	$(FOLD_ENV) $(FOLD_ODB_PYTHON) scripts/fold_spares.py $(FOLD_DIR)/3_1_gpl.odb $(FOLD_DIR)/3_2_spares.odb \
+		2>&1 | tee $(FOLD_LOGS)/3_2_spares.log
+	$(FOLD_ENV) INPUT=$(FOLD_DIR)/3_2_spares.odb OUTPUT=$@ $(FOLD_OPENROAD) flow/common/repair.tcl \
+		2>&1 | tee $(FOLD_LOGS)/3_3_repair.log
+	$(FOLD_ENV) INPUT=$@ STAGE=3_place $(FOLD_OPENROAD) flow/common/report.tcl 2>&1 | tee $(FOLD_LOGS)/3_4_report.log
+	$(FOLD_ENV) $(FOLD_ODB_PYTHON) scripts/check_fold_floorplan.py $@ 2>&1 | tee $(FOLD_LOGS)/3_5_floorplan_check.log
+
+# FLOORPLAN AND SCAN CHECK
+fold-check: $(FOLD_DIR)/3_place.odb
+	$(FOLD_ENV) $(FOLD_ODB_PYTHON) scripts/check_fold_floorplan.py $<
