@@ -1,4 +1,5 @@
 import argparse
+import copy
 import math
 import os
 import random
@@ -12,6 +13,11 @@ COMMAND = "python3 model/cases.py"
 NO_SOURCE = 0xFFFFFF
 RATE_FAR = [0x060000, -0x058000, 0x048000, -0x070000]
 SATURATING_RATE = -7456540
+SLOW_RATE = 14000
+RATE_UP = 0x5EB851
+RATE_DOWN = -0x4CCCCD
+READ_REPORTS = [pm.REPORT_E0, pm.REPORT_E0 + 1, pm.REPORT_E0 + 2, pm.REPORT_E0 + 3, pm.REPORT_PHASE]
+READ_FOLD = [pm.PEAKS, pm.OFFSET, pm.STATUS]
 
 
 def rate_field(rate):
@@ -143,6 +149,11 @@ class Scenario:
         self.compare_from = 0
         self.notes = []
         self.slip_coverage = None
+        self.readback = True
+        self.read_queue = []
+        self.read_tag = 0x8000
+        self.log_seen = 0
+        self.reported = set()
 
     @property
     def cycle(self):
@@ -164,6 +175,34 @@ class Scenario:
         self.expect.append(line)
         self.outputs.append(out)
         self.rst_history.append(rst_n)
+        self.observe()
+
+    # READ-BACK
+    # Reads replace slot beats one at a time, so a wait on a model condition
+    # still sees every cycle.
+    def observe(self):
+        log = self.model.log
+        while self.log_seen < len(log):
+            entry = log[self.log_seen]
+            self.log_seen += 1
+            kind = entry[1]
+            if kind == "restart":
+                self.reported = set()
+            if not self.readback:
+                continue
+            if kind == "report":
+                self.reported.add(entry[2])
+                if len(self.reported) == 4:
+                    self.reported = set()
+                    self.queue_reads(READ_REPORTS, 3)
+            elif kind == "fold done":
+                self.queue_reads(READ_FOLD, 2)
+            elif kind == "switch":
+                self.queue_reads([pm.STATUS], 6)
+
+    def queue_reads(self, addresses, delay):
+        for address in addresses:
+            self.read_queue.append((self.cycle + delay, address))
 
     # STIMULUS STEPS
     def reset(self, cycles=4, traffic=False):
@@ -230,6 +269,9 @@ class Scenario:
         for _ in range(cycles):
             if gap and self.rng.random() < gap:
                 self.idle()
+            elif self.read_queue and self.read_queue[0][0] <= self.cycle:
+                self.read(self.read_queue.pop(0)[1], self.read_tag)
+                self.read_tag = (self.read_tag + 1) & 0xFFFF
             else:
                 self.slot()
 
@@ -257,6 +299,25 @@ class Scenario:
     def drain(self, cycles=12):
         self.idle(cycles)
 
+    def steer(self, kind, wanted, limit=40):
+        """Idles now so that the slot beat accepted in the cycle of the next `kind`
+        event passes wanted(trial, event, beat). Gaps only move that beat when the
+        event itself is already fixed in time, as a report is after its frame end."""
+        for gaps in range(limit):
+            trial = copy.deepcopy(self)
+            trial.idle(gaps)
+            count = len(trial.events(kind))
+            trial.until(lambda: len(trial.events(kind)) > count, 4000)
+            beat = trial.model.stage_i
+            if (beat is not None and beat["kind"] == "slot" and beat["src"] == trial.cycle - 1
+                    and wanted(trial, trial.events(kind)[-1], beat)):
+                self.idle(gaps)
+                return gaps
+        raise RuntimeError(f"{self.name}: no beat for the {kind} within {limit} gaps")
+
+    def reports_due(self):
+        return all(p.words or p.pass_at is not None for p in self.model.partitions)
+
     def events(self, kind):
         return [entry for entry in self.model.log if entry[1] == kind]
 
@@ -282,40 +343,79 @@ def start(scenario):
     scenario.idle(2)
 
 
+def relative(trial, alignment, beat):
+    hypothesis, phase = alignment
+    m, guard, length = trial.model.sizes()
+    return (beat["bases"][hypothesis] - phase + guard) % length - guard
+
+
+def secondary_up(trial, pick, beat):
+    # a +1 slip of the secondary's hypothesis, stepped position inside the
+    # symbol and in the upper half of a data beat
+    m, guard, length = trial.model.sizes()
+    position = relative(trial, pick[2]["sec"], beat)
+    return beat["slips"][pick[2]["sec"][0]] == 1 and position < m - 17 and (position + 17) & 8
+
+
+def primary_steady(trial, track, beat):
+    # no slip of the primary, stepped position in the upper half of a 4-slot group
+    m, guard, length = trial.model.sizes()
+    position = relative(trial, trial.model.active["prim"], beat) + 16
+    if position >= m:
+        position -= length
+    return beat["slips"][track[2]["prim"][0]] == 0 and position & 2
+
+
 # SCENARIOS
 def case_workload():
-    rate = 0
-    channel = Channel(11, rate=rate, marker_offset=300)
+    channel = Channel(11, rate=SLOW_RATE, marker_offset=302)
     s = Scenario("workload", channel, 11)
     start(s)
-    rates = [RATE_FAR[0], RATE_FAR[1], rate, RATE_FAR[3]]
-    s.configure(phase=7, rates=rates)
+    rates = [RATE_FAR[0], 0, SLOW_RATE, RATE_FAR[3]]
+    s.configure(phase=2, rates=rates)
+
+    # Hypothesis 1 misses the channel's one slip late in the first frame, so
+    # its least energy lies just above that of hypothesis 2 in the other pair.
+    pick = s.wait_log("pick", 4000)
+    margin = s.model.buffers[1]["best_e"] - s.model.buffers[2]["best_e"]
+    assert 0 < margin < 128 and pick[2]["prim"] == (2, 2), (margin, pick)
     s.wait_state(pm.LOCKED, 8000)
     s.wait_cw(2000)
+    s.until(lambda: not s.read_queue, 100)
+    s.readback = False
     s.window = True
     s.traffic(2560)
     s.window = False
     s.drain()
-    assert s.model.active["prim"] == (2, 7), s.model.active
+    assert s.model.active["prim"] == (2, 2), s.model.active
+    s.notes.append(f"least energies of partitions 1 and 2 {margin} apart at the pick")
     return s
 
 
 def case_orders():
-    channel = Channel(12, marker_offset=500)
+    channel = Channel(12, rate=RATE_UP, marker_offset=500)
     s = Scenario("orders", channel, 12)
     start(s)
-    rates = [0, RATE_FAR[1], RATE_FAR[2], RATE_FAR[3]]
+
+    # At M = 32 and M = 64 the winner slips +1 in the picker's merge cycle, so
+    # the candidates' positions are stepped by 17.
+    rates = [RATE_UP, RATE_FAR[1], RATE_FAR[2], RATE_FAR[3]]
     s.configure(phase=29, order=1, rates=rates)
     s.read(pm.ORDER, 1)
+    s.until(s.reports_due, 5000)
+    s.steer("pick", secondary_up)
     s.wait_state(pm.LOCKED, 12000)
     s.wait_cw(3000)
     s.traffic(200)
-    rates = [RATE_FAR[0], 0, RATE_FAR[2], RATE_FAR[3]]
+    rates = [RATE_FAR[0], RATE_FAR[1], RATE_FAR[2], RATE_UP]
     s.configure(phase=66, order=2, rates=rates)
     s.read(pm.ORDER, 2)
+    s.until(s.reports_due, 9000)
+    s.steer("pick", secondary_up)
     s.wait_state(pm.LOCKED, 24000)
     s.wait_cw(6000)
     s.traffic(200)
+    channel.rate = 0
     rates = [RATE_FAR[0], RATE_FAR[1], RATE_FAR[2], 0]
     s.configure(phase=150, order=3, rates=rates)
     s.read(pm.ORDER, 3)
@@ -416,24 +516,28 @@ def case_restart():
     s.traffic(300)
     s.read(pm.REPORT_PHASE, 1)
 
-    # cut a report in progress with the restart
-    partition = s.model.partitions[1]
-    s.until(lambda: partition.words and min(partition.words) <= s.cycle + 6, 3000)
-    rates = [RATE_FAR[0], RATE_FAR[1], 0, RATE_FAR[3]]
+    # The restart lands while partition 0 sends its report. Its last two words
+    # reach the top after the restart, so the report must not be taken.
+    partition = s.model.partitions[0]
+    s.until(lambda: len(partition.words) == 2, 3000)
     s.write(pm.ORDER, 3)
     s.slot()
+    s.traffic(6)
+    s.read(pm.REPORT_E0, 3)
+    s.read(pm.REPORT_PHASE, 4)
+    assert s.model.buffers[0]["best_e"] == 0
     s.write(pm.WINDOW, 2)
     s.write(pm.RATE0 + 1, rate_field(RATE_FAR[1]))
     s.write(pm.RATE0 + 2, 0)
     s.idle(1)
     channel.set_order(3)
-    s.realign_phase = 120
+    s.realign_phase = 154
     s.read(pm.STATUS, 2)
     first = len(s.events("report"))
     s.wait_log("switch", 24000)
     s.traffic(400)
     s.drain()
-    assert s.model.active["prim"] == (2, 120), s.model.active
+    assert s.model.active["prim"] == (2, 154), s.model.active
     s.notes.append(f"reports after restart before the pick: {len(s.events('report')) - first}")
     return s
 
@@ -451,10 +555,17 @@ def case_energy():
         s.read(pm.REPORT_E0 + h, h)
     s.read(pm.REPORT_PHASE, 9)
     s.traffic(40)
-    s.drain()
     hits = max(p.max_hits for p in s.model.partitions)
     saturated = s.model.partitions[0].saturated
     energy = max(entry[3]["best_e"] for entry in s.events("report"))
+
+    # M = 128 with every count at 15, so every bin up to 159 holds about 15,360
+    s.configure(phase=0, order=3, frame=1024, window=1,
+                rates=[SATURATING_RATE, RATE_FAR[1], -0x2AAAAB, 0])
+    first = len(s.events("report"))
+    s.until(lambda: len(s.events("report")) >= first + 4, 13000)
+    s.traffic(40)
+    s.drain()
     s.notes.append(f"most hits of one bin in a frame {hits}, saturated bins in partition 0 "
                    f"{saturated}, largest best energy {energy}")
     assert saturated > 0
@@ -489,7 +600,9 @@ def case_takeover():
 
 
 def case_fold():
-    channel = Channel(18, marker_offset=333, background=0.05)
+    # The marker offsets put both fold peaks in lane 13 of an odd fold word,
+    # which is filled from the second word buffer and not from the close path.
+    channel = Channel(18, marker_offset=340, background=0.05)
     channel.full_count = True
     s = Scenario("fold", channel, 18)
     start(s)
@@ -499,17 +612,21 @@ def case_fold():
     s.read(pm.OFFSET, 2)
     s.wait_cw(3000)
     peak_full = s.model.peaks[0]
+    offsets = [s.model.offset_a]
 
     channel.full_count = False
     channel.weak = True
+    channel.marker_offset = 350
     channel.background = 0.01
     s.configure(phase=3, fold=16, shift=0, rates=[0, RATE_FAR[1], RATE_FAR[2], RATE_FAR[3]], acq=100)
     s.wait_state(pm.LOCKED, 26000)
     s.read(pm.PEAKS, 3)
     s.read(pm.OFFSET, 4)
+    offsets.append(s.model.offset_a)
     s.wait_cw(3000)
     s.traffic(20)
     s.drain()
+    assert all(offset % 32 == 29 for offset in offsets), offsets
     s.notes.append(f"peak with full counts {peak_full}, peak of the weak marker {s.model.peaks[0]}, "
                    f"largest fold sum {s.model.fold.max_sum}")
     return s
@@ -590,22 +707,26 @@ def case_control():
 
 
 def case_lock():
-    channel = Channel(22, marker_offset=150)
+    channel = Channel(22, rate=RATE_DOWN, marker_offset=150)
     s = Scenario("lock", channel, 22)
     start(s)
-    rates = [RATE_FAR[0], RATE_FAR[1], RATE_FAR[2], 0]
+    rates = [RATE_FAR[0], RATE_DOWN, RATE_FAR[2], RATE_FAR[3]]
     s.configure(phase=19, rates=rates, lock=0)
     s.wait_state(pm.LOCKED, 8000)
     s.wait_cw(2000)
-    partition = s.model.partitions[3]
+    partition = s.model.partitions[1]
 
-    # one-slot steps of the phase, across the wrap between L-1 and 0
+    # One-slot steps of the phase, across the wrap between L-1 and 0. Each step
+    # is loaded together with a slot beat on which the primary does not slip.
     for step, phase in ((-1, 0), (1, 19)):
         s.until(lambda: partition.pass_at is not None, 2000)
         channel.steps[channel.beats + 40] = step
+        s.until(lambda: partition.pass_at is None, 2000)
+        s.until(lambda: partition.pass_at is not None, 2000)
+        s.steer("track", primary_steady)
         s.wait_log("track", 4000)
         s.wait_log("switch", 200)
-        assert s.model.active["prim"] == (3, phase), s.model.active
+        assert s.model.active["prim"] == (1, phase), s.model.active
         assert s.model.state == pm.LOCKED
         s.read(pm.STATUS, 0x10 + phase)
         s.wait_cw(2000)
@@ -617,7 +738,7 @@ def case_lock():
     s.wait_log("lock lost", 4000)
     s.read(pm.STATUS, 0x30)
     pick = s.wait_log("pick", 4000)
-    assert pick[2]["prim"] == (3, 19), pick
+    assert pick[2]["prim"] == (1, 19), pick
     s.wait_state(pm.LOCKED, 4000)
     s.wait_cw(2000)
     s.traffic(20)
