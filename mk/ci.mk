@@ -24,4 +24,4 @@ ci-early: ci-flow
 	signoff run signoff/ppm_sync.toml -j $(THREADS) --early $(SYNC_SYNTH_V) --out $(CI_OUT)/sync_early
 
 ci-floorplan: ci-flow
-	$(PYTHON_ODB) scripts/check_fold_floorplan.py $(FOLD_GPL_ODB)
+	PYTHONPATH=$(ROOT)/scripts openroad -python -exit scripts/check_fold_floorplan.py $(FOLD_GPL_ODB)

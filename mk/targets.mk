@@ -1,0 +1,93 @@
+# SETTINGS
+TARGETS_DIR := $(BUILD)/targets
+TARGETS_THREADS := 3
+TARGETS_FOLD_SO ?= $(BUILD)/signoff/ppm_fold
+TARGETS_SYNC_SO ?= $(BUILD)/signoff/ppm_sync
+TARGETS_FOLD_ODB ?= $(BUILD)/ppm_fold/final.odb
+TARGETS_SYNC_ODB ?= $(BUILD)/ppm_sync/final.odb
+TARGETS_FOLD_PLACED ?= $(BUILD)/ppm_fold/3_place.odb
+TARGETS_SYNC_PLACED ?= $(BUILD)/ppm_sync/3_place.odb
+TARGETS_CORNERS := SS FF
+TARGETS_MODES := func shift
+TARGETS_RUNS := $(foreach corner,$(TARGETS_CORNERS),$(foreach mode,$(TARGETS_MODES),$(corner)-$(mode)))
+
+TARGETS_ODB_PYTHON := openroad -python -no_splash -threads $(TARGETS_THREADS) -exit
+TARGETS_OPENROAD := openroad -no_init -no_splash -threads $(TARGETS_THREADS) -exit
+TARGETS_STA := sta -no_init -no_splash -threads $(TARGETS_THREADS) -exit
+TARGETS_LOG = set -o pipefail; mkdir -p $(TARGETS_DIR);
+
+TARGETS_FINAL_INPUTS := $(TARGETS_FOLD_ODB) $(TARGETS_SYNC_ODB) \
+	$(TARGETS_FOLD_SO)/report.json $(TARGETS_SYNC_SO)/report.json \
+	$(TARGETS_FOLD_SO)/layout/final.v $(TARGETS_SYNC_SO)/layout/final.v \
+	$(foreach corner,$(TARGETS_CORNERS),$(TARGETS_FOLD_SO)/parasitics/$(corner).spef $(TARGETS_SYNC_SO)/parasitics/$(corner).spef)
+
+.PHONY: targets targets-inputs targets-utilization targets-vt targets-outline targets-ir targets-flat
+.PHONY: targets-placed targets-flat-placed
+
+# FINAL DATABASES AND SIGN-OFF OUTPUTS
+# Every check runs on its own, so 'make -k targets' prints all figures even after a miss.
+targets: targets-utilization targets-vt targets-outline targets-ir targets-flat
+
+targets-inputs:
+	@missing=0; for file in $(TARGETS_FINAL_INPUTS); do \
+		if [ ! -f $$file ]; then echo "FAIL missing input $$file"; missing=1; fi; \
+	done; exit $$missing
+
+targets-utilization: targets-inputs
+	$(TARGETS_LOG) $(TARGETS_ODB_PYTHON) scripts/target_utilization.py $(TARGETS_FOLD_ODB) 2>&1 \
+		| tee $(TARGETS_DIR)/utilization.log
+
+targets-vt: targets-inputs
+	$(TARGETS_LOG) $(TARGETS_ODB_PYTHON) scripts/target_vt.py $(TARGETS_FOLD_ODB) 2>&1 | tee $(TARGETS_DIR)/vt_fold.log
+	$(TARGETS_LOG) $(TARGETS_ODB_PYTHON) scripts/target_vt.py $(TARGETS_SYNC_ODB) 2>&1 | tee $(TARGETS_DIR)/vt_sync.log
+
+targets-outline: targets-inputs
+	$(TARGETS_LOG) $(TARGETS_ODB_PYTHON) scripts/target_outline.py $(TARGETS_SYNC_ODB) 2>&1 | tee $(TARGETS_DIR)/outline.log
+
+targets-ir: targets-inputs
+	$(TARGETS_LOG) $(PYTHON) scripts/target_ir.py --fold $(TARGETS_FOLD_SO) --top $(TARGETS_SYNC_SO) 2>&1 \
+		| tee $(TARGETS_DIR)/ir.log
+
+# FLAT TIMING
+# One session for each corner and mode, on both levels' parasitics joined at the partition ports.
+targets-flat: $(addprefix targets-flat-,$(TARGETS_RUNS))
+
+$(TARGETS_DIR)/flat_%.spef: targets-inputs
+	$(TARGETS_LOG) $(PYTHON) scripts/target_flat_spef.py --top $(TARGETS_SYNC_SO)/parasitics/$*.spef \
+		--partition $(TARGETS_FOLD_SO)/parasitics/$*.spef --out $@
+
+targets-flat-%: $(foreach corner,$(TARGETS_CORNERS),$(TARGETS_DIR)/flat_$(corner).spef)
+	$(TARGETS_LOG) FLAT_CORNER=$(word 1,$(subst -, ,$*)) FLAT_MODE=$(word 2,$(subst -, ,$*)) \
+		FLAT_TOP_OUT=$(TARGETS_SYNC_SO) FLAT_FOLD_OUT=$(TARGETS_FOLD_SO) \
+		FLAT_SPEF=$(TARGETS_DIR)/flat_$(word 1,$(subst -, ,$*)).spef THREADS=$(TARGETS_THREADS) \
+		$(TARGETS_STA) scripts/flat_timing.tcl 2>&1 | tee $(TARGETS_DIR)/flat_$*.log
+
+# PLACED DATABASES
+targets-placed:
+	$(TARGETS_LOG) $(TARGETS_ODB_PYTHON) scripts/target_utilization.py $(TARGETS_FOLD_PLACED) 2>&1 \
+		| tee $(TARGETS_DIR)/utilization_placed.log
+	$(TARGETS_LOG) $(TARGETS_ODB_PYTHON) scripts/target_vt.py $(TARGETS_FOLD_PLACED) 2>&1 \
+		| tee $(TARGETS_DIR)/vt_fold_placed.log
+	$(TARGETS_LOG) $(TARGETS_ODB_PYTHON) scripts/target_vt.py $(TARGETS_SYNC_PLACED) 2>&1 \
+		| tee $(TARGETS_DIR)/vt_sync_placed.log
+	$(TARGETS_LOG) $(TARGETS_ODB_PYTHON) scripts/target_outline.py $(TARGETS_SYNC_PLACED) 2>&1 \
+		| tee $(TARGETS_DIR)/outline_placed.log
+
+# Flat timing of the placed levels, with placement estimates for the wires and ideal clocks.
+targets-flat-placed:
+	$(TARGETS_LOG) mkdir -p $(TARGETS_DIR)/ppm_fold $(TARGETS_DIR)/ppm_sync
+	$(TARGETS_LOG) FLOW_CONFIG=flow/ppm_fold/config.tcl THREADS=$(TARGETS_THREADS) INPUT=$(TARGETS_FOLD_PLACED) \
+		NETLIST=$(TARGETS_DIR)/ppm_fold/place.v SPEF=$(TARGETS_DIR)/ppm_fold/place.spef \
+		$(TARGETS_OPENROAD) scripts/target_netlist.tcl > $(TARGETS_DIR)/ppm_fold/netlist.log 2>&1
+	$(TARGETS_LOG) FLOW_CONFIG=flow/ppm_sync/config.tcl THREADS=$(TARGETS_THREADS) INPUT=$(TARGETS_SYNC_PLACED) \
+		NETLIST=$(TARGETS_DIR)/ppm_sync/place.v SPEF=$(TARGETS_DIR)/ppm_sync/place.spef \
+		$(TARGETS_OPENROAD) scripts/target_netlist.tcl > $(TARGETS_DIR)/ppm_sync/netlist.log 2>&1
+	$(TARGETS_LOG) $(PYTHON) scripts/target_flat_spef.py --top $(TARGETS_DIR)/ppm_sync/place.spef \
+		--partition $(TARGETS_DIR)/ppm_fold/place.spef --out $(TARGETS_DIR)/flat_place.spef
+	@status=0; for run in $(TARGETS_RUNS); do \
+		set -o pipefail; \
+		FLAT_CORNER=$${run%-*} FLAT_MODE=$${run#*-} FLAT_CLOCKS=ideal FLAT_SPEF=$(TARGETS_DIR)/flat_place.spef \
+		FLAT_TOP_NETLIST=$(TARGETS_DIR)/ppm_sync/place.v FLAT_FOLD_NETLIST=$(TARGETS_DIR)/ppm_fold/place.v \
+		THREADS=$(TARGETS_THREADS) $(TARGETS_STA) scripts/flat_timing.tcl 2>&1 \
+		| tee $(TARGETS_DIR)/flat_placed_$$run.log | grep -E "^(FIGURE|FAIL|PASS|no |ideal|parasitics)" || status=1; \
+	done; exit $$status

@@ -1,0 +1,44 @@
+Implementation runs
+===================
+
+One row a run that reached a stage and decided something. Slack is at SS in
+mode ``func`` with 27 ps uncertainty and 5% OCV. Placement figures use
+placement parasitics and an ideal clock. Area is the core's utilization, or
+the die for the top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 10 16 8 9 8 9 6 16
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area
+   * - F1
+     - ppm_fold
+     - detailed placement
+     - +37.7
+     - 0
+     - +10.9
+     - not run
+     - not run
+     - 46.7% of 118.26 x 98.55 um
+   * - S1
+     - ppm_sync
+     - detailed placement
+     - -266.1
+     - -57,200
+     - +13.6
+     - not run
+     - not run
+     - die 326.43 x 217.62 um
+
+Records:
+
+* ``f1_fold_place.rst``: first placement of the partition.
+* ``s1_sync_place.rst``: first placement of the top, port paths through the beat acceptance.

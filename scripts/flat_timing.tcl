@@ -1,0 +1,297 @@
+proc option {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
+    return $default
+}
+
+set faults {}
+proc fault {text} {
+    lappend ::faults $text
+    puts "FAIL $text"
+}
+
+proc figure {name value {verdict ""}} {
+    puts [string trim "FIGURE $name $value $verdict"]
+}
+
+# SETTINGS
+set corner [option FLAT_CORNER SS]
+set mode [option FLAT_MODE func]
+set top_out [option FLAT_TOP_OUT build/signoff/ppm_sync]
+set fold_out [option FLAT_FOLD_OUT build/signoff/ppm_fold]
+set top_netlist [option FLAT_TOP_NETLIST $top_out/layout/final.v]
+set fold_netlist [option FLAT_FOLD_NETLIST $fold_out/layout/final.v]
+set parasitics [option FLAT_PARASITICS joined]
+set clocks [option FLAT_CLOCKS propagated]
+set sdc [option FLAT_SDC constraints/ppm_sync_$mode.sdc]
+set partitions {u_fold0 u_fold1 u_fold2 u_fold3}
+sta::set_thread_count [option THREADS 3]
+
+if {$corner ni {SS FF}} {
+    puts "FAIL corner $corner is neither SS nor FF"
+    exit 1
+}
+if {$parasitics ni {joined path none}} {
+    puts "FAIL parasitics must be joined, path or none, not $parasitics"
+    exit 1
+}
+if {$clocks ni {propagated ideal}} {
+    puts "FAIL clocks must be propagated or ideal, not $clocks"
+    exit 1
+}
+set inputs [list $top_netlist $fold_netlist $sdc]
+if {$parasitics eq "joined"} {
+    set flat_spef [option FLAT_SPEF build/targets/flat_$corner.spef]
+    lappend inputs $flat_spef
+}
+if {$parasitics eq "path"} {
+    set top_spef [option FLAT_TOP_SPEF $top_out/parasitics/$corner.spef]
+    set fold_spef [option FLAT_FOLD_SPEF $fold_out/parasitics/$corner.spef]
+    lappend inputs $top_spef $fold_spef
+}
+foreach file $inputs {
+    if {![file readable $file]} {
+        puts "FAIL missing input $file"
+        exit 1
+    }
+}
+puts "flat timing of ppm_sync, mode $mode, corner $corner"
+puts "netlists $top_netlist and $fold_netlist"
+switch $parasitics {
+    joined { puts "parasitics $flat_spef, both levels joined at the partition ports" }
+    path { puts "parasitics $top_spef, and $fold_spef in each partition, not joined at the ports" }
+    none { puts "no parasitics, estimate: wires carry no load" }
+}
+if {$clocks eq "ideal"} {
+    puts "ideal clocks, estimate: no clock tree"
+}
+
+# LIBERTY
+# Every threshold flavour is read, because repair may use SLVT and the port driver of the SDC is RVT.
+# The partition's own Liberty view is left out, so that it links as a module.
+suppress_msg 1212
+source flow/common/libraries.tcl
+set vt_list {LVT SLVT RVT}
+set platform $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set libraries [concat [stdcell_libs [dict get {SS slow FF fast} $corner]] \
+    [list $platform/fakeram_256x64.lib $platform/fakeram7_256x256.lib]]
+
+# With scan_en held high, the condition on the ICG cells' first falling arc makes OpenSTA drop their
+# unconditional arc, so the gated registers see no rising clock edge in mode shift. The condition is
+# removed in a copy of the sequential libraries.
+set mended [option FLAT_LIBERTY_DIR build/targets/liberty]
+file mkdir $mended
+foreach lib $libraries {
+    if {[file extension $lib] eq ".lib" && [string match *_SEQ_* [file tail $lib]]} {
+        set stream [open $lib]
+        set text [read $stream]
+        close $stream
+        set count [regsub -all {(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text]
+        if {$count} {
+            set lib $mended/[file tail $lib]
+            set stream [open $lib w]
+            puts -nonewline $stream $text
+            close $stream
+        }
+    }
+    read_liberty $lib
+}
+
+# NETLISTS
+read_verilog $fold_netlist
+read_verilog $top_netlist
+link_design ppm_sync
+set registers [all_registers -cells]
+foreach name $partitions {
+    set instance [get_cells -quiet $name]
+    if {$instance eq "" || ![get_property $instance is_hierarchical]} {
+        fault "$name is not linked as a module"
+        continue
+    }
+    set count 0
+    foreach register $registers {
+        if {[string match $name/* [get_full_name $register]]} { incr count }
+    }
+    figure ${name}_registers $count
+    if {!$count} { fault "$name holds no register" }
+}
+set unlinked 0
+foreach instance [get_cells -hierarchical *] {
+    if {![get_property $instance is_hierarchical] && [get_property $instance liberty_cell] eq ""} { incr unlinked }
+}
+if {$unlinked} { fault "$unlinked instances have no Liberty cell" }
+
+# PARASITICS
+# They are read again after the SDC, because OpenSTA times a port load set after them wrongly until
+# then. A second read with -path doubles the partitions' wire capacitance, so in that form only the
+# top's SPEF is read again.
+proc read_parasitics {again} {
+    global parasitics flat_spef top_spef fold_spef partitions
+    if {$parasitics eq "joined"} {
+        read_spef $flat_spef
+    }
+    if {$parasitics eq "path"} {
+        read_spef $top_spef
+        if {!$again} {
+            foreach name $partitions {
+                read_spef -path $name $fold_spef
+            }
+        }
+    }
+}
+read_parasitics 0
+
+# CONSTRAINTS
+# The port budgets of the SDC count from the tree's mean arrival only when clock_tree_built is set.
+if {$clocks eq "propagated"} {
+    set clock_tree_built 1
+}
+read_sdc $sdc
+if {$clocks eq "propagated"} {
+    set_propagated_clock [all_clocks]
+}
+
+# The top's SDC knows only its own SRAM, so the ring SRAMs inside the partitions get the same 10% derate
+# for their typical-only view here.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
+read_parasitics 1
+
+# ANNOTATION
+# A driver with no load (a spare cell's output) has no wire to extract. With ideal clocks the clock nets
+# are left out too, since placement estimates skip them. OpenSTA does not join SPEF files read with -path
+# to the top's, so there the pins of a net through a partition port are listed apart, and one side of
+# that net is timed without its wire.
+if {$parasitics ne "none"} {
+    with_output_to_variable report { report_parasitic_annotation -report_unannotated }
+    if {![regexp {Found (\d+) unannotated drivers} $report]} {
+        fault "report_parasitic_annotation gave no count"
+    }
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            set clock_source([get_full_name $source]) 1
+        }
+    }
+    set missing 0
+    set unloaded 0
+    set boundary 0
+    foreach line [split $report "\n"] {
+        set name [string trim $line]
+        if {$name eq "" || [string match Found* $name] || [info exists clock_source($name)]} continue
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} {
+            incr missing
+            continue
+        }
+        if {$clocks eq "ideal" && [sta::is_clock $pin]} continue
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq "" || $net eq "NULL"} {
+            incr unloaded
+            continue
+        }
+        set port [get_pins -quiet [get_full_name $net]]
+        set crossing [expr {$port ne "" && [get_property [lindex $port 0] is_hierarchical]}]
+        if {$crossing || [llength [get_pins -quiet -of_objects $net -filter "is_hierarchical"]]} {
+            incr boundary
+        } elseif {![llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+            incr unloaded
+        } else {
+            incr missing
+        }
+    }
+    figure unloaded_unannotated_drivers $unloaded
+    figure port_net_unannotated_pins $boundary
+    figure unannotated_drivers $missing [expr {$missing ? "FAIL" : "PASS"}]
+    if {$missing} { fault "$missing drivers with loads carry no parasitics" }
+}
+
+# CLOCKING
+# Spare flops have their clock pin tied, so they are counted apart from registers that lost their clock.
+set clocked [all_registers -clock_pins -clock [all_clocks]]
+foreach pin $clocked {
+    set has_clock([get_full_name $pin]) 1
+}
+set spares 0
+set unclocked 0
+foreach pin [all_registers -clock_pins] {
+    if {[info exists has_clock([get_full_name $pin])]} continue
+    set drivers [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
+    if {[llength $drivers] == 1 && [string match TIE* [get_property [get_cells -of_objects $drivers] ref_name]]} {
+        incr spares
+    } else {
+        incr unclocked
+    }
+}
+
+# A register that the clock reaches with no rising edge is as good as unclocked, and its latency is
+# kept for the skew below.
+foreach group {top fold} {
+    set early($group) {}
+    set late($group) {}
+}
+set falling 0
+foreach pin $clocked {
+    set first [get_property $pin arrival_min_rise]
+    set last [get_property $pin arrival_max_rise]
+    if {![string is double -strict $first] || ![string is double -strict $last] || abs($last) > 1e20} {
+        incr falling
+        continue
+    }
+    set group [expr {[string match u_fold* [get_full_name $pin]] ? "fold" : "top"}]
+    lappend early($group) $first
+    lappend late($group) $last
+}
+figure spare_registers $spares
+figure unclocked_registers $unclocked [expr {$unclocked ? "FAIL" : "PASS"}]
+figure registers_without_rising_clock $falling [expr {$falling ? "FAIL" : "PASS"}]
+if {$unclocked} { fault "$unclocked registers see no clock" }
+if {$falling} { fault "$falling registers see no rising clock edge" }
+
+# SETUP AND HOLD
+foreach {check side} {setup max hold min} {
+    set worst [worst_slack -$side]
+    set total [total_negative_slack -$side]
+    if {![string is double -strict $worst] || abs($worst) > 1e20} {
+        fault "no $check path was timed"
+        continue
+    }
+    set verdict [expr {$worst < 0 ? "FAIL" : "PASS"}]
+    figure ${check}_wns_ps [format %.1f $worst] $verdict
+    figure ${check}_tns_ps [format %.1f $total]
+    if {$worst < 0} {
+        fault "$check slack [format %.1f $worst] ps"
+        report_checks -path_delay $side -group_path_count 3 -digits 1 -fields {slew cap fanout}
+    }
+}
+
+# CLOCK SKEW
+# Latency of the rising edge at every clocked register, the top's own against the partitions'. Without a
+# tree these are the delays of one unbuffered net and mean nothing, but the figures are still printed.
+if {$clocks eq "ideal"} {
+    puts "clock latencies below are of the unbuffered clock net, not of a tree"
+}
+foreach group {top fold} {
+    if {![llength $late($group)]} {
+        fault "no clocked register in the $group group"
+        continue
+    }
+    set low($group) [tcl::mathfunc::min {*}$early($group)]
+    set high($group) [tcl::mathfunc::max {*}$late($group)]
+    set mean($group) [expr {[tcl::mathop::+ {*}$late($group)] / [llength $late($group)]}]
+    figure clock_latency_${group}_min_ps [format %.1f $low($group)]
+    figure clock_latency_${group}_mean_ps [format %.1f $mean($group)]
+    figure clock_latency_${group}_max_ps [format %.1f $high($group)]
+}
+if {[info exists mean(top)] && [info exists mean(fold)]} {
+    figure clock_offset_fold_top_ps [format %.1f [expr {$mean(fold) - $mean(top)}]]
+    figure clock_skew_top_fold_ps [format %.1f [expr {max($high(top) - $low(fold), $high(fold) - $low(top))}]]
+}
+if {$clocks eq "propagated"} {
+    report_clock_skew -setup -digits 1
+    report_clock_skew -hold -digits 1
+}
+
+if {[llength $faults]} {
+    puts "FAIL flat timing, mode $mode, corner $corner: [llength $faults] faults"
+    exit 1
+}
+puts "PASS flat timing, mode $mode, corner $corner"

@@ -1,0 +1,35 @@
+import os
+import sys
+
+import klayout.db as db
+import klayout.lay as lay
+
+# INPUTS
+layout_path = sys.argv[1]
+image_path = sys.argv[2]
+width = int(sys.argv[3]) if len(sys.argv) > 3 else 900
+
+platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
+layer_properties = os.path.join(platform, "KLayout", "asap7.lyp")
+
+# LOAD
+view = lay.LayoutView()
+options = db.LoadLayoutOptions()
+if layout_path.endswith(".def"):
+    lef_dir = os.path.join(platform, "lef")
+    lefs = [os.path.join(lef_dir, name) for name in sorted(os.listdir(lef_dir))
+            if name.endswith(".lef") and ("tech" in name or "_R_" in name or "_L_" in name
+                                          or "_SL_" in name or name.startswith("fakeram"))]
+    extra = [path for path in sys.argv[4:] if path.endswith(".lef")]
+    options.lefdef_config.lef_files = lefs + extra
+    options.lefdef_config.macro_resolution_mode = 1
+view.load_layout(layout_path, options, True)
+view.load_layer_props(layer_properties)
+view.max_hier()
+view.zoom_fit()
+
+# IMAGE
+box = view.box()
+height = int(width * box.height() / box.width()) if box.width() > 0 else width
+view.save_image(image_path, width, height)
+print(f"wrote {image_path} ({width} x {height})")
