@@ -63,9 +63,9 @@ data beat 0 of the first symbol of a codeword while the frame is locked.
 Between two ``out_sym`` flags there are exactly M data slots.
 
 The latency is constant. A data beat whose last real sample is on ``in_`` in
-cycle *t* is on ``out_`` in cycle *t* + 5. The beat holding the last real
+cycle *t* is on ``out_`` in cycle *t* + 6. The beat holding the last real
 sample is the source beat of the data beat. At most one data beat completes
-per slot beat, so every slot beat leaves at most one data beat, five cycles
+per slot beat, so every slot beat leaves at most one data beat, six cycles
 later. No data beats leave until the first alignment exists.
 
 Control beats
@@ -81,11 +81,11 @@ bits          field
 [31:0]        write data (ignored for a read)
 ============  ======================================================
 
-A write on ``in_`` in cycle *t* takes effect at the end of cycle *t* + 1.
+A write on ``in_`` in cycle *t* takes effect at the end of cycle *t* + 2.
 A read on ``in_`` in cycle *t* returns the register values as they stand in
-cycle *t* + 1, that is after every write made in cycle *t* - 1 or earlier and
+cycle *t* + 2, that is after every write made in cycle *t* - 1 or earlier and
 before any write made in cycle *t*. Its response is on ``out_`` in exactly
-cycle *t* + 5. That cycle never holds a data beat, because a control beat
+cycle *t* + 6. That cycle never holds a data beat, because a control beat
 completes none.
 
 Read response:

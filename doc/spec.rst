@@ -71,23 +71,36 @@ Cycle conventions
 -----------------
 
 Cycle *t* is the clock period whose closing edge samples the ports. The beat
-path of the top has five register stages:
+path of the top has six register stages:
 
 =====  ===================  ========================================================
 stage  holds a beat in      work
 =====  ===================  ========================================================
-I      cycle *t* + 1        input register, tracker bases and slips, alignment test
-T      cycle *t* + 2        transit register after the channel, packet decode
-A      cycle *t* + 3        both aligners compose data beats
-D      cycle *t* + 4        guard drop, counters, flags, correlator feed
-O      cycle *t* + 5        output register, on ``out_``
+P      cycle *t* + 1        port registers, beat and opcode decode
+I      cycle *t* + 2        input register, tracker bases and slips, alignment test
+T      cycle *t* + 3        transit register after the channel, read response
+A      cycle *t* + 4        both aligners compose data beats
+D      cycle *t* + 5        guard drop, counters, flags, correlator feed
+O      cycle *t* + 6        output register, on ``out_``
 =====  ===================  ========================================================
 
 A beat on ``in_`` in cycle *t* is said to be "in stage X" in the cycle in which
-register X holds it. The stage I register is loaded at the end of cycle *t*
-with everything the later stages need, so no later stage looks back at the
-trackers. The split of work between T and A is free, as long as the data
-beat, its flags and its source cycle reach O as stated.
+register X holds it. A beat is accepted or refused in the cycle in which it is
+in stage P, and the rules below call that cycle *u* = *t* + 1. The stage I
+register is loaded at the end of cycle *u* with everything the later stages
+need, so no later stage looks back at the trackers. The split of work between
+T and A is free, as long as the data beat, its flags and its source cycle
+reach O as stated.
+
+Stage P holds ``rst_n``, ``in_valid`` and ``in_data`` with five flags decoded
+straight from the ports: a slot beat and a control beat that the reset rule
+below lets in, and a write, a read and a write to a restart register. The
+reset rule needs only ``rst_n`` and its stage P copy, and nothing else sits
+between the ports and these registers. The ports arrive 365 ps into the 909 ps cycle, and after
+the 27 ps uncertainty 517 ps are left before setup, most of which the wire
+from the west pins takes. The acceptance, the trackers, the switch test and
+the restart therefore all start from registers. Six stages are within the
+limit of 7 cycles and leave one stage spare.
 
 Hypothesis trackers
 -------------------
@@ -97,12 +110,12 @@ the state for the next slot beat: ``base`` (0 to L - 1), ``slip`` (-1, 0 or +1)
 and ``frac`` (24 bits, unsigned). Its rate r\ :sub:`h` is RATE\ *h*, a 24-bit
 two's-complement value in 2\ :sup:`-24` slot per beat.
 
-When slot beat *k* is accepted in cycle *t*, stage I captures, for every
+When slot beat *k* is accepted in cycle *u*, stage I captures, for every
 tracker, base\ :sub:`k`, slip\ :sub:`k` and
 
   wrap\ :sub:`k` = (base\ :sub:`k` + 16 + slip\ :sub:`k` >= L).
 
-At the end of cycle *t* each tracker steps to
+At the end of cycle *u* each tracker steps to
 
   base\ :sub:`k+1` = (base\ :sub:`k` + 16 + slip\ :sub:`k`) mod L
 
@@ -160,15 +173,15 @@ skip, and a position sampled twice belongs to the later beat.
 Alignment switch test
 ~~~~~~~~~~~~~~~~~~~~~
 
-The pending alignment becomes active at slot beat *k*, accepted in cycle *t*,
-when all of these hold in cycle *t*:
+The pending alignment becomes active at slot beat *k*, accepted in cycle *u*,
+when all of these hold in cycle *u*:
 
 #. a pending alignment exists and ``armed`` is set,
 #. there is no active alignment, or the active primary's rel\ :sub:`k` is in
    S = {M, ..., L - 1} ∪ {0}.
 
 Beat *k* and all later beats are then processed under the new alignment. At the
-end of cycle *t* the pending alignment moves to active and ``armed`` is
+end of cycle *u* the pending alignment moves to active and ``armed`` is
 cleared. ``armed`` is set at the end of any cycle in which a slot beat is
 accepted while an alignment is pending and no switch is made. A new pending
 alignment clears ``armed``.
@@ -240,7 +253,7 @@ Stage D and output flags
 A completed primary data beat that is not suppressed is a data beat in stage
 D. It leaves with ``out_sym`` when *j* = 0 and with ``out_cw`` when the rule of
 the locked frame below holds. Its source cycle is the cycle in which beat *k*
-was on ``in_``, so it is on ``out_`` five cycles later.
+was on ``in_``, so it is on ``out_`` six cycles later.
 
 Counters and events in stage D (only while an alignment is active):
 
@@ -267,12 +280,14 @@ and a last-beat flag, while an alignment is active.
 Restart and reset at cycle level
 --------------------------------
 
-A write to a restart register on ``in_`` in cycle *t* takes effect at the end
-of cycle *t* + 1 (it is decoded from the stage I register in cycle *t* + 1).
+A write to a restart register on ``in_`` in cycle *t* is decoded in stage P in
+cycle *t* + 1, is in stage I in cycle *t* + 2 and takes effect at the end of
+that cycle.
 
-* The slot beat on ``in_`` in cycle *t* + 1 is discarded. A control beat in
-  that cycle is served.
-* At the end of cycle *t* + 1 the configuration registers take the new value,
+* The slot beat on ``in_`` in cycle *t* + 1 is discarded, because it is in
+  stage P when the restart takes effect. A control beat in that cycle is
+  served.
+* At the end of cycle *t* + 2 the configuration registers take the new value,
   the trackers are reset, the active and pending alignments are cleared, the
   state machine goes to WAIT with no fresh reports and no takeover, the report
   collectors wait for a cycle without ``rep_valid``, the correlators are
@@ -280,30 +295,31 @@ of cycle *t* + 1 (it is decoded from the stage I register in cycle *t* + 1).
   with its done pulse, *n*, *f*, the report buffers and the read-only registers
   are cleared, and pending status events and a pending status packet are
   dropped.
-* ``cfg_restart`` is high on the partition pins in cycle *t* + 2 (cycle *r*).
-  Each partition restarts at the end of cycle *t* + 3. The first slot beat of
+* ``cfg_restart`` is high on the partition pins in cycle *t* + 3 (cycle *r*).
+  Each partition restarts at the end of cycle *t* + 4. The first slot beat of
   the new setting (on ``in_`` in cycle *t* + 2) is on the ``slot_`` pins in
-  cycle *t* + 3 and counts into the new first frame.
-* Beats already past stage I keep their alignment and leave as data beats, five
+  cycle *t* + 4 and counts into the new first frame.
+* Beats already past stage I keep their alignment and leave as data beats, six
   cycles after their source beats, without ``out_cw``. Stage D does not count
   them, since no alignment is active.
 
-Reset is synchronous and active low. ``rst_n`` is registered at the top
-(``rst_q``) and again at each partition's pin. The top's logic is in reset in
+Reset is synchronous and active low. ``rst_n`` is registered in stage P, again
+at the top (``rst_q``, so ``rst_n`` of cycle *t* is in ``rst_q`` in cycle
+*t* + 2) and again at each partition's pin. The top's logic is in reset in
 every cycle in which ``rst_q`` is low, and each partition one cycle later.
 
 * A beat is accepted only when ``rst_n`` is high in its cycle and was high in
   the cycle before, so no port takes a beat while the logic behind it is in
-  reset. A beat in the first cycle with ``rst_n`` high is ignored, and a beat in
-  the second is accepted.
+  reset. A beat in the first cycle with ``rst_n`` high is ignored, and a beat
+  in the second is accepted.
 * With ``rst_n`` low in cycles *a* to *b*, the stage registers and the output
-  register are cleared at the end of cycles *a* + 1 to *b* + 1, so the outputs
-  are 0 from cycle *a* + 2 until the first beat accepted after the reset
-  leaves. The outputs in cycles *a* and *a* + 1 are the normal ones.
+  register are cleared at the end of cycles *a* + 2 to *b* + 2, so the outputs
+  are 0 from cycle *a* + 3 until the first beat accepted after the reset
+  leaves. The outputs in cycles *a* to *a* + 2 are the normal ones.
 * Reset does everything a restart does, sets the configuration registers to
-  their reset values and clears every stage of the beat path. The SRAMs are not
-  reset. The frames-written count and the fold's first-frame write keep their
-  old contents out of every result.
+  their reset values and clears every stage of the beat path from stage I on.
+  The SRAMs are not reset. The frames-written count and the fold's first-frame
+  write keep their old contents out of every result.
 
 The minimum reset length is 4 cycles. Every control register has a synchronous
 reset, except pipeline valid flags that are fed from a reset register through
@@ -311,7 +327,9 @@ at most three registers. The deepest such chain is the frame engine's ring read
 path (read address, SRAM, read data register, window sum), which is flushed
 after the pass controller has been held in reset for four cycles. Since the
 partition's reset is a delayed copy of the top's, a 4-cycle pulse at ``rst_n``
-holds each level in reset for four cycles.
+holds each level in reset for four cycles. Stage P has no reset and needs
+none, because a beat in it is taken only under the acceptance rule above, so
+it does not lengthen the minimum.
 
 Partition ``ppm_fold``
 ----------------------
@@ -400,13 +418,15 @@ Top ``ppm_sync``
 Input stage and packets
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Stage I registers the beat, the four trackers' base, slip and wrap, the
-alignment under which the beat runs (after the switch test), a switch flag with
-its kind, and for a control beat the read data (read in cycle *t* + 1). The
-four partitions take ``slot_valid``, ``slot_wrap``, ``slot_base`` and
-``slot_data`` from these registers, each its own tracker's base and wrap. A
-write is decoded from stage I in cycle *t* + 1 and takes effect at the end of
-that cycle. The read response rides the beat path and leaves in cycle *t* + 5.
+Stage P registers the ports with the beat and opcode flags. Stage I registers
+the beat, the four trackers' base, slip and wrap, the alignment under which the
+beat runs (after the switch test), a switch flag with its kind, and for a
+control beat its write, read and restart flags. The four partitions take ``slot_valid``, ``slot_wrap``,
+``slot_base`` and ``slot_data`` from these registers, each its own tracker's
+base and wrap. A write in stage I in cycle *t* + 2 takes effect at the end of
+that cycle. A read in stage I reads the registers in cycle *t* + 2 into the
+response register beside stage T, and the response rides the beat path and
+leaves in cycle *t* + 6.
 
 Report collectors
 ~~~~~~~~~~~~~~~~~
@@ -443,8 +463,8 @@ Transitions, with the cycle of each register update:
   state becomes SWITCH and the fresh flags and the takeover flag are cleared.
   This happens even when (A, B) equals the active alignment, so a lost lock
   always leads to a fresh pick and a new fold.
-* SWITCH: the switch is made at beat *k* in cycle *t*, and the state becomes
-  FOLD at the end of *t*.
+* SWITCH: the switch is made at beat *k* in cycle *u*, and the state becomes
+  FOLD at the end of *u*.
 * FOLD: the fold covers F frames of N symbols, counted from the first symbol
   sent under the new alignment. Its result comes with the done pulse in cycle
   *d*, and at the end of *d* PEAKS and OFFSET[11:0] take its peaks and
@@ -678,14 +698,21 @@ interface note for the format and the comparison rules). The runs, selected by
      - what it shows
      - cycles
    * - workload
-     - M = 16, N = 1,024, ``in_valid`` in every cycle. After lock, a window of
-       2,560 cycles (stimulus bit 70) measures throughput and gives the
-       activity for power.
-     - 8,105
+     - M = 16, N = 1,024, ``in_valid`` in every cycle. The channel and
+       hypothesis 2 slip once every 1,198 beats (RATE = 14,000), and
+       hypothesis 1 (RATE = 0) misses the first slip late in the first frame.
+       Its least energy is then 14 above that of hypothesis 2, which wins at
+       phase 2 across the picker's two pairs. After lock, a window of 2,560
+       cycles (stimulus bit 70) measures throughput and gives the activity
+       for power.
+     - 8,127
    * - orders
-     - M = 32 and M = 64 to lock and ``out_cw``, then M = 128 to its first
-       aligned data beats, all by restarts in one run.
-     - 39,786
+     - M = 32 (hypothesis 0) and M = 64 (hypothesis 3) to lock and
+       ``out_cw``, then M = 128 to its first aligned data beats, all by
+       restarts in one run. At M = 32 and M = 64 the winner's rate is +0.37
+       slot per beat, and gaps before the pick place a +1 slip of the winner
+       in the picker's merge cycle.
+     - 39,386
    * - slips
      - Rates of +0.37, -0.30, +0.38 and -0.27 slot per beat at M = 16 and
        M = 128 with 15% gaps. Slips of both signs at the first and last
@@ -693,50 +720,70 @@ interface note for the format and the comparison rules). The runs, selected by
        the first position of data beats 0, 3, 5, 6 and 7 at M = 128, which the
        rates did not produce (the same rotation is exercised at data beats 1,
        2 and 4 and at M = 16).
-     - 37,659
+     - 37,662
    * - reset
      - Reset of 4 cycles at power-up and twice in mid-traffic, the first during
        a window pass, with reads and with slot beats in the first and second
        cycles after each reset, then a new lock.
-     - 10,573
+     - 10,613
    * - restart
      - M = 16 with W = 12 for 13 frames (the ring pointer wraps), then a
-       restart that cuts a report in progress, to M = 128 with W = 2.
-     - 39,900
+       restart while partition 0 sends its report. The last two words reach
+       the top after the restart, so the report is not taken and REPORT_E0
+       reads 0. Then M = 128 with W = 2, won by hypothesis 2 at phase 154,
+       whose guard window covers bins 122 to 153 and whose phase lies past
+       the search's wrap.
+     - 39,906
    * - energy
      - N = 4,096, every count 15, RATE = -7,456,540, W = 2. Energies above
-       2\ :sup:`16` and 8 saturated bins.
-     - 11,128
+       2\ :sup:`16` and 8 saturated bins. Then M = 128, N = 1,024, W = 1 with
+       every count 15, so every bin up to 159 holds about 15,360 in all four
+       partitions.
+     - 22,231
    * - takeover
      - M = 32. The marker is one slot after the least-energy phase, B takes
        over and locks. A jump of 13 slots then drops lock and a far winner is
        switched in while beats flow.
-     - 16,236
+     - 16,275
    * - fold
      - F = 16 with full-count pulses and FOLD_SHIFT = 4 (peak 240), then F = 16
        with single-photon pulses, one missed marker detection a frame and
-       FOLD_SHIFT = 0.
-     - 49,138
+       FOLD_SHIFT = 0. Both peaks (offsets 957 and 605) lie in lane 13 of an
+       odd fold word, which comes from the second word buffer.
+     - 49,349
    * - frame4096
      - N = 4,096 to lock and ``out_cw``.
-     - 20,540
+     - 20,560
    * - wrap1025
      - M = 16, N = 1,025, F = 2, so fold words close on consecutive symbols at
        the frame wrap.
-     - 6,455
+     - 6,480
    * - control
      - Reads of every register, unknown opcodes, a write to a read-only
        register, reads and writes between slot beats while data flows, back to
        back control beats, a read while a status packet is pending, and a
        restart with a slot beat in the discard cycle.
-     - 4,830
+     - 4,850
    * - lock
-     - One-slot phase steps while locked (LOCK_THRESH = 0), from 19 to 0 and
-       back, then a fade of one frame's marker with LOCK_THRESH = 40, a fresh
-       pick of the same winner, a new fold and a new lock.
-     - 18,183
+     - Primary on hypothesis 1 at -0.30 slot per beat. One-slot phase steps
+       while locked (LOCK_THRESH = 0), from 19 to 0 and back, each loaded
+       together with a slot beat, then a fade of one frame's marker with
+       LOCK_THRESH = 40, a fresh pick of the same winner, a new fold and a new
+       lock.
+     - 18,610
 
-The twelve runs take 262,533 cycles together.
+The twelve runs take 274,049 cycles together, 5 to 8 s in Verilator.
+
+Every run also reads back what the acquisition sees, because the reports of
+the partitions that lose the pick and the fold's peaks reach the ports no
+other way. A read goes in place of a slot beat:
+
+* REPORT_E0 to REPORT_E3 and REPORT_PHASE from 3 cycles after the fourth
+  report of each round,
+* PEAKS, OFFSET and STATUS from 2 cycles after each fold result,
+* STATUS 6 cycles after each alignment switch.
+
+The throughput window of the workload run carries no reads.
 
 The restart run does not use W = 12 at M = 128, because twelve frames of
 M = 128 take 123,000 cycles. The hazard is that stale frames are summed after
@@ -751,11 +798,12 @@ Reference model
 ``model/ppm_model.py`` is a cycle-accurate model of the top's ports, with the
 four partitions inside. It has one class per unit (tracker, partition, picker,
 aligner, correlator, fold, control) with a step per cycle, and follows the
-rules above exactly. ``model/cases.py`` writes the bench's case files and
+rules above exactly. Stage P is a one-cycle delay of all four inputs ahead of
+the rest, and source cycles stay in ``in_`` cycles. ``model/cases.py`` writes the bench's case files and
 ``model/check_model.py`` replays every case through the model and checks its
 outputs against invariants of this specification (constant latency, one data
 beat per source cycle, M data slots between symbol flags, codeword starts a
-whole number of frames apart, read responses five cycles after their requests,
+whole number of frames apart, read responses six cycles after their requests,
 and the share of data beats in the throughput window). ``make cases``
 regenerates the files, ``make model-check`` runs the check, and
 ``make model-check-corrupt`` shows it failing on a case with one beat moved.

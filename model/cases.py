@@ -309,7 +309,7 @@ class Scenario:
             count = len(trial.events(kind))
             trial.until(lambda: len(trial.events(kind)) > count, 4000)
             beat = trial.model.stage_i
-            if (beat is not None and beat["kind"] == "slot" and beat["src"] == trial.cycle - 1
+            if (beat is not None and beat["kind"] == "slot" and beat["src"] == trial.cycle - 2
                     and wanted(trial, trial.events(kind)[-1], beat)):
                 self.idle(gaps)
                 return gaps

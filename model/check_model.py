@@ -101,7 +101,7 @@ def check_case(name, folder, corrupt):
         if beats_in_symbol is not None:
             beats_in_symbol += 1
 
-    # read responses five cycles after their requests
+    # read responses six cycles after their requests
     for t, word in enumerate(stim[:cycles]):
         if word >> 64 & 7 != 0b011 or word >> 60 & 0xF != pm.OP_READ:
             continue

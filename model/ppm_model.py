@@ -8,7 +8,7 @@ REPORT_WORDS = 5
 PICK_DELAY = 2
 CORR_DELAY = 3
 FOLD_DONE_DELAY = 8
-LATENCY = 5
+LATENCY = 6
 ACC_MAX = (1 << 16) - 1
 MARKER = [2, 8, 9, 12, 4, 14, 10, 15, 13, 7, 6, 3, 11, 1, 5, 0]
 
@@ -399,6 +399,7 @@ class PpmSync:
 
     def __init__(self):
         self.cycle = 0
+        self.port = (0, 0, 0, 0)
         self.rst_q = False
         self.cfg = Config()
         self.trackers = [Tracker() for _ in range(4)]
@@ -482,6 +483,11 @@ class PpmSync:
 
     # ONE CYCLE
     def step(self, rst_n, in_valid, in_ctrl, in_data):
+        # Stage P registers the ports, so the rest of the cycle runs on the
+        # inputs of the cycle before. Source cycles stay in in_ cycles.
+        port = (rst_n, in_valid, in_ctrl, in_data)
+        rst_n, in_valid, in_ctrl, in_data = self.port
+        self.port = port
         t = self.cycle
         out = self.stage_o
         m, guard, length = self.sizes()
@@ -672,7 +678,7 @@ class PpmSync:
         next_active = self.active
         consumed = False
         if accept and in_ctrl:
-            next_i = {"kind": "ctrl", "data": in_data, "src": t}
+            next_i = {"kind": "ctrl", "data": in_data, "src": t - 1}
         elif accept and not discard:
             data = [(in_data >> (4 * i)) & 15 for i in range(LANES)]
             bases = [tracker.base for tracker in self.trackers]
@@ -697,7 +703,7 @@ class PpmSync:
                         next_state = FOLD
                     self.log.append((t, "switch", switch, next_active))
             beat = {"kind": "slot", "data": data, "bases": bases, "slips": slips, "wraps": wraps,
-                    "src": t, "switch": switch, "prim": None, "sec": None}
+                    "src": t - 1, "switch": switch, "prim": None, "sec": None}
             if alignment is not None:
                 beat["prim"] = self.aligners[0].complete(alignment["prim"], beat, self.previous, m, length)
                 beat["sec"] = self.aligners[1].complete(alignment["sec"], beat, self.previous, m, length)

@@ -18,10 +18,12 @@ module ppm_sync
 );
 
   // RESET
+  // The port is registered in stage P and again here.
+  logic port_rst_n;
   logic rst_q;
 
   always_ff @(posedge clk) begin
-    rst_q <= rst_n;
+    rst_q <= port_rst_n;
   end
 
   // REGISTER FILE
@@ -41,26 +43,30 @@ module ppm_sync
   logic [31:0]      offset_word;
   logic [31:0]      peaks_word;
   logic [31:0]      report_phase_word;
-  logic             input_control;
+  logic             input_write;
+  logic             input_read;
   logic [63:0]      input_data;
 
   logic [3:0][7:0]  best_phase;
   logic [3:0][7:0]  second_phase;
   logic [3:0][24:0] best_energy;
   logic [3:0][24:0] second_energy;
+  logic [3:0][24:0] next_best_energy;
+  logic [3:0][24:0] next_second_energy;
 
   sync_registers u_registers (
     .clk               (clk),
     .rst_n             (rst_q),
     .scan_en           (scan_en),
-    .control_valid     (input_control),
+    .control_write     (input_write),
+    .control_read      (input_read),
+    .restart           (restart),
     .control_data      (input_data),
     .status_word       (status_word),
     .offset_word       (offset_word),
     .peaks_word        (peaks_word),
     .report_energy     (best_energy),
     .report_phase_word (report_phase_word),
-    .restart           (restart),
     .partition_restart (partition_restart),
     .response_valid    (response_valid),
     .response_data     (response_data),
@@ -74,7 +80,7 @@ module ppm_sync
     .rate              (rate)
   );
 
-  // STAGE I
+  // STAGES P AND I
   logic             accept;
   logic [3:0][7:0]  base;
   logic [3:0][1:0]  slip;
@@ -106,12 +112,11 @@ module ppm_sync
   sync_input u_input (
     .clk                 (clk),
     .rst_n               (rst_q),
-    .port_rst_n          (rst_n),
     .scan_en             (scan_en),
+    .in_rst_n            (rst_n),
     .in_valid            (in_valid),
     .in_ctrl             (in_ctrl),
     .in_data             (in_data),
-    .restart             (restart),
     .order               (order),
     .rate                (rate),
     .acquire_load        (acquire_load),
@@ -121,11 +126,14 @@ module ppm_sync
     .takeover_load       (takeover_load),
     .track_load          (track_load),
     .track_up            (track_up),
+    .port_rst_n          (port_rst_n),
     .accept              (accept),
     .base                (base),
     .slip                (slip),
     .input_slot          (input_slot),
-    .input_control       (input_control),
+    .input_write         (input_write),
+    .input_read          (input_read),
+    .restart             (restart),
     .input_data          (input_data),
     .input_base          (input_base),
     .input_wrap          (input_wrap),
@@ -232,18 +240,20 @@ module ppm_sync
 
   for (genvar hypothesis = 0; hypothesis < 4; hypothesis++) begin : g_report
     sync_report u_report (
-      .clk            (clk),
-      .rst_n          (rst_q),
-      .scan_en        (scan_en),
-      .restart        (restart),
-      .rep_valid      (rep_valid[hypothesis]),
-      .rep_data       (rep_data[hypothesis]),
-      .take           (take[hypothesis]),
-      .incoming_phase (incoming_phase[hypothesis]),
-      .best_phase     (best_phase[hypothesis]),
-      .second_phase   (second_phase[hypothesis]),
-      .best_energy    (best_energy[hypothesis]),
-      .second_energy  (second_energy[hypothesis])
+      .clk                (clk),
+      .rst_n              (rst_q),
+      .scan_en            (scan_en),
+      .restart            (restart),
+      .rep_valid          (rep_valid[hypothesis]),
+      .rep_data           (rep_data[hypothesis]),
+      .take               (take[hypothesis]),
+      .incoming_phase     (incoming_phase[hypothesis]),
+      .best_phase         (best_phase[hypothesis]),
+      .second_phase       (second_phase[hypothesis]),
+      .best_energy        (best_energy[hypothesis]),
+      .second_energy      (second_energy[hypothesis]),
+      .next_best_energy   (next_best_energy[hypothesis]),
+      .next_second_energy (next_second_energy[hypothesis])
     );
   end
 
@@ -267,6 +277,8 @@ module ppm_sync
     .second_phase       (second_phase),
     .best_energy        (best_energy),
     .second_energy      (second_energy),
+    .next_best_energy   (next_best_energy),
+    .next_second_energy (next_second_energy),
     .accept             (accept),
     .base               (base),
     .slip               (slip),

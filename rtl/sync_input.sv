@@ -1,13 +1,12 @@
-// Input stage I with the four rate trackers and the alignment state.
+// Port stage P and input stage I with the four rate trackers and the alignment state.
 module sync_input (
   input  logic             clk,
   input  logic             rst_n,                // registered reset
-  input  logic             port_rst_n,           // reset port, for beat acceptance
   input  logic             scan_en,
+  input  logic             in_rst_n,             // reset port
   input  logic             in_valid,
   input  logic             in_ctrl,
   input  logic [63:0]      in_data,
-  input  logic             restart,
   input  logic [1:0]       order,
   input  logic [3:0][23:0] rate,
   input  logic             acquire_load,
@@ -17,11 +16,14 @@ module sync_input (
   input  logic             takeover_load,
   input  logic             track_load,
   input  logic             track_up,
+  output logic             port_rst_n,           // stage P copy of the reset port
   output logic             accept,
   output logic [3:0][7:0]  base,
   output logic [3:0][1:0]  slip,
   output logic             input_slot,
-  output logic             input_control,
+  output logic             input_write,
+  output logic             input_read,
+  output logic             restart,              // stage I holds a restarting write
   output logic [63:0]      input_data,
   output logic [3:0][7:0]  input_base,
   output logic [3:0]       input_wrap,
@@ -40,14 +42,41 @@ module sync_input (
   output logic             beat_clear
 );
 
-  // ACCEPTANCE
-  // A beat is taken only when the port and the registered reset are both
-  // high. The slot beat of the cycle in which a restart takes effect is
-  // dropped, but a control beat in that cycle is served.
-  logic accept_any;
+  // STAGE P
+  // Port registers with nothing in front but a shallow decode of the beat,
+  // so that every stage I decision starts from a register. A beat is let in
+  // only when the reset port is high in its cycle and was high in the cycle
+  // before, which is decoded here against the stage P copy of the reset.
+  logic        port_valid;
+  logic        port_slot;
+  logic        port_control;
+  logic [63:0] port_data;
+  logic        port_write;
+  logic        port_read;
+  logic        port_restart;
+  logic        port_open;
 
-  assign accept_any = in_valid && port_rst_n && rst_n;
-  assign accept = accept_any && !in_ctrl && !restart;
+  function automatic logic restart_address(input logic [7:0] address);
+    return address <= 8'h04 || address == 8'h07 || (address >= 8'h08 && address <= 8'h0B);
+  endfunction
+
+  assign port_open = in_rst_n && port_rst_n;
+
+  always_ff @(posedge clk) begin
+    port_rst_n <= in_rst_n;
+    port_valid <= in_valid;
+    port_slot <= in_valid && !in_ctrl && port_open;
+    port_control <= in_valid && in_ctrl && port_open;
+    port_data <= in_data;
+    port_write <= in_data[63:60] == 4'h1;
+    port_read <= in_data[63:60] == 4'h2;
+    port_restart <= in_data[63:60] == 4'h1 && restart_address(in_data[55:48]);
+  end
+
+  // ACCEPTANCE
+  // The slot beat in stage P while a restart takes effect is dropped, but a
+  // control beat there is served.
+  assign accept = port_slot && !restart;
 
   // TRACKERS
   logic [7:0]      symbol_length;
@@ -109,7 +138,7 @@ module sync_input (
 
   clock_gate u_input_gate (
     .clk         (clk),
-    .enable      (in_valid),
+    .enable      (port_valid),
     .test_enable (scan_en),
     .gated_clk   (input_clk)
   );
@@ -117,15 +146,19 @@ module sync_input (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       input_slot <= 1'b0;
-      input_control <= 1'b0;
+      input_write <= 1'b0;
+      input_read <= 1'b0;
+      restart <= 1'b0;
     end else begin
       input_slot <= accept;
-      input_control <= accept_any && in_ctrl;
+      input_write <= port_control && port_write;
+      input_read <= port_control && port_read;
+      restart <= port_control && port_restart;
     end
   end
 
   always_ff @(posedge input_clk) begin
-    input_data <= in_data;
+    input_data <= port_data;
   end
 
   always_ff @(posedge clk) begin

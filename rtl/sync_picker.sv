@@ -13,6 +13,8 @@ module sync_picker (
   input  logic [3:0][7:0]     second_phase,
   input  logic [3:0][24:0]    best_energy,
   input  logic [3:0][24:0]    second_energy,
+  input  logic [3:0][24:0]    next_best_energy,     // report buffers in the next cycle
+  input  logic [3:0][24:0]    next_second_energy,
   input  logic                accept,
   input  logic [3:0][7:0]     base,
   input  logic [3:0][1:0]     slip,
@@ -36,7 +38,8 @@ module sync_picker (
     logic [1:0]  partition;
     logic        second;
     logic [7:0]  phase;
-    relative_t   relative;
+    relative_t   held;       // for the tracker base of this cycle
+    relative_t   stepped;    // for the base after a beat accepted in this cycle
   } candidate_t;
 
   function automatic logic ranks_ahead(input candidate_t left, input candidate_t right);
@@ -44,13 +47,21 @@ module sync_picker (
   endfunction
 
   // ORDER
-  relative_t data_length;
-  relative_t symbol_length;
-  relative_t guard_length;
+  // The picker works from its own copy of the order, which keeps the sizes
+  // off the order register's wide fanout. The copy lags a restart by one
+  // cycle, and no report can be taken that soon after one.
+  logic [1:0] picker_order;
+  relative_t  data_length;
+  relative_t  symbol_length;
+  relative_t  guard_length;
 
-  assign data_length = relative_t'(16 << order);
-  assign symbol_length = relative_t'(20 << order);
-  assign guard_length = relative_t'(4 << order);
+  always_ff @(posedge clk) begin
+    picker_order <= order;
+  end
+
+  assign data_length = relative_t'(16 << picker_order);
+  assign symbol_length = relative_t'(20 << picker_order);
+  assign guard_length = relative_t'(4 << picker_order);
 
   // The three steps are formed in parallel and the slip only selects, so a
   // late slip or accept does not start an adder chain.
@@ -101,9 +112,9 @@ module sync_picker (
   end
 
   // CANDIDATES
-  // Each relative position is for the base of the next cycle, and the merge
-  // stage steps it once more for the cycle after. Both the stepped and the
-  // held form are built from registers, so the late accept only selects.
+  // Both forms of each relative position are registered, and the merge stage
+  // picks one with the accept of the pair cycle, so the accept starts no
+  // path in the pair stage.
   candidate_t candidate [4][2];
 
   always_comb begin
@@ -111,24 +122,58 @@ module sync_picker (
       relative_t step;
       step = 10'sd16 + relative_t'($signed(slip[partition]));
       candidate[partition][0] = '{best_energy[partition], 2'(partition), 1'b0, best_phase[partition],
-                                  accept ? relative(base[partition], best_phase[partition], step)
-                                         : relative(base[partition], best_phase[partition], 10'sd0)};
+                                  relative(base[partition], best_phase[partition], 10'sd0),
+                                  relative(base[partition], best_phase[partition], step)};
       candidate[partition][1] = '{second_energy[partition], 2'(partition), 1'b1, second_phase[partition],
-                                  accept ? relative(base[partition], second_phase[partition], step)
-                                         : relative(base[partition], second_phase[partition], 10'sd0)};
+                                  relative(base[partition], second_phase[partition], 10'sd0),
+                                  relative(base[partition], second_phase[partition], step)};
+    end
+  end
+
+  // PAIR ORDER
+  // The three compares of a pair are made a cycle ahead from the buffers'
+  // next values, so that the pair stage only selects.
+  typedef struct packed {
+    logic [24:0] energy;
+    logic [1:0]  partition;
+    logic        second;
+  } key_t;
+
+  key_t       next_key [4][2];
+  logic [1:0] high_first;         // high partition's best ahead of the low one's
+  logic [1:0] low_over_second;    // low best ahead of high second
+  logic [1:0] high_over_second;   // high best ahead of low second
+
+  always_comb begin
+    for (int partition = 0; partition < 4; partition++) begin
+      next_key[partition][0] = '{next_best_energy[partition], 2'(partition), 1'b0};
+      next_key[partition][1] = '{next_second_energy[partition], 2'(partition), 1'b1};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int pair = 0; pair < 2; pair++) begin
+      high_first[pair] <= next_key[2 * pair + 1][0] < next_key[2 * pair][0];
+      low_over_second[pair] <= next_key[2 * pair][0] < next_key[2 * pair + 1][1];
+      high_over_second[pair] <= next_key[2 * pair + 1][0] < next_key[2 * pair][1];
     end
   end
 
   // PAIR STAGE
-  // The two lists of a pair are each sorted, so two compares give the least
-  // two of the pair. The reports are read in the cycle after the trigger,
-  // when the last one is in its buffer.
+  // The two lists of a pair are each sorted, so three compares give the
+  // least two of the pair. The reports are read in the cycle after the
+  // trigger, when the last one is in its buffer. The three compares of the
+  // merge are made here too, so that the merge stage only selects.
   logic       pair_load;
   logic       merge_valid;
   candidate_t pair_first [2];
   candidate_t pair_second [2];
   candidate_t pair_first_next [2];
   candidate_t pair_second_next [2];
+  logic       pair_accept;
+  logic       merge_high_first;        // high pair's first ahead of the low pair's
+  logic       merge_low_over_second;   // low pair's first ahead of high pair's second
+  logic       merge_high_over_second;  // high pair's first ahead of low pair's second
   logic       pair_clk;
 
   always_comb begin
@@ -141,12 +186,12 @@ module sync_picker (
       low_second = candidate[2 * pair][1];
       high_best = candidate[2 * pair + 1][0];
       high_second = candidate[2 * pair + 1][1];
-      if (ranks_ahead(high_best, low_best)) begin
+      if (high_first[pair]) begin
         pair_first_next[pair] = high_best;
-        pair_second_next[pair] = ranks_ahead(low_best, high_second) ? low_best : high_second;
+        pair_second_next[pair] = low_over_second[pair] ? low_best : high_second;
       end else begin
         pair_first_next[pair] = low_best;
-        pair_second_next[pair] = ranks_ahead(high_best, low_second) ? high_best : low_second;
+        pair_second_next[pair] = high_over_second[pair] ? high_best : low_second;
       end
     end
   end
@@ -161,6 +206,10 @@ module sync_picker (
   always_ff @(posedge pair_clk) begin
     pair_first <= pair_first_next;
     pair_second <= pair_second_next;
+    pair_accept <= accept;
+    merge_high_first <= ranks_ahead(pair_first_next[1], pair_first_next[0]);
+    merge_low_over_second <= ranks_ahead(pair_first_next[0], pair_second_next[1]);
+    merge_high_over_second <= ranks_ahead(pair_first_next[1], pair_second_next[0]);
   end
 
   always_ff @(posedge clk) begin
@@ -174,34 +223,44 @@ module sync_picker (
   end
 
   // MERGE STAGE
-  // The pending alignment is loaded from here at the end of the cycle.
-  candidate_t pair_stepped_first [2];
-  candidate_t pair_stepped_second [2];
+  // The pending alignment is loaded from here at the end of the cycle, with
+  // positions for the base of the next cycle.
+  function automatic relative_t caught_up(input candidate_t entry, input logic held_accept,
+                                          input logic now_accept, input logic [1:0] now_slip);
+    relative_t position;
+    position = held_accept ? entry.stepped : entry.held;
+    return now_accept ? advanced(position, now_slip) : position;
+  endfunction
+
+  relative_t  first_relative [2];
+  relative_t  second_relative [2];
   candidate_t merged_first;
   candidate_t merged_second;
+  relative_t  merged_first_relative;
+  relative_t  merged_second_relative;
 
   always_comb begin
     for (int pair = 0; pair < 2; pair++) begin
-      pair_stepped_first[pair] = pair_first[pair];
-      pair_stepped_second[pair] = pair_second[pair];
-      if (accept) begin
-        pair_stepped_first[pair].relative = advanced(pair_first[pair].relative, slip[pair_first[pair].partition]);
-        pair_stepped_second[pair].relative = advanced(pair_second[pair].relative, slip[pair_second[pair].partition]);
-      end
+      first_relative[pair] = caught_up(pair_first[pair], pair_accept, accept, slip[pair_first[pair].partition]);
+      second_relative[pair] = caught_up(pair_second[pair], pair_accept, accept, slip[pair_second[pair].partition]);
     end
-    if (ranks_ahead(pair_first[1], pair_first[0])) begin
-      merged_first = pair_stepped_first[1];
-      merged_second = ranks_ahead(pair_first[0], pair_second[1]) ? pair_stepped_first[0] : pair_stepped_second[1];
+    if (merge_high_first) begin
+      merged_first = pair_first[1];
+      merged_first_relative = first_relative[1];
+      merged_second = merge_low_over_second ? pair_first[0] : pair_second[1];
+      merged_second_relative = merge_low_over_second ? first_relative[0] : second_relative[1];
     end else begin
-      merged_first = pair_stepped_first[0];
-      merged_second = ranks_ahead(pair_first[1], pair_second[0]) ? pair_stepped_first[1] : pair_stepped_second[0];
+      merged_first = pair_first[0];
+      merged_first_relative = first_relative[0];
+      merged_second = merge_high_over_second ? pair_first[1] : pair_second[0];
+      merged_second_relative = merge_high_over_second ? first_relative[1] : second_relative[0];
     end
   end
 
   assign acquire_load = merge_valid;
   assign acquire_hypothesis = {merged_second.partition, merged_first.partition};
   assign acquire_phase = {merged_second.phase, merged_first.phase};
-  assign acquire_relative = {merged_second.relative, merged_first.relative};
+  assign acquire_relative = {merged_second_relative, merged_first_relative};
 
   // TRACKING
   // A report whose best phase is one slot from the partition's previous

@@ -5,14 +5,15 @@ module sync_registers
   input  logic             clk,
   input  logic             rst_n,
   input  logic             scan_en,
-  input  logic             control_valid,      // stage I holds an accepted control beat
+  input  logic             control_write,      // stage I holds an accepted write
+  input  logic             control_read,       // stage I holds an accepted read
+  input  logic             restart,            // a restarting write, acts at the end of this cycle
   input  logic [63:0]      control_data,
   input  logic [31:0]      status_word,
   input  logic [31:0]      offset_word,
   input  logic [31:0]      peaks_word,
   input  logic [3:0][24:0] report_energy,
   input  logic [31:0]      report_phase_word,
-  output logic             restart,            // takes effect at the end of this cycle
   output logic             partition_restart,
   output logic             response_valid,     // stage T
   output logic [63:0]      response_data,
@@ -26,22 +27,15 @@ module sync_registers
   output logic [3:0][23:0] rate
 );
 
-  // DECODE
-  logic [3:0]  opcode;
+  // FIELDS
+  // The opcode and the restart decode come ready from the port stage.
   logic [7:0]  address;
   logic [15:0] tag;
   logic [31:0] value;
-  logic        write;
-  logic        read;
 
-  assign opcode = control_data[63:60];
   assign address = control_data[55:48];
   assign tag = control_data[47:32];
   assign value = control_data[31:0];
-  assign write = control_valid && opcode == 4'h1;
-  assign read = control_valid && opcode == 4'h2;
-
-  assign restart = write && (address <= 8'h04 || address == 8'h07 || (address >= 8'h08 && address <= 8'h0B));
 
   // WRITE LIMITS
   logic [1:0]  order_value;
@@ -63,7 +57,7 @@ module sync_registers
 
   clock_gate u_config_gate (
     .clk         (clk),
-    .enable      (write || !rst_n),
+    .enable      (control_write || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (config_clk)
   );
@@ -136,7 +130,7 @@ module sync_registers
     if (!rst_n) begin
       response_valid <= 1'b0;
     end else begin
-      response_valid <= read;
+      response_valid <= control_read;
     end
   end
 
@@ -144,7 +138,7 @@ module sync_registers
 
   clock_gate u_response_gate (
     .clk         (clk),
-    .enable      (read),
+    .enable      (control_read),
     .test_enable (scan_en),
     .gated_clk   (response_clk)
   );

@@ -11,7 +11,9 @@ module sync_report (
   output logic [7:0]  best_phase,
   output logic [7:0]  second_phase,
   output logic [24:0] best_energy,
-  output logic [24:0] second_energy
+  output logic [24:0] second_energy,
+  output logic [24:0] next_best_energy,    // buffer contents of the next cycle
+  output logic [24:0] next_second_energy
 );
 
   // ENTRY REGISTERS
@@ -72,6 +74,21 @@ module sync_report (
   assign incoming_phase = words[63:56];
 
   // REPORT BUFFER
+  // The energies of the next cycle also go out, so the picker can compare
+  // them a cycle early.
+  always_comb begin
+    if (!rst_n || restart) begin
+      next_best_energy = 25'd0;
+      next_second_energy = 25'd0;
+    end else if (take) begin
+      next_best_energy = {words[40:32], words[31:16]};
+      next_second_energy = {words[8:0], word};
+    end else begin
+      next_best_energy = best_energy;
+      next_second_energy = second_energy;
+    end
+  end
+
   logic buffer_clk;
 
   clock_gate u_buffer_gate (
@@ -85,14 +102,15 @@ module sync_report (
     if (!rst_n || restart) begin
       best_phase <= 8'd0;
       second_phase <= 8'd0;
-      best_energy <= 25'd0;
-      second_energy <= 25'd0;
     end else begin
       best_phase <= words[63:56];
       second_phase <= words[55:48];
-      best_energy <= {words[40:32], words[31:16]};
-      second_energy <= {words[8:0], word};
     end
+  end
+
+  always_ff @(posedge buffer_clk) begin
+    best_energy <= next_best_energy;
+    second_energy <= next_second_energy;
   end
 
 endmodule

@@ -4,7 +4,7 @@ module ppm_sync_tb;
   // LIMITS
   localparam int MAX_LINES = 2 ** 19;
   localparam int SHOWN_MISMATCHES = 8;
-  localparam int LATENCY_CYCLES = 5;      // stages I, T, A, D and O
+  localparam int LATENCY_CYCLES = 6;      // stages P, I, T, A, D and O
   localparam int WATCHDOG_MARGIN = 1000;
   localparam logic [23:0] NO_SOURCE = 24'hFFFFFF;
 
@@ -267,8 +267,8 @@ module ppm_sync_tb;
 
   // STIMULUS BOOKKEEPING
   // Track the order code, the slot-rate trackers and the reset and restart epochs from the stimulus
-  // alone. A restarting write in cycle t takes effect at the end of cycle t+1, whose slot beat is
-  // discarded.
+  // alone. A restarting write in cycle t takes effect at the end of cycle t+2, and the slot beat of
+  // cycle t+1 is discarded.
   int         epoch;
   logic [1:0] order;
   bit         restart_pending;
