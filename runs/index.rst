@@ -37,8 +37,18 @@ the die for the top.
      - not run
      - not run
      - die 326.43 x 217.62 um
+   * - S2
+     - ppm_sync
+     - detailed placement
+     - -16.9
+     - -46.3
+     - +12.4
+     - not run
+     - not run
+     - die 326.43 x 217.62 um
 
 Records:
 
 * ``f1_fold_place.rst``: first placement of the partition.
 * ``s1_sync_place.rst``: first placement of the top, port paths through the beat acceptance.
+* ``s2_sync_port_stage.rst``: stage P and the picker compares, -266 to -17 ps.

@@ -20,16 +20,17 @@ if layout_path.endswith(".def"):
     lefs = [os.path.join(lef_dir, name) for name in sorted(os.listdir(lef_dir))
             if name.endswith(".lef") and ("tech" in name or "_R_" in name or "_L_" in name
                                           or "_SL_" in name or name.startswith("fakeram"))]
-    extra = [path for path in sys.argv[4:] if path.endswith(".lef")]
+    extra = [os.path.abspath(path) for path in sys.argv[4:] if path.endswith(".lef")]
     options.lefdef_config.lef_files = lefs + extra
     options.lefdef_config.macro_resolution_mode = 1
 view.load_layout(layout_path, options, True)
 view.load_layer_props(layer_properties)
+view.set_config("grid-visible", "false")
 view.max_hier()
-view.zoom_fit()
 
 # IMAGE
-box = view.box()
-height = int(width * box.height() / box.width()) if box.width() > 0 else width
+box = view.active_cellview().cell.dbbox()
+view.zoom_box(box)
+height = int(width * box.height() / box.width())
 view.save_image(image_path, width, height)
 print(f"wrote {image_path} ({width} x {height})")

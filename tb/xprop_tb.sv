@@ -14,7 +14,7 @@ module xprop_tb;
   // LIMITS
   localparam int MAX_LINES = 2 ** 19;
   localparam int RESET_CYCLES = 4;        // the specification's minimum reset length
-  localparam int TOP_DEFINED = 3;         // outputs are cleared from cycle a + 2
+  localparam int TOP_DEFINED = 3;         // outputs are cleared from cycle a + 3
   localparam int FOLD_DEFINED = 4;        // partitions are reset one cycle after the top
   localparam int SHOWN_FAILURES = 10;
 
