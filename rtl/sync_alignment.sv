@@ -60,18 +60,16 @@ module sync_alignment (
   // The three steps are formed in parallel and the slip only selects, so a
   // late slip or accept does not start an adder chain.
   function automatic relative_t advanced(input relative_t position, input logic [1:0] code);
-    relative_t stepped [3];
-    for (int step = 0; step < 3; step++) begin
-      if (position >= data_length - relative_t'(15 + step)) begin
-        stepped[step] = position + relative_t'(15 + step) - symbol_length;
-      end else begin
-        stepped[step] = position + relative_t'(15 + step);
-      end
-    end
+    relative_t short_step;
+    relative_t nominal_step;
+    relative_t long_step;
+    short_step = position >= data_length - 10'sd15 ? position + 10'sd15 - symbol_length : position + 10'sd15;
+    nominal_step = position >= data_length - 10'sd16 ? position + 10'sd16 - symbol_length : position + 10'sd16;
+    long_step = position >= data_length - 10'sd17 ? position + 10'sd17 - symbol_length : position + 10'sd17;
     case (code)
-      2'b01: return stepped[2];
-      2'b11: return stepped[0];
-      default: return stepped[1];
+      2'b01: return long_step;
+      2'b11: return short_step;
+      default: return nominal_step;
     endcase
   endfunction
 
@@ -157,7 +155,7 @@ module sync_alignment (
   // COMPLETION
   completion_t active_completion [2];
   completion_t pending_completion [2];
-  completion_t used [2];
+  completion_t [1:0] used;
   logic [1:0]  synced_now;
   logic [1:0]  send;
 
@@ -193,12 +191,14 @@ module sync_alignment (
       active_valid_next = 1'b1;
       active_hypothesis_next = pending_hypothesis;
       active_phase_next = pending_phase;
-      active_relative_next = pending_relative_step;
+      active_relative_next[0] = pending_relative_step[0];
+      active_relative_next[1] = pending_relative_step[1];
     end else begin
       active_valid_next = active_valid;
       active_hypothesis_next = active_hypothesis;
       active_phase_next = active_phase;
-      active_relative_next = active_relative_step;
+      active_relative_next[0] = active_relative_step[0];
+      active_relative_next[1] = active_relative_step[1];
     end
   end
 
@@ -265,7 +265,8 @@ module sync_alignment (
   end
 
   always_ff @(posedge clk) begin
-    active_relative <= active_relative_next;
+    active_relative[0] <= active_relative_next[0];
+    active_relative[1] <= active_relative_next[1];
     if (acquire_load) begin
       pending_hypothesis <= acquire_hypothesis;
       pending_phase <= acquire_phase;
@@ -282,7 +283,8 @@ module sync_alignment (
       pending_relative[0] <= track_relative;
       pending_relative[1] <= active_relative_step[1];
     end else begin
-      pending_relative <= pending_relative_step;
+      pending_relative[0] <= pending_relative_step[0];
+      pending_relative[1] <= pending_relative_step[1];
     end
   end
 

@@ -119,6 +119,7 @@ module sync_control (
 
   tag_t tag_now;
   tag_t tags [3];
+  tag_t pulse_tag;           // tag alongside the correlation pulse
 
   always_comb begin
     tag_now.fold = counting && beat_last && fold_active && frame_now < 12'(fold_count);
@@ -141,6 +142,8 @@ module sync_control (
     end
   end
 
+  assign pulse_tag = tags[2];
+
   // FOLD FEED
   logic [7:0] last_correlation_b;
 
@@ -152,12 +155,12 @@ module sync_control (
     end
   end
 
-  assign fold_valid = correlation_a_valid && tags[2].fold;
-  assign fold_index = tags[2].index;
-  assign fold_last_in_word = tags[2].index[3:0] == 4'hF || tags[2].frame_end;
-  assign fold_first_frame = tags[2].first_frame;
-  assign fold_last_frame = tags[2].last_frame;
-  assign fold_frame_end = tags[2].frame_end;
+  assign fold_valid = correlation_a_valid && pulse_tag.fold;
+  assign fold_index = pulse_tag.index;
+  assign fold_last_in_word = pulse_tag.index[3:0] == 4'hF || pulse_tag.frame_end;
+  assign fold_first_frame = pulse_tag.first_frame;
+  assign fold_last_frame = pulse_tag.last_frame;
+  assign fold_frame_end = pulse_tag.frame_end;
   assign fold_correlation_a = correlation_a;
   assign fold_correlation_b = correlation_b_valid ? correlation_b : last_correlation_b;
 
@@ -182,7 +185,7 @@ module sync_control (
   assign fold_result = fold_done && state == FOLD;
   assign takeover_load = fold_result && fold_peak_b > fold_peak_a && !takeover;
   assign lock_gained = fold_result && !takeover_load && fold_peak_a >= acquire_threshold;
-  assign lock_check = correlation_a_valid && tags[2].check && state == LOCKED;
+  assign lock_check = correlation_a_valid && pulse_tag.check && state == LOCKED;
   assign lock_lost = lock_check && correlation_a < lock_threshold;
 
   // STATE

@@ -66,18 +66,16 @@ module sync_picker (
   // The three steps are formed in parallel and the slip only selects, so a
   // late slip or accept does not start an adder chain.
   function automatic relative_t advanced(input relative_t position, input logic [1:0] code);
-    relative_t stepped [3];
-    for (int step = 0; step < 3; step++) begin
-      if (position >= data_length - relative_t'(15 + step)) begin
-        stepped[step] = position + relative_t'(15 + step) - symbol_length;
-      end else begin
-        stepped[step] = position + relative_t'(15 + step);
-      end
-    end
+    relative_t short_step;
+    relative_t nominal_step;
+    relative_t long_step;
+    short_step = position >= data_length - 10'sd15 ? position + 10'sd15 - symbol_length : position + 10'sd15;
+    nominal_step = position >= data_length - 10'sd16 ? position + 10'sd16 - symbol_length : position + 10'sd16;
+    long_step = position >= data_length - 10'sd17 ? position + 10'sd17 - symbol_length : position + 10'sd17;
     case (code)
-      2'b01: return stepped[2];
-      2'b11: return stepped[0];
-      default: return stepped[1];
+      2'b01: return long_step;
+      2'b11: return short_step;
+      default: return nominal_step;
     endcase
   endfunction
 
@@ -204,8 +202,10 @@ module sync_picker (
   );
 
   always_ff @(posedge pair_clk) begin
-    pair_first <= pair_first_next;
-    pair_second <= pair_second_next;
+    pair_first[0] <= pair_first_next[0];
+    pair_first[1] <= pair_first_next[1];
+    pair_second[0] <= pair_second_next[0];
+    pair_second[1] <= pair_second_next[1];
     pair_accept <= accept;
     merge_high_first <= ranks_ahead(pair_first_next[1], pair_first_next[0]);
     merge_low_over_second <= ranks_ahead(pair_first_next[0], pair_second_next[1]);
@@ -241,8 +241,12 @@ module sync_picker (
 
   always_comb begin
     for (int pair = 0; pair < 2; pair++) begin
-      first_relative[pair] = caught_up(pair_first[pair], pair_accept, accept, slip[pair_first[pair].partition]);
-      second_relative[pair] = caught_up(pair_second[pair], pair_accept, accept, slip[pair_second[pair].partition]);
+      candidate_t first_entry;
+      candidate_t second_entry;
+      first_entry = pair_first[pair];
+      second_entry = pair_second[pair];
+      first_relative[pair] = caught_up(first_entry, pair_accept, accept, slip[first_entry.partition]);
+      second_relative[pair] = caught_up(second_entry, pair_accept, accept, slip[second_entry.partition]);
     end
     if (merge_high_first) begin
       merged_first = pair_first[1];
