@@ -632,13 +632,17 @@ at both levels and the chains are stitched after placement.
 Floorplan
 ---------
 
-The sizes below are the first estimate and will be recomputed from the first
-synthesis.
+The plan's first estimate was a partition of 26,000 cells in a 120 x 98 um
+core. The sizes below are recomputed from the first synthesis and placement
+(run F1 and run S2 in the run records).
 
-Partition. 26,000 cells are about 4,000 um\ :sup:`2`, and the two ring SRAMs
-are 2 x 16.72 x 42.0 = 1,404 um\ :sup:`2`. At 46% utilization the core is
-(4,000 + 1,404) / 0.46 = 11,750 um\ :sup:`2`, which we take as 120 x 98 um.
-Utilization is (standard cells + macros) / core area. All signal pins are on
+Partition. The placed partition holds 27,093 cells of 3,977 um\ :sup:`2` and
+the two ring SRAMs of 2 x 16.72 x 42.0 = 1,404 um\ :sup:`2`. At 46%
+utilization the core is (3,977 + 1,404) / 0.46 = 11,700 um\ :sup:`2`. Rounded
+to whole rows and sites at about 1.2:1 it is 118.26 x 98.55 um, and with a
+1.08 um margin on each side the outline is 120.42 x 100.71 um. Utilization
+is (standard cells + macros) / core area, without taps, and measures 46.2%
+after placement. All signal pins are on
 the north edge on M5, with ``clk`` at the midpoint, ``slot_`` and ``cfg_``
 around it and ``rep_`` and ``scan_out`` towards the east end. The SRAMs are
 stacked at the west edge, MY, pins facing east, the accumulator array fills the
@@ -647,12 +651,13 @@ middle and the frame engine sits between the array and the SRAM pins.
 Top. The partitions form a 2 x 2 array on the west, ``u_fold0`` (south-west)
 and ``u_fold2`` (south-east) in R0 and ``u_fold1`` and ``u_fold3`` above them
 in MX, so every pin edge faces the horizontal channel between the rows. Both
-channels are 12 um. With a 2 um margin at the die edge:
+channels are at most 12 um. The core height is two partitions and a channel,
+rounded down to whole rows, and a 2 um margin is rounded up to the grid:
 
-* height = 2 + 98 + 12 + 98 + 2 = 212 um,
-* width = 1.5 x 212 = 318 um,
-* east strip = 318 - 2 - 120 - 12 - 120 - 2 = 62 um, a 12 um gap beside the
-  partitions and a 50 um strip, which takes the 33.25 um wide fold SRAM.
+* core height = 2 x 100.71 + 11.88 = 213.30 um, die height 217.62 um,
+* die width = 1.5 x 217.62 = 326.43 um,
+* east strip = 326.43 - 2 x 2.05 - 2 x 120.42 - 11.96 = 69.5 um, a 12 um gap
+  beside the partitions and a strip that takes the 33.25 um wide fold SRAM.
 
 The fold SRAM sits in the north-east corner (R0, pins facing west) and the
 output registers by the ``out_`` pins in the south half of the east edge. The
