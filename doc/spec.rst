@@ -595,8 +595,12 @@ one in the top            fakeram7_256x256     marker fold, 256 words of 16 offs
 
 Read data is registered before any logic. The macros have typical timing only,
 so sign-off derates them by 10% and every figure that rests on them is an
-estimate. Their pins are all on the left edge (M4), so a macro is placed R0 or
-MY with the pin edge facing its logic.
+estimate. Their pins are all on the left edge (M4), so a macro is placed with
+the pin edge facing its logic and is never turned by 90 degrees. The fold SRAM
+is R0. The ring SRAMs face east in R180 rather than MY: MY at the partition's
+row heights left every pin centre half an M4 pitch (24 nm) off the track grid,
+and the router could not reach the pins without a jog beside the macro's own
+M4 rail, while the flip in y puts every pin on a track.
 
 Clocking
 --------
@@ -645,7 +649,7 @@ is (standard cells + macros) / core area, without taps, and measures 46.2%
 after placement. All signal pins are on
 the north edge on M5, with ``clk`` at the midpoint, ``slot_`` and ``cfg_``
 around it and ``rep_`` and ``scan_out`` towards the east end. The SRAMs are
-stacked at the west edge, MY, pins facing east, the accumulator array fills the
+stacked at the west edge, R180, pins facing east, the accumulator array fills the
 middle and the frame engine sits between the array and the SRAM pins.
 
 Top. The partitions form a 2 x 2 array on the west, ``u_fold0`` (south-west)
