@@ -1,0 +1,41 @@
+# Full rebuild of both levels to GDS, the sign-off command at each level, and the project's own checks
+
+SIGNOFF_JOBS ?= 6
+SIGNOFF_OUT := $(BUILD)/signoff
+
+.PHONY: signoff signoff-fold signoff-sync signoff-own views
+
+signoff: signoff-fold signoff-sync signoff-own
+
+signoff-fold: fold-final fold-views
+	signoff run signoff/ppm_fold.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ppm_fold
+
+signoff-sync: signoff-fold sync-final
+	signoff run signoff/ppm_sync.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ppm_sync
+
+# Own checks of what the sign-off command does not measure. Each step runs even when an earlier one
+# fails, and the target fails if any of them does.
+signoff-own: signoff-sync
+	status=0; \
+	$(MAKE) -k targets || status=1; \
+	$(MAKE) xprop || status=1; \
+	$(MAKE) xprop NETLIST="$(SIGNOFF_OUT)/ppm_sync/layout/final.v $(SIGNOFF_OUT)/ppm_fold/layout/final.v" || status=1; \
+	$(MAKE) scan-sim LEVEL=ppm_fold ODB=$(BUILD)/ppm_fold/final.odb || status=1; \
+	$(MAKE) scan-sim LEVEL=ppm_sync ODB=$(BUILD)/ppm_sync/final.odb SCAN_FOLD_ODB=$(BUILD)/ppm_fold/final.odb || status=1; \
+	exit $$status
+
+# HAND-OFF VIEWS
+VIEWS_DIR := $(BUILD)/views
+
+views: signoff-sync
+	mkdir -p $(VIEWS_DIR)/ppm_fold $(VIEWS_DIR)/ppm_sync
+	cp $(BUILD)/ppm_fold/final.gds $(BUILD)/ppm_fold/final.def $(BUILD)/ppm_fold/views/*.lef \
+		$(BUILD)/ppm_fold/views/*.lib $(VIEWS_DIR)/ppm_fold/
+	cp $(SIGNOFF_OUT)/ppm_fold/layout/final.v $(VIEWS_DIR)/ppm_fold/ppm_fold.v
+	cp $(SIGNOFF_OUT)/ppm_fold/parasitics/*.spef $(VIEWS_DIR)/ppm_fold/
+	cp constraints/ppm_fold_*.sdc $(VIEWS_DIR)/ppm_fold/
+	cp $(BUILD)/ppm_sync/final.gds $(BUILD)/ppm_sync/final.def $(VIEWS_DIR)/ppm_sync/
+	cp $(SIGNOFF_OUT)/ppm_sync/layout/final.v $(VIEWS_DIR)/ppm_sync/ppm_sync.v
+	cp $(SIGNOFF_OUT)/ppm_sync/parasitics/*.spef $(VIEWS_DIR)/ppm_sync/
+	cp constraints/ppm_sync_*.sdc $(VIEWS_DIR)/ppm_sync/
+	ls -l $(VIEWS_DIR)/*
