@@ -89,3 +89,77 @@ $(FOLD_DIR)/3_place.odb: $(FOLD_DIR)/place.stamp
 # FLOORPLAN AND SCAN CHECK
 fold-check: $(FOLD_DIR)/3_place.odb
 	$(FOLD_ENV) $(FOLD_ODB_PYTHON) scripts/check_fold_floorplan.py $<
+
+# BACK END
+# From the clock tree on, every session loads the fast corner as well as the slow one.
+FOLD_CORNERS := slow fast
+FOLD_MODES := func shift
+FOLD_REPORT_CORNERS := slow typical fast
+
+.PHONY: fold-cts fold-route fold-final fold-views
+fold-cts: $(FOLD_DIR)/4_cts.odb
+fold-route: $(FOLD_DIR)/5_route.odb
+fold-final: $(FOLD_DIR)/final.gds $(FOLD_DIR)/reports/6_summary.txt
+fold-views: $(FOLD_DIR)/views/routed.stamp
+
+# CLOCK TREE
+$(FOLD_DIR)/cts.stamp: FORCE $(FOLD_DIR)/3_place.odb $(FOLD_SESSION) flow/common/cts.tcl
+	$(fold_stamp)
+
+$(FOLD_DIR)/4_cts.odb: $(FOLD_DIR)/cts.stamp
+	$(FOLD_ENV) CORNERS="$(FOLD_CORNERS)" INPUT=$(FOLD_DIR)/3_place.odb OUTPUT=$@ $(FOLD_OPENROAD) \
+		flow/common/cts.tcl 2>&1 | tee $(FOLD_LOGS)/4_cts.log
+
+# GLOBAL ROUTING
+# The stage fails, and keeps its database as 5_1_grt_failed.odb, on overflow or on timing too far off for
+# detailed routing.
+$(FOLD_DIR)/grt.stamp: FORCE $(FOLD_DIR)/4_cts.odb $(FOLD_SESSION) flow/common/route.tcl
+	$(fold_stamp)
+
+$(FOLD_DIR)/5_1_grt.odb: $(FOLD_DIR)/grt.stamp
+	$(FOLD_ENV) CORNERS="$(FOLD_CORNERS)" ROUTE_STEP=global INPUT=$(FOLD_DIR)/4_cts.odb OUTPUT=$@ \
+		$(FOLD_OPENROAD) flow/common/route.tcl 2>&1 | tee $(FOLD_LOGS)/5_1_grt.log
+
+# DETAILED ROUTING
+$(FOLD_DIR)/drt.stamp: FORCE $(FOLD_DIR)/5_1_grt.odb $(FOLD_SESSION) flow/common/route.tcl
+	$(fold_stamp)
+
+$(FOLD_DIR)/5_route.odb: $(FOLD_DIR)/drt.stamp
+	$(FOLD_ENV) CORNERS="$(FOLD_CORNERS)" ROUTE_STEP=detailed INPUT=$(FOLD_DIR)/5_1_grt.odb OUTPUT=$@ \
+		$(FOLD_OPENROAD) flow/common/route.tcl 2>&1 | tee $(FOLD_LOGS)/5_2_route.log
+
+# FINISH
+# Fill, the final database, DEF, netlist and SPEF, then the GDS and one timing report for each mode and corner.
+$(FOLD_DIR)/final.stamp: FORCE $(FOLD_DIR)/5_route.odb $(FOLD_SESSION) flow/common/finish.tcl
+	$(fold_stamp)
+
+$(FOLD_DIR)/final.odb: $(FOLD_DIR)/final.stamp
+	$(FOLD_ENV) CORNERS="$(FOLD_CORNERS)" FINISH_STEP=fill INPUT=$(FOLD_DIR)/5_route.odb $(FOLD_OPENROAD) \
+		flow/common/finish.tcl 2>&1 | tee $(FOLD_LOGS)/6_1_fill.log
+
+$(FOLD_DIR)/final.def $(FOLD_DIR)/final.spef: $(FOLD_DIR)/final.odb
+
+$(FOLD_DIR)/final.gds: $(FOLD_DIR)/final.def flow/common/gds.py $(FOLD_CONFIG) $(FOLD_PYTHON_COMMON)
+	$(FOLD_ENV) $(FOLD_ODB_PYTHON) flow/common/gds.py $< $@ 2>&1 | tee $(FOLD_LOGS)/6_2_gds.log
+
+$(FOLD_DIR)/reports/6_summary.txt: $(FOLD_DIR)/final.odb $(FOLD_DIR)/final.spef $(FOLD_SESSION) \
+		constraints/ppm_fold_shift.sdc flow/common/finish.tcl
+	rm -f $@
+	for mode in $(FOLD_MODES); do for corner in $(FOLD_REPORT_CORNERS); do \
+		$(FOLD_ENV) CORNERS=$$corner FINISH_STEP=report MODE=$$mode $(FOLD_OPENROAD) flow/common/finish.tcl \
+			> $(FOLD_LOGS)/6_3_report_$${mode}_$$corner.log 2>&1 \
+			|| { tail -n 20 $(FOLD_LOGS)/6_3_report_$${mode}_$$corner.log; exit 1; }; \
+	done; done
+	cat $@
+
+# VIEWS
+# LEF and one Liberty per corner from the routed partition, each corner in a session of its own.
+$(FOLD_DIR)/views/routed.stamp: $(FOLD_DIR)/final.odb $(FOLD_DIR)/final.spef $(FOLD_SESSION) flow/common/views.tcl
+	@mkdir -p $(@D)
+	for corner in $(FOLD_REPORT_CORNERS); do \
+		$(FOLD_ENV) CORNERS=$$corner VIEWS=$(@D) $(FOLD_OPENROAD) flow/common/views.tcl \
+			> $(FOLD_LOGS)/7_views_$$corner.log 2>&1 \
+			|| { tail -n 20 $(FOLD_LOGS)/7_views_$$corner.log; exit 1; }; \
+	done
+	ls -l $(@D)/*.lib $(@D)/*.lef > $@
+	cat $@

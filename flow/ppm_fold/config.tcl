@@ -8,7 +8,12 @@ set clock_period 909                      ;# ps
 
 # LIBRARIES
 set vt_list {LVT}
+# Placement is repaired at the slow corner. From the clock tree on, the stages load the fast corner as well
+# (CORNERS in their environment), so that hold is repaired where it binds.
 set corners {slow}
+if {[info exists ::env(CORNERS)]} {
+    set corners $::env(CORNERS)
+}
 set sram_lib $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
 set macro_lefs [list $::env(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef]
 set macro_libs [dict create slow $sram_lib fast $sram_lib typical $sram_lib]
@@ -36,7 +41,9 @@ set utilization_limits {42 56}            ;# percent, placed with spares and rep
 set core_aspect 1.2                       ;# width over height
 set core_margin 1.08                      ;# um, die edge to core on every side
 set macro_halo 2.16                       ;# um, keep-out around every SRAM
-set macro_orient MY
+# R180 keeps the pin edge facing east, as MY does, and puts every SRAM pin on an M4 track. With MY at these
+# heights the pins sat half a pitch off the tracks, and the router left shorts at 26 of them.
+set macro_orient R180
 set tap_cell TAPCELL_ASAP7_75t_L
 set tap_pitch 24.0                        ;# um, largest distance between taps in a row
 set pdn_script flow/ppm_fold/pdn.tcl
@@ -60,3 +67,33 @@ set spare_share 0.01                      ;# of the placed cells
 set spare_group {INVx2_ASAP7_75t_L NAND2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L AOI22x1_ASAP7_75t_L OAI22x1_ASAP7_75t_L XOR2x1_ASAP7_75t_L BUFx2_ASAP7_75t_L SDFHx1_ASAP7_75t_L}
 set spare_dense_pattern {u_search.*}
 set spare_dense_share 0.25                ;# of the spare groups, beside the guard-window search
+
+# CLOCK TREE
+set cts_buffer BUFx12_ASAP7_75t_L
+set cts_max_slew 60                       ;# ps, clock pins at the slow corner
+set sram_clock_pins {fakeram_256x64 clk}  ;# SRAM masters and their clock pins
+set sram_clock_lead 40                    ;# ps at the slow corner, ahead of the nearest register leaf
+
+# TIMING REPAIR
+set setup_margin 10                       ;# ps
+# Hold inside the top's flat timing reads 4 to 6 ps worse than in the partition alone, so hold is repaired
+# with that much over the SDC's uncertainty.
+set hold_margin 8                         ;# ps
+
+# GLOBAL ROUTING
+# M2 held 36% of the demand and M5 and M6 under 6% at a flat 0.25, and the first detailed routing pass left
+# most of its 10,000 markers on M2, so the lower layers are derated more.
+set route_adjustments {M2 0.5 M3 0.35 M4 0.2 M5 0.15 M6 0.15}
+set route_slack_floor -15                 ;# ps, worst setup slack at which detailed routing may start
+
+# DETAILED ROUTING
+set route_end_iteration 64
+
+# FINISH
+set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
+set rcx_rules $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+set view_corners {slow SS typical TT fast FF}
+
+# GDS
+# The ring SRAM ships no layout, so its cell stays empty in the GDS and is read as a black box.
+set gds_allow_empty {fakeram_256x64}
