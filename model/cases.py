@@ -338,7 +338,9 @@ class Scenario:
 
 
 def start(scenario):
-    scenario.compare_from = 2
+    # The outputs come from registers that the reset reaches through stage P
+    # and the reset register, so they are defined from the third cycle of reset.
+    scenario.compare_from = 3
     scenario.reset(4)
     scenario.idle(2)
 
