@@ -46,9 +46,19 @@ the die for the top.
      - not run
      - not run
      - die 326.43 x 217.62 um
+   * - F2
+     - ppm_fold
+     - routed, sign-off
+     - +27.8
+     - 0
+     - +4.2 (FF)
+     - 0
+     - 0
+     - 49.2% with taps
 
 Records:
 
 * ``f1_fold_place.rst``: first placement of the partition.
 * ``s1_sync_place.rst``: first placement of the top, port paths through the beat acceptance.
 * ``s2_sync_port_stage.rst``: stage P and the picker compares, -266 to -17 ps.
+* ``f2_fold_routed.rst``: partition routed, SRAM clock taps, R180 SRAMs, sign-off.

@@ -28,6 +28,18 @@ view.load_layer_props(layer_properties)
 view.set_config("grid-visible", "false")
 view.max_hier()
 
+# LAYERS
+# Only the routing metals' drawing layers are shown, so the wiring reads at block scale.
+shown = sys.argv[4].split(",") if len(sys.argv) > 4 and not sys.argv[4].endswith(".lef") else \
+    ["M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
+properties = view.begin_layers()
+while not properties.at_end():
+    layer = properties.current()
+    words = layer.name.split()
+    layer.visible = len(words) >= 4 and words[3] in shown and words[4] == "drawing" if len(words) >= 5 else False
+    view.set_layer_properties(properties, layer)
+    properties.next()
+
 # IMAGE
 box = view.active_cellview().cell.dbbox()
 view.zoom_box(box)

@@ -25,15 +25,17 @@ The design is **not signed off**. Figures come from the runs named in the table
 |---|---|---|---|
 | throughput | 16 slots per cycle | 16.0 | bench `case=workload`, 07d70b9 |
 | latency, last slot in to beat out | constant, at most 7 cycles | 6, equal for every beat | bench, 07d70b9 |
-| clock, SS 0.63 V 100 C, 5% OCV, 27 ps | 909 ps | partition placed WNS +37.7 ps; top placed WNS -16.9 ps | F1 cc9f2ec; S2 07d70b9 |
-| hold at FF, 8 ps | no negative slack | not yet measured after a clock tree | |
-| partition utilization at RTL freeze | 46% | 46.18% placed (cells and SRAMs over core) | F1, `scripts/target_utilization.py` |
+| clock at SS 0.63 V 100 C, 5% OCV, 27 ps | 909 ps | partition routed, sign-off: setup +27.8 ps; top placed: WNS -16.9 ps | F2 f9bb83e; S2 07d70b9 |
+| hold at FF, 8 ps | no negative slack | partition sign-off +4.2 ps; top not yet routed | F2 |
+| partition utilization at RTL freeze | 46% | 46.18% placed (cells and SRAMs over core); 49.2% routed with taps (sign-off) | F1, F2 |
 | die outline | about 1.5:1 | 326.43 x 217.62 um, 1.500 | S2, `scripts/target_outline.py` |
 | channels between partitions | at most 12 um | 11.88 and 11.96 um | S2 |
-| SLVT share | at most 32% of cells | 0% at both levels | F1, S2, `scripts/target_vt.py` |
-| static IR drop | 3% per rail (0.6% partition, 2.4% top) | not run | |
-| routing layers | partition M1-M6, top M1-M7, M8-M9 power | set in the flow; not yet routed | |
-| function sign-off checks | bench, coverage, mutants | pass at both levels | 3836389 (mutants), 07d70b9 (bench) |
+| SLVT share | at most 32% of cells | 0% placed at both levels | F1, S2, `scripts/target_vt.py` |
+| static IR drop | 3% per rail, 0.6% partition, 2.4% top | partition 0.381% VDD, 0.356% VSS; top not run | F2 |
+| partition layers | M1-M6 | nothing above M6 (sign-off routing) | F2 |
+| function checks | bench, coverage, mutants, gate simulation | pass; mutants 29/30 and 18/20 at the top; gate simulation 24/24 on the partition's netlists | 95406ea, F2 |
+| partition sign-off | SIGNOFF PASS | OPEN: `rtl` listed in `signoff/pending` | F2 |
+| top sign-off | SIGNOFF PASS | not run | |
 
 ## What is closed and what is open
 
@@ -41,14 +43,21 @@ Closed:
 - Specification, interface note, design review table, bit-exact model and
   twelve bench cases; the RTL of both levels passes all twelve runs.
 - Both levels placed on the planned floorplan at 909 ps within 5% of the period.
+- The partition routed to GDS with views, through a full sign-off run in both
+  modes: every check passes but `rtl` (a register-naming fault, listed in
+  `signoff/pending`).
 - CI: function checks, the partition through global placement, early sign-off
-  of both levels, and the floorplan checks.
+  of both levels, and the floorplan checks, in 17 minutes at 4 threads.
 
 Open:
-- Clock trees, routing, GDS and the full sign-off of both levels.
-- Flat timing with extracted parasitics, IR drop of the two levels added, the
-  scan shift simulation of the top and the four-state run on RTL (Icarus does
-  not yet read some struct-array forms of three top files).
+- The top's clock tree, routing, GDS and full sign-off (its own trunk and
+  balance against the partitions are built, global routing has no overflow).
+- Flat timing with extracted parasitics, the IR drop of the two levels added,
+  the scan shift simulation of the top and the four-state run on the final
+  netlists (the four-state run passes on RTL).
+- The partition's `rtl` check: pack the window-sum arrays so that register
+  names agree, and rebuild the partition.
+- Partition FF hold is 4.2 ps, under the 5 ps kept for flat timing.
 - RTL freeze, and the late change (ECO) of the guard window.
 
 ## Tools
@@ -68,5 +77,8 @@ Nothing else is installed.
 | `make fold-place`, `make sync-place` | the flow of each level through placement |
 | `make xprop`, `make scan-sim` | four-state run and scan shift simulation |
 | `make targets-placed` | own checks of utilization, threshold flavours and outline |
+| `make fold-final fold-views` | the partition routed, its GDS and views |
+| `make signoff` | every level from a clean checkout to GDS, sign-off and the own checks |
+| `make views` | hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) under `build/views/` |
 
 The test command is `make ci`.
