@@ -68,12 +68,27 @@ if {$::env(FINISH_STEP) eq "fill"} {
             }
         }
     }
+
+    # REGISTER CLOCK ARRIVAL
+    # Insertion delay and skew over the registers alone. The SRAMs are clocked early on purpose.
+    set arrivals {}
+    foreach pin [sta::all_registers -edge_triggered -clock_pins] {
+        if {[dict exists $sram_clock_pins [get_property [$pin instance] ref_name]]} continue
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival > -1e10} {
+            lappend arrivals $arrival
+        }
+    }
+    set arrivals [lsort -real $arrivals]
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set latency [format "late clock arrival %.1f to %.1f ps, mean %.1f ps" [lindex $arrivals 0] [lindex $arrivals end] $mean]
+
     set_max_transition -clock_path $cts_max_slew [all_clocks]
     report_check_types -max_slew -violators >> $reports/${stage}_clock.txt
 
-    set summary [format "%-6s %-8s setup %7.1f ps  tns %8.1f ps  hold %7.1f ps  clock slew %5.1f ps at %s" \
+    set summary [format "%-6s %-8s setup %7.1f ps  tns %8.1f ps  hold %7.1f ps  clock slew %5.1f ps at %s  %s" \
         $mode $corner [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
-        [sta::time_sta_ui [sta::worst_slack_cmd min]] $slew $worst]
+        [sta::time_sta_ui [sta::worst_slack_cmd min]] $slew $worst $latency]
     puts $summary
     set channel [open $reports/6_summary.txt a]
     puts $channel $summary

@@ -56,7 +56,7 @@ for cell in merged.each_cell():
 with open(in_def) as channel:
     text = channel.read()
 routing = text[text.index("\nSPECIALNETS"):]
-used = set(re.findall(r"\)\s+(\w+)", routing)) - {"NEW"}
+used = set(re.findall(r"\)\s+(\w+)", routing)) - {"NEW", "RECT", "MASK", "VIRTUAL"}
 vias = {cell.name: cell for cell in merged.each_cell() if cell.name.startswith("VIA")}
 missing = sorted(name for name in used if not any(cell.endswith(name) and not vias[cell].is_empty() for cell in vias))
 if missing:
