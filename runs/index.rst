@@ -55,6 +55,15 @@ the die for the top.
      - 0
      - 0
      - 49.2% with taps
+   * - F3
+     - ppm_fold
+     - routed, sign-off
+     - +24.8
+     - 0
+     - +4.8 (FF)
+     - 0
+     - 0
+     - 49.2% with taps
 
 Records:
 
@@ -62,3 +71,6 @@ Records:
 * ``s1_sync_place.rst``: first placement of the top, port paths through the beat acceptance.
 * ``s2_sync_port_stage.rst``: stage P and the picker compares, -266 to -17 ps.
 * ``f2_fold_routed.rst``: partition routed, SRAM clock taps, R180 SRAMs, sign-off.
+  Run F3 is the same build with a 10 ps hold margin at global route (8 ps
+  before), which moved FF hold from +4.2 to +4.8 ps and setup from +27.8 to
+  +24.8 ps; sign-off then gave SIGNOFF OPEN with only ``rtl`` open.

@@ -25,8 +25,8 @@ The design is **not signed off**. Figures come from the runs named in the table
 |---|---|---|---|
 | throughput | 16 slots per cycle | 16.0 | bench `case=workload`, 07d70b9 |
 | latency, last slot in to beat out | constant, at most 7 cycles | 6, equal for every beat | bench, 07d70b9 |
-| clock at SS 0.63 V 100 C, 5% OCV, 27 ps | 909 ps | partition routed, sign-off: setup +27.8 ps; top placed: WNS -16.9 ps | F2 f9bb83e; S2 07d70b9 |
-| hold at FF, 8 ps | no negative slack | partition sign-off +4.2 ps; top not yet routed | F2 |
+| clock at SS 0.63 V 100 C, 5% OCV, 27 ps | 909 ps | partition routed, sign-off: setup +24.8 ps; top placed: WNS -16.9 ps | F3 44f8fee; S2 07d70b9 |
+| hold at FF, 8 ps | no negative slack | partition sign-off +4.8 ps; top not yet routed | F3 44f8fee |
 | partition utilization at RTL freeze | 46% | 46.18% placed (cells and SRAMs over core); 49.2% routed with taps (sign-off) | F1, F2 |
 | die outline | about 1.5:1 | 326.43 x 217.62 um, 1.500 | S2, `scripts/target_outline.py` |
 | channels between partitions | at most 12 um | 11.88 and 11.96 um | S2 |
@@ -34,7 +34,7 @@ The design is **not signed off**. Figures come from the runs named in the table
 | static IR drop | 3% per rail, 0.6% partition, 2.4% top | partition 0.381% VDD, 0.356% VSS; top not run | F2 |
 | partition layers | M1-M6 | nothing above M6 (sign-off routing) | F2 |
 | function checks | bench, coverage, mutants, gate simulation | pass; mutants 29/30 and 18/20 at the top; gate simulation 24/24 on the partition's netlists | 95406ea, F2 |
-| partition sign-off | SIGNOFF PASS | OPEN: `rtl` listed in `signoff/pending` | F2 |
+| partition sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass, `rtl` listed in `signoff/pending` | F3 44f8fee |
 | top sign-off | SIGNOFF PASS | not run | |
 
 ## What is closed and what is open
@@ -57,7 +57,8 @@ Open:
   netlists (the four-state run passes on RTL).
 - The partition's `rtl` check: pack the window-sum arrays so that register
   names agree, and rebuild the partition.
-- Partition FF hold is 4.2 ps, under the 5 ps kept for flat timing.
+- Partition FF hold is 4.8 ps, just under the 5 ps kept for flat timing; the
+  worst paths are scan hops between clock branches.
 - RTL freeze, and the late change (ECO) of the guard window.
 
 ## Tools
