@@ -1,4 +1,4 @@
-# ppm_sync: partition views, synthesis, floorplan and placement of the top
+# ppm_sync: partition views, synthesis, floorplan, placement and back end of the top
 
 SYNC := $(BUILD)/ppm_sync
 SYNC_CONFIG := flow/ppm_sync/config.tcl
@@ -12,6 +12,7 @@ FOLD_VIEWS := $(BUILD)/ppm_fold/views
 FOLD_PLACED_ODB ?= $(BUILD)/ppm_fold/3_place.odb
 
 .PHONY: sync-views sync-synth sync-floorplan sync-place sync-check FORCE_SYNC
+.PHONY: sync-scan sync-cts sync-route sync-final sync-power
 FORCE_SYNC:
 
 # A stage runs again only when the content of its inputs changes. Each stage
@@ -48,6 +49,13 @@ $(FOLD_VIEWS)/ppm_fold_SS.lib: $(FOLD_VIEWS)/views.hash
 	done
 	ls -l $(FOLD_VIEWS)
 
+# The partition's views and GDS are read by content into the stage hashes below but are no prerequisites,
+# so that no top target ever rebuilds them. They come from the partition's own flow (routed), or from
+# sync-views (placed).
+FOLD_VIEW_FILES := $(FOLD_VIEWS)/ppm_fold.lef $(FOLD_VIEWS)/ppm_fold_SS.lib $(FOLD_VIEWS)/ppm_fold_TT.lib \
+	$(FOLD_VIEWS)/ppm_fold_FF.lib
+FOLD_GDS := $(BUILD)/ppm_fold/final.gds
+
 # SYNTHESIS
 SYNC_SYNTH_INPUTS := $(SYNC_JSON) $(sort $(wildcard rtl/*.sv)) $(SYNC_CONFIG) flow/common/libraries.tcl \
 	flow/ppm_sync/synth.tcl
@@ -66,7 +74,7 @@ $(SYNC)/synth.v: $(SYNC)/synth.hash
 # FLOORPLAN
 # Link, outline and macros, taps, scan flops, power grid, pins, then the
 # checks on macros, supplies and constraints.
-SYNC_FLOORPLAN_INPUTS := $(SYNC)/synth.v $(FOLD_VIEWS)/ppm_fold_SS.lib constraints/ppm_sync_func.sdc \
+SYNC_FLOORPLAN_INPUTS := $(SYNC)/synth.v constraints/ppm_sync_func.sdc \
 	$(SYNC_CONFIG) flow/ppm_sync/pdn.tcl flow/common/open.tcl flow/common/link.tcl flow/common/grid.tcl \
 	flow/common/checks.tcl scripts/flow_settings.py scripts/sync_floorplan.py scripts/flow_taps.py \
 	scripts/flow_scan_swap.py scripts/sync_pins.py
@@ -74,7 +82,7 @@ SYNC_FLOORPLAN_INPUTS := $(SYNC)/synth.v $(FOLD_VIEWS)/ppm_fold_SS.lib constrain
 sync-floorplan: $(SYNC)/2_floorplan.odb
 
 $(SYNC)/floorplan.hash: $(SYNC_FLOORPLAN_INPUTS) FORCE_SYNC
-	$(call sync_stamp,$(SYNC_FLOORPLAN_INPUTS))
+	$(call sync_stamp,$(SYNC_FLOORPLAN_INPUTS) $(FOLD_VIEW_FILES))
 
 $(SYNC)/2_floorplan.odb: $(SYNC)/floorplan.hash
 	@mkdir -p $(SYNC)/logs
@@ -89,14 +97,14 @@ $(SYNC)/2_floorplan.odb: $(SYNC)/floorplan.hash
 	cp $(SYNC)/2_6_pins.odb $@
 
 # PLACEMENT
-SYNC_PLACE_INPUTS := $(SYNC)/2_floorplan.odb $(FOLD_VIEWS)/ppm_fold_SS.lib constraints/ppm_sync_func.sdc \
+SYNC_PLACE_INPUTS := $(SYNC)/2_floorplan.odb constraints/ppm_sync_func.sdc \
 	$(SYNC_CONFIG) flow/common/open.tcl flow/common/global_place.tcl flow/common/repair.tcl \
 	flow/common/report.tcl
 
 sync-place: $(SYNC)/reports/3_place_slack.txt
 
 $(SYNC)/place.hash: $(SYNC_PLACE_INPUTS) FORCE_SYNC
-	$(call sync_stamp,$(SYNC_PLACE_INPUTS))
+	$(call sync_stamp,$(SYNC_PLACE_INPUTS) $(FOLD_VIEW_FILES))
 
 $(SYNC)/3_place.odb: $(SYNC)/place.hash
 	@mkdir -p $(SYNC)/logs
@@ -112,3 +120,104 @@ $(SYNC)/reports/3_place_slack.txt: $(SYNC)/3_place.odb
 # FLOORPLAN CHECK
 sync-check: $(SYNC)/3_place.odb
 	$(SYNC_ENV) $(SYNC_PYTHON) scripts/check_sync_floorplan.py $<
+
+# BACK END
+# From the clock tree on, every session loads the fast corner beside the slow one, and repair may use SLVT.
+SYNC_CORNERS := slow fast
+SYNC_MODES := func shift
+SYNC_REPORT_CORNERS := slow typical fast
+SYNC_STAGE_ENV := $(SYNC_ENV) REPORTS=$(SYNC)/reports CORNERS="$(SYNC_CORNERS)" BACK_END=1
+SYNC_SESSION := $(SYNC_CONFIG) flow/common/open.tcl flow/common/libraries.tcl constraints/ppm_sync_func.sdc
+
+sync-scan: $(SYNC)/3_scan.odb
+sync-cts: $(SYNC)/4_cts.odb
+sync-route: $(SYNC)/5_route.odb
+sync-final: $(SYNC)/final.gds $(SYNC)/reports/6_summary.txt $(SYNC)/power_sources.toml
+sync-power: $(SYNC)/power_sources.toml
+
+# SCAN CHAINS
+# The top's flops are stitched by location behind the last partition's chain ends.
+SYNC_SCAN_INPUTS := $(SYNC)/3_place.odb $(SYNC_CONFIG) scripts/flow_settings.py scripts/sync_scan_stitch.py
+
+$(SYNC)/scan.hash: $(SYNC_SCAN_INPUTS) FORCE_SYNC
+	$(call sync_stamp,$(SYNC_SCAN_INPUTS))
+
+$(SYNC)/3_scan.odb: $(SYNC)/scan.hash
+	$(call sync_step,$(SYNC_ENV) $(SYNC_PYTHON) scripts/sync_scan_stitch.py $(SYNC)/3_place.odb $@,3_4_scan)
+	grep -E "^chain|flops in" $(SYNC)/logs/3_4_scan.log
+
+# CLOCK TREE
+# Trunk and taps, trees below the taps, balance against the partitions' insertion delay, then timing repair.
+SYNC_CTS_INPUTS := $(SYNC)/3_scan.odb $(SYNC_SESSION) flow/ppm_sync/cts.tcl
+
+$(SYNC)/cts.hash: $(SYNC_CTS_INPUTS) FORCE_SYNC
+	$(call sync_stamp,$(SYNC_CTS_INPUTS) $(FOLD_VIEW_FILES))
+
+$(SYNC)/4_cts.odb: $(SYNC)/cts.hash
+	$(call sync_step,$(SYNC_STAGE_ENV) INPUT=$(SYNC)/3_scan.odb OUTPUT=$@ $(SYNC_OPENROAD) flow/ppm_sync/cts.tcl,4_cts)
+	tail -n 4 $(SYNC)/reports/4_cts_balance.txt
+
+# GLOBAL ROUTING
+SYNC_GRT_INPUTS := $(SYNC)/4_cts.odb $(SYNC_SESSION) flow/common/route.tcl
+
+$(SYNC)/grt.hash: $(SYNC_GRT_INPUTS) FORCE_SYNC
+	$(call sync_stamp,$(SYNC_GRT_INPUTS) $(FOLD_VIEW_FILES))
+
+$(SYNC)/5_1_grt.odb: $(SYNC)/grt.hash
+	$(call sync_step,$(SYNC_STAGE_ENV) ROUTE_STEP=global INPUT=$(SYNC)/4_cts.odb OUTPUT=$@ \
+	  $(SYNC_OPENROAD) flow/common/route.tcl,5_1_grt)
+	grep "global route:" $(SYNC)/logs/5_1_grt.log
+
+# DETAILED ROUTING
+SYNC_DRT_INPUTS := $(SYNC)/5_1_grt.odb $(SYNC_SESSION) flow/common/route.tcl
+
+$(SYNC)/drt.hash: $(SYNC_DRT_INPUTS) FORCE_SYNC
+	$(call sync_stamp,$(SYNC_DRT_INPUTS) $(FOLD_VIEW_FILES))
+
+$(SYNC)/5_route.odb: $(SYNC)/drt.hash
+	$(call sync_step,$(SYNC_STAGE_ENV) ROUTE_STEP=detailed INPUT=$(SYNC)/5_1_grt.odb OUTPUT=$@ \
+	  $(SYNC_OPENROAD) flow/common/route.tcl,5_2_route)
+	grep "detailed route:" $(SYNC)/logs/5_2_route.log
+
+# FINISH
+# Fill, then the final database, DEF, netlist and SPEF, all from one session.
+SYNC_FINAL_INPUTS := $(SYNC)/5_route.odb $(SYNC_SESSION) flow/common/finish.tcl
+
+$(SYNC)/final.hash: $(SYNC_FINAL_INPUTS) FORCE_SYNC
+	$(call sync_stamp,$(SYNC_FINAL_INPUTS) $(FOLD_VIEW_FILES))
+
+$(SYNC)/final.odb: $(SYNC)/final.hash
+	$(call sync_step,$(SYNC_STAGE_ENV) FINISH_STEP=fill INPUT=$(SYNC)/5_route.odb \
+	  $(SYNC_OPENROAD) flow/common/finish.tcl,6_1_fill)
+
+$(SYNC)/final.def $(SYNC)/final.v $(SYNC)/final.spef: $(SYNC)/final.odb
+
+# GDS
+# The top's cells and wiring first, with the partition and SRAM cells empty, then the partitions' own GDS
+# goes into the partition cell.
+SYNC_GDS_INPUTS := $(SYNC)/final.def flow/common/gds.py flow/ppm_sync/merge_gds.py $(SYNC_CONFIG)
+
+$(SYNC)/gds.hash: $(SYNC_GDS_INPUTS) FORCE_SYNC
+	$(call sync_stamp,$(SYNC_GDS_INPUTS) $(FOLD_GDS))
+
+$(SYNC)/final.gds: $(SYNC)/gds.hash
+	$(call sync_step,$(SYNC_ENV) $(SYNC_PYTHON) flow/common/gds.py $< $(SYNC)/6_top.gds,6_2_gds)
+	$(call sync_step,$(SYNC_ENV) $(SYNC_PYTHON) flow/ppm_sync/merge_gds.py $(SYNC)/6_top.gds $(FOLD_GDS) $@,6_3_merge)
+	tail -n 1 $(SYNC)/logs/6_3_merge.log
+
+# REPORTS
+# One session for each mode and corner, read in sign-off's order: layout, parasitics, constraints.
+$(SYNC)/reports/6_summary.txt: $(SYNC)/final.odb $(SYNC)/final.spef $(SYNC_SESSION) constraints/ppm_sync_shift.sdc
+	rm -f $@
+	for mode in $(SYNC_MODES); do for corner in $(SYNC_REPORT_CORNERS); do \
+	  $(SYNC_ENV) REPORTS=$(SYNC)/reports CORNERS=$$corner BACK_END=1 FINISH_STEP=report MODE=$$mode $(SYNC_OPENROAD) \
+	    flow/common/finish.tcl > $(SYNC)/logs/6_4_report_$${mode}_$$corner.log 2>&1 \
+	    || { tail -n 20 $(SYNC)/logs/6_4_report_$${mode}_$$corner.log; exit 1; }; \
+	done; done
+	cat $@
+
+# POWER SOURCES
+# Bump pads on the M9 straps for the top's sign-off, as [power] sources.
+$(SYNC)/power_sources.toml: $(SYNC)/final.odb scripts/sync_power_sources.py $(SYNC_CONFIG)
+	$(call sync_step,$(SYNC_ENV) $(SYNC_PYTHON) scripts/sync_power_sources.py $< $@,6_5_power)
+	grep -E "bumps|over the fold" $(SYNC)/logs/6_5_power.log

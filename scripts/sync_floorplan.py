@@ -97,6 +97,22 @@ for name, box in spots.items():
                           block.findInst(name))
     keepouts.append(keepout)
 
+# CHANNEL DENSITY
+# The horizontal channel carries the slot bus, bases, configuration, reports and scan threads past the
+# partitions, about 230 wires on M2, M4 and M6. Logic placed there took the same tracks, and global routing
+# overflowed into the partitions, which it can't cross. East of the input stage the channel takes logic up
+# to a low density only, so the report and picker logic lands in the east strip.
+channel_box = odb.Rect(core.xMin() + units(block, settings.number("channel_logic_west")), south.yMax(),
+                   max(spots[name].xMax() for name in folds), north.yMin())
+channel_blockage = odb.dbBlockage_create(block, channel_box.xMin(), channel_box.yMin(), channel_box.xMax(), channel_box.yMax())
+channel_blockage.setMaxDensity(settings.number("channel_density"))
+
+# Global placement reads the density, and the detailed placer would take the area as fully blocked. A soft
+# blockage is one that only global placement sees.
+channel_blockage.setSoft()
+print(f"channel from x {microns(block, channel_box.xMin()):.1f} to {microns(block, channel_box.xMax()):.1f} um "
+      f"at {settings.number('channel_density'):.0f}% density")
+
 # ROWS
 # Rows are cut under every keep-out. A piece shorter than a tap cell and one cell is dropped.
 shortest = 8 * site_width

@@ -8,12 +8,21 @@ set clock_period 909                      ;# ps
 
 # LIBRARIES
 # Every cell of the top is LVT through placement, and SLVT is left for timing
-# repair after the clock tree.
-set vt_list {LVT}
+# repair from the clock tree on. Both flavours are loaded in every session, so
+# that each stage reads the same libraries, and only the dont_use list changes.
+set vt_list {LVT SLVT}
+# Placement is repaired at the slow corner. From the clock tree on, the stages
+# load the fast corner as well (CORNERS in their environment).
 set corners {slow}
+if {[info exists ::env(CORNERS)]} {
+    set corners $::env(CORNERS)
+}
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set sram_lib $platform_dir/lib/NLDM/fakeram7_256x256.lib
 set fold_views build/ppm_fold/views
+if {[info exists ::env(FOLD_VIEWS)]} {
+    set fold_views $::env(FOLD_VIEWS)
+}
 set macro_lefs [list $platform_dir/lef/fakeram7_256x256.lef $fold_views/ppm_fold.lef]
 
 # The port driver of the constraints is an RVT buffer, so its library comes
@@ -27,6 +36,9 @@ foreach {corner tag} {slow SS typical TT fast FF} {
 
 # DFFHQx4 has no scan twin, and the platform keeps the rest of this list out of mapping.
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R}
+if {![info exists ::env(BACK_END)]} {
+    lappend dont_use *_ASAP7_75t_SL
+}
 
 # SYNTHESIS
 # The partition is a black box, but slang checks every module in the file
@@ -44,6 +56,7 @@ set scan_enable scan_en
 set scan_in scan_in
 set scan_out scan_out
 set scan_chains 12
+set scan_column 4.0                       ;# um, column width of the stitching order
 
 # FLOORPLAN
 set partition ppm_fold
@@ -53,6 +66,8 @@ set die_aspect 1.5                        ;# width over height
 set die_margin 2.0                        ;# um, die edge to partitions, SRAM and core
 set channel_width 12.0                    ;# um, between partitions in both directions
 set macro_halo 1.08                       ;# um, rows cut around every macro
+set channel_logic_west 24.0               ;# um, input stage at the west end of the channel
+set channel_density 20                    ;# percent, logic in the rest of the horizontal channel
 set tap_cell TAPCELL_ASAP7_75t_L
 set tap_pitch 24.0                        ;# um, largest distance between taps in a row
 set pdn_script flow/ppm_sync/pdn.tcl
@@ -71,3 +86,45 @@ set min_clock_layer M4
 
 # PLACEMENT
 set place_density 0.55
+
+# CLOCK TREE
+set cts_buffer BUFx12_ASAP7_75t_L
+set cts_max_slew 60                       ;# ps, clock pins at the slow corner
+set sram_clock_pins {fakeram7_256x256 clk}
+set clock_hop 110.0                       ;# um, longest trunk wire between two tree buffers
+set gate_move_distance 15.0               ;# um, gate to the centroid of its registers
+set cts_delay_step 22.0                   ;# ps, one tree buffer at the slow corner
+# The fold SRAM is clocked this much ahead of the registers at the slow
+# corner, about 40 ps at the fast one, which covers most of its 50 ps input
+# hold time without hold buffers.
+set sram_clock_lead 100.0                 ;# ps
+
+# TIMING REPAIR
+# Placement estimates read about 30 ps better than global routing at the top
+# (+2 ps after the tree, -28 ps at global route), so repair aims higher.
+set setup_margin 25                       ;# ps
+set hold_margin 5                         ;# ps
+
+# GLOBAL ROUTING
+set route_adjustments {M2 0.5 M3 0.35 M4 0.2 M5 0.15 M6 0.15 M7 0.15}
+set route_slack_floor -15                 ;# ps, worst setup slack at which detailed routing may start
+
+# DETAILED ROUTING
+set route_end_iteration 64
+
+# FINISH
+set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
+set rcx_rules $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+set view_corners {slow SS typical TT fast FF}
+
+# GDS
+# The partitions come from their own GDS in a second step. Neither SRAM ships
+# a layout, so their cells stay empty and are read as black boxes.
+set gds_allow_empty {ppm_fold fakeram7_256x256 fakeram_256x64}
+set partition_gds build/ppm_fold/final.gds
+
+# POWER SOURCES
+set bump_pitch 50.0                       ;# um, between bumps of one rail
+set bump_pad 16.0                         ;# um, pad width
+set bump_layer M9
+set bump_point_step 4.0                   ;# um, between feed points along a strap
