@@ -64,6 +64,15 @@ the die for the top.
      - 0
      - 0
      - 49.2% with taps
+   * - S3
+     - ppm_sync
+     - global route
+     - +25.2
+     - 0
+     - +5.0
+     - 0
+     - not run
+     - die 326.43 x 217.62 um
 
 Records:
 
@@ -74,3 +83,4 @@ Records:
   Run F3 is the same build with a 10 ps hold margin at global route (8 ps
   before), which moved FF hold from +4.2 to +4.8 ps and setup from +27.8 to
   +24.8 ps; sign-off then gave SIGNOFF OPEN with only ``rtl`` open.
+* ``s3_sync_back_end.rst``: the top's own clock trunk, channel density and global route.
