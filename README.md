@@ -47,7 +47,7 @@ Closed:
   modes: every check passes but `rtl` (a register-naming fault, listed in
   `signoff/pending`).
 - CI: function checks, the partition through global placement, early sign-off
-  of both levels, and the floorplan checks, in 17 minutes at 4 threads.
+  of both levels, and the floorplan checks, in 12.5 minutes at 4 threads.
 
 Open:
 - The top's clock tree, routing, GDS and full sign-off (its own trunk and
