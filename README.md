@@ -59,6 +59,11 @@ Open:
   names agree, and rebuild the partition.
 - Partition FF hold is 4.8 ps, just under the 5 ps kept for flat timing; the
   worst paths are scan hops between clock branches.
+- Mutant survivors that need better tests: the picker's choice of the
+  secondary candidate when the high entry beats a second one
+  (`sync_picker.sv`, `merge_high_over_second`), an extra fold SRAM write after
+  a read (`sync_marker_fold.sv`, `write_pending`), and the second-energy update
+  of the search (`fold_guard_search.sv`, `energy_valid`).
 - RTL freeze, and the late change (ECO) of the guard window.
 
 ## Tools
