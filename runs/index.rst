@@ -66,12 +66,12 @@ the die for the top.
      - 49.2% with taps
    * - S3
      - ppm_sync
-     - global route
+     - detailed route (slack at global route)
      - +25.2
      - 0
      - +5.0
      - 0
-     - not run
+     - 0
      - die 326.43 x 217.62 um
 
 Records:

@@ -46,5 +46,7 @@ the worst path (``base[25]_reg`` to ``u_picker.pair_second``) lost most of its
 margin to the 5% derate on the non-common part of a 540 ps tree, so repair may
 use SLVT from the clock tree on. With the routed partition's views, global
 route met setup (+25.2 ps after repair) and hold (+5.0 ps) with no overflow,
-and detailed routing was started. Its result, the top's GDS and its sign-off
-had not finished when this record was written.
+and detailed routing was started. It converged in about an hour on four
+threads (9,360, 1,168, 795 and then 3 markers, and 0 at the end). Timing with
+extracted parasitics, the top's GDS and its sign-off had not finished when
+this record was written.

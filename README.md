@@ -50,8 +50,9 @@ Closed:
   of both levels, and the floorplan checks, in 12.5 minutes at 4 threads.
 
 Open:
-- The top's clock tree, routing, GDS and full sign-off (its own trunk and
-  balance against the partitions are built, global routing has no overflow).
+- The top's timing after routing, GDS and full sign-off (its own clock trunk
+  and balance against the partitions are built, global routing has no
+  overflow, and detailed routing ended with 0 markers in run S3).
 - Flat timing with extracted parasitics, the IR drop of the two levels added,
   the scan shift simulation of the top and the four-state run on the final
   netlists (the four-state run passes on RTL).
