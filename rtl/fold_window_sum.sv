@@ -14,7 +14,8 @@ module fold_window_sum
 );
 
   // BIN SUMS
-  logic [SUM_W-1:0] bin_sum [GROUP_BINS];
+  // Packed, so that each register bit keeps one name from the RTL to the netlist.
+  logic [GROUP_BINS-1:0][SUM_W-1:0] bin_sum;
 
   always_ff @(posedge clk) begin
     if (sum_valid) begin
@@ -31,7 +32,7 @@ module fold_window_sum
   // SERIALIZER
   logic                      chunk_done;
   logic [GROUP_BINS-1:0]     chunk_mask;
-  logic [SUM_W-1:0]          held [GROUP_BINS];
+  logic [GROUP_BINS-1:0][SUM_W-1:0] held;
   logic [GROUP_BINS-1:0]     held_valid;
 
   always_ff @(posedge clk) begin
