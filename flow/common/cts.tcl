@@ -33,7 +33,11 @@ while {[llength $pending]} {
         if {[$iterm isOutputSignal]} continue
         set master [[$iterm getInst] getMaster]
         if {[string match $cts_buffer [$master getName]]} {
-            lappend pending [[[$iterm getInst] findITerm Y] getNet]
+            # Dummy loads that balance the tree are buffers with an open output.
+            set output [[[$iterm getInst] findITerm Y] getNet]
+            if {$output ne "NULL"} {
+                lappend pending $output
+            }
         } elseif {[$master isSequential] && ![string match ICG* [$master getName]]} {
             incr registers
         }

@@ -19,7 +19,9 @@ if {$step eq "global"} {
     report_tns
 
     # ELECTRICAL REPAIR
-    repair_design -verbose
+    # Extraction read long nets' slew 16% over the global-route estimate (a 93-load net at 370 ps against
+    # 320 at the top), so slew and load are repaired with a fifth in hand.
+    repair_design -slew_margin 20 -cap_margin 20 -verbose
     global_route -start_incremental
     detailed_placement
     global_route -end_incremental -congestion_report_file $reports/5_1_congestion_design.rpt

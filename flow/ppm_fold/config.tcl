@@ -77,8 +77,9 @@ set sram_clock_lead 40                    ;# ps at the slow corner, ahead of the
 # TIMING REPAIR
 set setup_margin 10                       ;# ps
 # Hold inside the top's flat timing reads 4 to 6 ps worse than in the partition alone, and extraction took
-# 4 ps off the hold slack seen at global route, so hold is repaired to 10 ps over the SDC's uncertainty.
-set hold_margin 10                        ;# ps
+# 5 ps off the hold slack seen at global route (run F2: 10 ps repaired, 4.8 ps at the fast corner after
+# extraction), so hold is repaired to 15 ps over the SDC's uncertainty.
+set hold_margin 15                        ;# ps
 
 # GLOBAL ROUTING
 # M2 held 36% of the demand and M5 and M6 under 6% at a flat 0.25, and the first detailed routing pass left
