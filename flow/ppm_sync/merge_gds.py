@@ -68,6 +68,22 @@ for instance in root.each_inst():
     array.cell_index = mapping[instance.cell_index]
     target.insert(array)
 
+# FLIPPED COPIES
+# The DEF reader flips a copy of a cell that is still empty about the cell's origin, so a mirrored partition
+# lands one outline away from its place. Once the cell holds its layout, each copy is moved back until its
+# lower-left corner is the DEF location again.
+moves = []
+for parent_index in target.each_parent_cell():
+    for instance in layout.cell(parent_index).each_inst():
+        if instance.cell_index != target.cell_index():
+            continue
+        offset = instance.trans.disp - instance.bbox().p1
+        if offset != kdb.Vector(0, 0):
+            moves.append((instance, offset))
+for instance, offset in moves:
+    instance.transform(kdb.Trans(offset))
+print(f"{len(moves)} flipped copies of {partition} moved onto their DEF places")
+
 # CHECKS
 allowed_empty = [pattern for pattern in settings.items("gds_allow_empty") if pattern != partition]
 faults = [f"cell {cell.name} has no layout" for cell in layout.each_cell()
