@@ -8,10 +8,7 @@ SYNC_ENV := FLOW_CONFIG=$(SYNC_CONFIG) DESIGN_JSON=$(SYNC_JSON) RESULTS=$(SYNC) 
 	PYTHONPATH=$(ROOT)/scripts
 SYNC_OPENROAD := openroad -no_init -no_splash -exit -threads $(SYNC_THREADS)
 SYNC_PYTHON := openroad -python -no_splash -exit -threads $(SYNC_THREADS)
-FOLD_VIEWS := $(BUILD)/ppm_fold/views
-FOLD_PLACED_ODB ?= $(BUILD)/ppm_fold/3_place.odb
-
-.PHONY: sync-views sync-synth sync-floorplan sync-place sync-check FORCE_SYNC
+.PHONY: sync-synth sync-floorplan sync-place sync-check FORCE_SYNC
 .PHONY: sync-scan sync-cts sync-route sync-final sync-power
 FORCE_SYNC:
 
@@ -29,29 +26,10 @@ define sync_step
 endef
 
 # PARTITION VIEWS
-# Each corner is written in a session of its own from the partition's placed
-# database, so the top reads the partition's real outline and timing.
-FOLD_VIEW_INPUTS := $(FOLD_PLACED_ODB) constraints/ppm_fold_func.sdc flow/ppm_fold/config.tcl \
-	flow/common/libraries.tcl flow/ppm_sync/fold_views.tcl
-FOLD_VIEW_ENV := FLOW_CONFIG=flow/ppm_fold/config.tcl THREADS=$(SYNC_THREADS) INPUT=$(FOLD_PLACED_ODB) \
-	VIEWS=$(FOLD_VIEWS)
-
-sync-views: $(FOLD_VIEWS)/ppm_fold_SS.lib
-
-$(FOLD_VIEWS)/views.hash: $(FOLD_VIEW_INPUTS) FORCE_SYNC
-	$(call sync_stamp,$(FOLD_VIEW_INPUTS))
-
-$(FOLD_VIEWS)/ppm_fold_SS.lib: $(FOLD_VIEWS)/views.hash
-	for corner in slow typical fast; do \
-	  $(FOLD_VIEW_ENV) VIEW_CORNER=$$corner $(SYNC_OPENROAD) \
-	    flow/ppm_sync/fold_views.tcl > $(FOLD_VIEWS)/views_$$corner.log 2>&1 \
-	    || { tail -n 30 $(FOLD_VIEWS)/views_$$corner.log; exit 1; }; \
-	done
-	ls -l $(FOLD_VIEWS)
-
-# The partition's views and GDS are read by content into the stage hashes below but are no prerequisites,
-# so that no top target ever rebuilds them. They come from the partition's own flow (routed), or from
-# sync-views (placed).
+# The top is built on the routed partition's LEF, Liberty and GDS, which only the partition's own flow
+# writes (fold-views, fold-final). They are read by content into the stage hashes below and are order-only
+# prerequisites, so that a change in them starts the top again from its floorplan.
+FOLD_VIEWS := $(BUILD)/ppm_fold/views
 FOLD_VIEW_FILES := $(FOLD_VIEWS)/ppm_fold.lef $(FOLD_VIEWS)/ppm_fold_SS.lib $(FOLD_VIEWS)/ppm_fold_TT.lib \
 	$(FOLD_VIEWS)/ppm_fold_FF.lib
 FOLD_GDS := $(BUILD)/ppm_fold/final.gds
@@ -81,7 +59,7 @@ SYNC_FLOORPLAN_INPUTS := $(SYNC)/synth.v constraints/ppm_sync_func.sdc \
 
 sync-floorplan: $(SYNC)/2_floorplan.odb
 
-$(SYNC)/floorplan.hash: $(SYNC_FLOORPLAN_INPUTS) FORCE_SYNC
+$(SYNC)/floorplan.hash: $(SYNC_FLOORPLAN_INPUTS) FORCE_SYNC | $(FOLD_VIEWS)/routed.stamp
 	$(call sync_stamp,$(SYNC_FLOORPLAN_INPUTS) $(FOLD_VIEW_FILES))
 
 $(SYNC)/2_floorplan.odb: $(SYNC)/floorplan.hash
@@ -127,7 +105,9 @@ SYNC_CORNERS := slow fast
 SYNC_MODES := func shift
 SYNC_REPORT_CORNERS := slow typical fast
 SYNC_STAGE_ENV := $(SYNC_ENV) REPORTS=$(SYNC)/reports CORNERS="$(SYNC_CORNERS)" BACK_END=1
-SYNC_SESSION := $(SYNC_CONFIG) flow/common/open.tcl flow/common/libraries.tcl constraints/ppm_sync_func.sdc
+SYNC_BACK_END := flow/ppm_sync/back_end.tcl
+SYNC_SESSION := $(SYNC_CONFIG) $(SYNC_BACK_END) flow/common/open.tcl flow/common/libraries.tcl \
+	constraints/ppm_sync_func.sdc
 
 sync-scan: $(SYNC)/3_scan.odb
 sync-cts: $(SYNC)/4_cts.odb
@@ -195,9 +175,9 @@ $(SYNC)/final.def $(SYNC)/final.v $(SYNC)/final.spef: $(SYNC)/final.odb
 # GDS
 # The top's cells and wiring first, with the partition and SRAM cells empty, then the partitions' own GDS
 # goes into the partition cell.
-SYNC_GDS_INPUTS := $(SYNC)/final.def flow/common/gds.py flow/ppm_sync/merge_gds.py $(SYNC_CONFIG)
+SYNC_GDS_INPUTS := $(SYNC)/final.def flow/common/gds.py flow/ppm_sync/merge_gds.py $(SYNC_CONFIG) $(SYNC_BACK_END)
 
-$(SYNC)/gds.hash: $(SYNC_GDS_INPUTS) FORCE_SYNC
+$(SYNC)/gds.hash: $(SYNC_GDS_INPUTS) FORCE_SYNC | $(FOLD_GDS)
 	$(call sync_stamp,$(SYNC_GDS_INPUTS) $(FOLD_GDS))
 
 $(SYNC)/final.gds: $(SYNC)/gds.hash
@@ -217,7 +197,11 @@ $(SYNC)/reports/6_summary.txt: $(SYNC)/final.odb $(SYNC)/final.spef $(SYNC_SESSI
 	cat $@
 
 # POWER SOURCES
-# Bump pads on the M9 straps for the top's sign-off, as [power] sources.
-$(SYNC)/power_sources.toml: $(SYNC)/final.odb scripts/sync_power_sources.py $(SYNC_CONFIG)
+# Bump pads on the M9 straps, as the [power] sources of the top's sign-off. The configuration reads the
+# committed copy, so the stage fails when the routed top's straps give other feed points.
+SYNC_BUMPS := signoff/ppm_sync.bumps.toml
+
+$(SYNC)/power_sources.toml: $(SYNC)/final.odb scripts/sync_power_sources.py $(SYNC_CONFIG) $(SYNC_BACK_END)
 	$(call sync_step,$(SYNC_ENV) $(SYNC_PYTHON) scripts/sync_power_sources.py $< $@,6_5_power)
 	grep -E "bumps|over the fold" $(SYNC)/logs/6_5_power.log
+	cmp $@ $(SYNC_BUMPS) || { echo "$(SYNC_BUMPS) differs from $@"; rm $@; exit 1; }

@@ -87,44 +87,7 @@ set min_clock_layer M4
 # PLACEMENT
 set place_density 0.55
 
-# CLOCK TREE
-set cts_buffer BUFx12_ASAP7_75t_L
-set cts_max_slew 60                       ;# ps, clock pins at the slow corner
-set sram_clock_pins {fakeram7_256x256 clk}
-set clock_hop 110.0                       ;# um, longest trunk wire between two tree buffers
-set gate_move_distance 15.0               ;# um, gate to the centroid of its registers
-set cts_delay_step 22.0                   ;# ps, one tree buffer at the slow corner
-# The fold SRAM is clocked this much ahead of the registers at the slow
-# corner, about 40 ps at the fast one, which covers most of its 50 ps input
-# hold time without hold buffers.
-set sram_clock_lead 100.0                 ;# ps
-
-# TIMING REPAIR
-# Placement estimates read about 30 ps better than global routing at the top
-# (+2 ps after the tree, -28 ps at global route), so repair aims higher.
-set setup_margin 25                       ;# ps
-set hold_margin 5                         ;# ps
-
-# GLOBAL ROUTING
-set route_adjustments {M2 0.5 M3 0.35 M4 0.2 M5 0.15 M6 0.15 M7 0.15}
-set route_slack_floor -15                 ;# ps, worst setup slack at which detailed routing may start
-
-# DETAILED ROUTING
-set route_end_iteration 64
-
-# FINISH
-set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
-set rcx_rules $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-set view_corners {slow SS typical TT fast FF}
-
-# GDS
-# The partitions come from their own GDS in a second step. Neither SRAM ships
-# a layout, so their cells stay empty and are read as black boxes.
-set gds_allow_empty {ppm_fold fakeram7_256x256 fakeram_256x64}
-set partition_gds build/ppm_fold/final.gds
-
-# POWER SOURCES
-set bump_pitch 50.0                       ;# um, between bumps of one rail
-set bump_pad 16.0                         ;# um, pad width
-set bump_layer M9
-set bump_point_step 4.0                   ;# um, between feed points along a strap
+# BACK END
+# Settings from the clock tree on stand in a file of their own, so that a change
+# there starts the flow again from the clock tree and not from synthesis.
+source flow/ppm_sync/back_end.tcl
