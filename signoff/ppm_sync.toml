@@ -1,4 +1,4 @@
-include = "signoff/ppm_sync.limits.toml"
+include = ["signoff/ppm_sync.limits.toml", "signoff/ppm_sync.bumps.toml"]
 design = "design.json"
 patience = 4
 
