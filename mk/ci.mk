@@ -1,4 +1,4 @@
-# CI: function checks, early sign-off of both levels, the partition through global placement, floorplan checks
+# CI: function checks with coverage, early sign-off of both levels, the partition through global placement, floorplan checks
 
 CI_OUT := $(BUILD)/ci
 FOLD_GPL_ODB := $(BUILD)/ppm_fold/3_1_gpl.odb
@@ -11,10 +11,10 @@ ci: ci-function ci-flow ci-early ci-floorplan
 ci-function: ci-fold-function ci-sync-function
 
 ci-fold-function:
-	signoff run signoff/ppm_fold.toml -j $(THREADS) --only lock,design,bench,mutants --out $(CI_OUT)/fold_function
+	signoff run signoff/ppm_fold.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/fold_function
 
 ci-sync-function:
-	signoff run signoff/ppm_sync.toml -j $(THREADS) --only lock,design,bench,mutants --out $(CI_OUT)/sync_function
+	signoff run signoff/ppm_sync.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(CI_OUT)/sync_function
 
 ci-flow:
 	$(MAKE) fold-gpl sync-synth
