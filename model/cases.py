@@ -359,6 +359,16 @@ def secondary_up(trial, pick, beat):
     return beat["slips"][pick[2]["sec"][0]] == 1 and position < m - 17 and (position + 17) & 8
 
 
+def primary_down(trial, pick, beat):
+    # a -1 slip of the primary's hypothesis, stepped position in the upper half
+    # of a 4-slot group
+    m, guard, length = trial.model.sizes()
+    position = relative(trial, pick[2]["prim"], beat) + 15
+    if position >= m:
+        position -= length
+    return beat["slips"][pick[2]["prim"][0]] == -1 and position & 2
+
+
 def primary_steady(trial, track, beat):
     # no slip of the primary, stepped position in the upper half of a 4-slot group
     m, guard, length = trial.model.sizes()
@@ -366,6 +376,19 @@ def primary_steady(trial, track, beat):
     if position >= m:
         position -= length
     return beat["slips"][track[2]["prim"][0]] == 0 and position & 2
+
+
+def primary_short(ones, zeros):
+    # a -1 slip of the primary, stepped position with the bits of ones set and
+    # those of zeros clear
+    def wanted(trial, track, beat):
+        m, guard, length = trial.model.sizes()
+        position = relative(trial, trial.model.active["prim"], beat) + 15
+        if position >= m:
+            position -= length
+        return (beat["slips"][track[2]["prim"][0]] == -1 and position & ones == ones
+                and position & zeros == 0)
+    return wanted
 
 
 # SCENARIOS
@@ -567,9 +590,27 @@ def case_energy():
     first = len(s.events("report"))
     s.until(lambda: len(s.events("report")) >= first + 4, 13000)
     s.traffic(40)
+
+    # Least energies a few counts apart. One partition tracks the channel's late
+    # slip and wins at phase 0, the last window before a gap in the search stream.
+    # A rate-0 partition misses the slip and must give the secondary, so the
+    # winner's own second never counts. The four pairs take every merge select.
+    channel.all_fifteen = False
+    channel.rate = SLOW_RATE
+    margins = []
+    for winner, missing in ((3, 1), (0, 2), (1, 3), (2, 0)):
+        rates = list(RATE_FAR)
+        rates[winner] = SLOW_RATE
+        rates[missing] = 0
+        s.configure(phase=0, rates=rates)
+        pick = s.wait_log("pick", 4000)
+        assert pick[2]["prim"] == (winner, 0) and pick[2]["sec"] == (missing, 0), pick
+        margins.append(s.model.buffers[missing]["best_e"] - s.model.buffers[winner]["best_e"])
+        s.wait_log("switch", 200)
+        s.traffic(20)
     s.drain()
     s.notes.append(f"most hits of one bin in a frame {hits}, saturated bins in partition 0 "
-                   f"{saturated}, largest best energy {energy}")
+                   f"{saturated}, largest best energy {energy}, secondary margins {margins}")
     assert saturated > 0
     assert energy > 1 << 16
     return s
@@ -714,18 +755,25 @@ def case_lock():
     start(s)
     rates = [RATE_FAR[0], RATE_DOWN, RATE_FAR[2], RATE_FAR[3]]
     s.configure(phase=19, rates=rates, lock=0)
+
+    # The primary slips -1 in the picker's merge cycle.
+    s.until(s.reports_due, 3000)
+    s.steer("pick", primary_down)
     s.wait_state(pm.LOCKED, 8000)
     s.wait_cw(2000)
     partition = s.model.partitions[1]
 
-    # One-slot steps of the phase, across the wrap between L-1 and 0. Each step
-    # is loaded together with a slot beat on which the primary does not slip.
-    for step, phase in ((-1, 0), (1, 19)):
+    # One-slot steps of the phase, across the wrap between L-1 and 0. The first
+    # two are loaded together with a slot beat on which the primary does not slip,
+    # the last two with a beat on which it slips -1.
+    steps = ((-1, 0, primary_steady), (1, 19, primary_steady),
+             (-1, 0, primary_short(2, 8)), (1, 19, primary_short(9, 2)))
+    for step, phase, wanted in steps:
         s.until(lambda: partition.pass_at is not None, 2000)
         channel.steps[channel.beats + 40] = step
         s.until(lambda: partition.pass_at is None, 2000)
         s.until(lambda: partition.pass_at is not None, 2000)
-        s.steer("track", primary_steady)
+        s.steer("track", wanted)
         s.wait_log("track", 4000)
         s.wait_log("switch", 200)
         assert s.model.active["prim"] == (1, phase), s.model.active
