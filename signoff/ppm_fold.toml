@@ -18,6 +18,11 @@ sdc = ["constraints/ppm_fold_shift.sdc"]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
 
+[[extra_bench]]                    # the partition alone, where rep_data is seen between reports
+top = "ppm_fold_tb"
+files = ["tb/ppm_fold_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
