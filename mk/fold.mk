@@ -96,9 +96,10 @@ FOLD_CORNERS := slow fast
 FOLD_MODES := func shift
 FOLD_REPORT_CORNERS := slow typical fast
 
-.PHONY: fold-cts fold-route fold-final fold-views
+.PHONY: fold-cts fold-route fold-eco fold-final fold-views
 fold-cts: $(FOLD_DIR)/4_cts.odb
 fold-route: $(FOLD_DIR)/5_route.odb
+fold-eco: $(FOLD_DIR)/5_3_eco.odb
 fold-final: $(FOLD_DIR)/final.gds $(FOLD_DIR)/reports/6_summary.txt
 fold-views: $(FOLD_DIR)/views/routed.stamp
 
@@ -128,13 +129,22 @@ $(FOLD_DIR)/5_route.odb: $(FOLD_DIR)/drt.stamp
 	$(FOLD_ENV) CORNERS="$(FOLD_CORNERS)" ROUTE_STEP=detailed INPUT=$(FOLD_DIR)/5_1_grt.odb OUTPUT=$@ \
 		$(FOLD_OPENROAD) flow/common/route.tcl 2>&1 | tee $(FOLD_LOGS)/5_2_route.log
 
+# HOLD ECO
+# Hold repair on the routed database with extracted wires, then routing of the new cells' nets.
+$(FOLD_DIR)/eco.stamp: FORCE $(FOLD_DIR)/5_route.odb $(FOLD_SESSION) flow/common/eco.tcl flow/ppm_fold/eco.tcl
+	$(fold_stamp)
+
+$(FOLD_DIR)/5_3_eco.odb: $(FOLD_DIR)/eco.stamp
+	$(FOLD_ENV) CORNERS="$(FOLD_CORNERS)" ECO_CONFIG=flow/ppm_fold/eco.tcl INPUT=$(FOLD_DIR)/5_route.odb OUTPUT=$@ $(FOLD_OPENROAD) \
+		flow/common/eco.tcl 2>&1 | tee $(FOLD_LOGS)/5_3_eco.log
+
 # FINISH
 # Fill, the final database, DEF, netlist and SPEF, then the GDS and one timing report for each mode and corner.
-$(FOLD_DIR)/final.stamp: FORCE $(FOLD_DIR)/5_route.odb $(FOLD_SESSION) flow/common/finish.tcl
+$(FOLD_DIR)/final.stamp: FORCE $(FOLD_DIR)/5_3_eco.odb $(FOLD_SESSION) flow/common/finish.tcl
 	$(fold_stamp)
 
 $(FOLD_DIR)/final.odb: $(FOLD_DIR)/final.stamp
-	$(FOLD_ENV) CORNERS="$(FOLD_CORNERS)" FINISH_STEP=fill INPUT=$(FOLD_DIR)/5_route.odb $(FOLD_OPENROAD) \
+	$(FOLD_ENV) CORNERS="$(FOLD_CORNERS)" FINISH_STEP=fill INPUT=$(FOLD_DIR)/5_3_eco.odb $(FOLD_OPENROAD) \
 		flow/common/finish.tcl 2>&1 | tee $(FOLD_LOGS)/6_1_fill.log
 
 $(FOLD_DIR)/final.def $(FOLD_DIR)/final.spef: $(FOLD_DIR)/final.odb

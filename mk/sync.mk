@@ -9,7 +9,7 @@ SYNC_ENV := FLOW_CONFIG=$(SYNC_CONFIG) DESIGN_JSON=$(SYNC_JSON) RESULTS=$(SYNC) 
 SYNC_OPENROAD := openroad -no_init -no_splash -exit -threads $(SYNC_THREADS)
 SYNC_PYTHON := openroad -python -no_splash -exit -threads $(SYNC_THREADS)
 .PHONY: sync-synth sync-floorplan sync-place sync-check FORCE_SYNC
-.PHONY: sync-scan sync-cts sync-route sync-final sync-power
+.PHONY: sync-scan sync-cts sync-route sync-eco sync-final sync-power
 FORCE_SYNC:
 
 # A stage runs again only when the content of its inputs changes. Each stage
@@ -112,6 +112,7 @@ SYNC_SESSION := $(SYNC_CONFIG) $(SYNC_BACK_END) flow/common/open.tcl flow/common
 sync-scan: $(SYNC)/3_scan.odb
 sync-cts: $(SYNC)/4_cts.odb
 sync-route: $(SYNC)/5_route.odb
+sync-eco: $(SYNC)/5_3_eco.odb
 sync-final: $(SYNC)/final.gds $(SYNC)/reports/6_summary.txt $(SYNC)/power_sources.toml
 sync-power: $(SYNC)/power_sources.toml
 
@@ -159,15 +160,27 @@ $(SYNC)/5_route.odb: $(SYNC)/drt.hash
 	  $(SYNC_OPENROAD) flow/common/route.tcl,5_2_route)
 	grep "detailed route:" $(SYNC)/logs/5_2_route.log
 
+# HOLD ECO
+# Hold repair on the routed database with extracted wires, then routing of the new cells' nets.
+SYNC_ECO_INPUTS := $(SYNC)/5_route.odb $(SYNC_SESSION) flow/common/eco.tcl flow/ppm_sync/eco.tcl
+
+$(SYNC)/eco.hash: $(SYNC_ECO_INPUTS) FORCE_SYNC
+	$(call sync_stamp,$(SYNC_ECO_INPUTS) $(FOLD_VIEW_FILES))
+
+$(SYNC)/5_3_eco.odb: $(SYNC)/eco.hash
+	$(call sync_step,$(SYNC_STAGE_ENV) ECO_CONFIG=flow/ppm_sync/eco.tcl INPUT=$(SYNC)/5_route.odb OUTPUT=$@ \
+	  $(SYNC_OPENROAD) flow/common/eco.tcl,5_3_eco)
+	grep -E "^routed:|hold ECO" $(SYNC)/logs/5_3_eco.log
+
 # FINISH
 # Fill, then the final database, DEF, netlist and SPEF, all from one session.
-SYNC_FINAL_INPUTS := $(SYNC)/5_route.odb $(SYNC_SESSION) flow/common/finish.tcl
+SYNC_FINAL_INPUTS := $(SYNC)/5_3_eco.odb $(SYNC_SESSION) flow/common/finish.tcl
 
 $(SYNC)/final.hash: $(SYNC_FINAL_INPUTS) FORCE_SYNC
 	$(call sync_stamp,$(SYNC_FINAL_INPUTS) $(FOLD_VIEW_FILES))
 
 $(SYNC)/final.odb: $(SYNC)/final.hash
-	$(call sync_step,$(SYNC_STAGE_ENV) FINISH_STEP=fill INPUT=$(SYNC)/5_route.odb \
+	$(call sync_step,$(SYNC_STAGE_ENV) FINISH_STEP=fill INPUT=$(SYNC)/5_3_eco.odb \
 	  $(SYNC_OPENROAD) flow/common/finish.tcl,6_1_fill)
 
 $(SYNC)/final.def $(SYNC)/final.v $(SYNC)/final.spef: $(SYNC)/final.odb

@@ -1,0 +1,2 @@
+# HOLD ECO
+set eco_hold_margin 8                     ;# ps
