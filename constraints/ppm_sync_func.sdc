@@ -25,6 +25,11 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_256x256]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_256x256]
 
+# The partition's view has one clock-to-output arc, built on its late clock insertion (165 ps at FF
+# against 108 ps early), and flat timing found its outputs 22 ps earlier than the view at FF. Its early
+# delays are derated to 80% so that hold from the partition outputs is judged and repaired on the safe side.
+set_timing_derate -early 0.80 -cell_delay [get_lib_cells */ppm_fold]
+
 # PORT BUDGETS
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]

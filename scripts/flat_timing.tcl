@@ -145,9 +145,46 @@ read_parasitics 0
 if {$clocks eq "propagated"} {
     set clock_tree_built 1
 }
+# The SDC's early derate of the partition's view finds no such cell here, where the partition is flat.
 read_sdc $sdc
 if {$clocks eq "propagated"} {
     set_propagated_clock [all_clocks]
+}
+
+# PORT REFERENCE
+# The SDC counts the port budgets from the register nearest the mean clock arrival. In the top's own
+# sign-off the partitions are blocks and only the top's registers count, while here every partition
+# register would too, which moved the reference 60 ps early at FF and put the input ports 15 ps under
+# hold. The SDC's port lines are set again from the top register nearest the top's own mean.
+if {$clocks eq "propagated"} {
+    set arrivals {}
+    foreach pin [all_registers -clock_pins -clock [all_clocks]] {
+        if {[string match u_fold* [get_full_name $pin]]} continue
+        set first [get_property $pin arrival_min_rise]
+        set last [get_property $pin arrival_max_rise]
+        if {![string is double -strict $first] || ![string is double -strict $last] || abs($last) > 1e20} continue
+        lappend arrivals [list [expr {($first + $last) / 2}] $pin]
+    }
+    if {![llength $arrivals]} {
+        fault "no clocked register of the top for the port reference"
+    } else {
+        set port_mean [expr {[tcl::mathop::+ {*}[lmap item $arrivals {lindex $item 0}]] / [llength $arrivals]}]
+        set reference [lindex [lsort -real -index 0 [lmap item $arrivals {
+            list [expr {abs([lindex $item 0] - $port_mean)}] [lindex $item 1]}]] 0 1]
+        figure port_reference_arrival_ps [format %.1f $port_mean]
+        set outside [list -clock [lindex [all_clocks] 0] -reference_pin $reference]
+        set stream [open $sdc]
+        set replayed 0
+        foreach line [split [read $stream] "\n"] {
+            if {[regexp {^\s*set_(input|output)_delay \{\*\}\$outside } $line]} {
+                eval $line
+                incr replayed
+            }
+        }
+        close $stream
+        if {!$replayed} { fault "no port budget line found in $sdc" }
+        puts "port budgets: $replayed lines of $sdc set again from [get_full_name $reference]"
+    }
 }
 
 # The top's SDC knows only its own SRAM, so the ring SRAMs inside the partitions get the same 10% derate
@@ -260,6 +297,17 @@ foreach {check side} {setup max hold min} {
     if {$worst < 0} {
         fault "$check slack [format %.1f $worst] ps"
         report_checks -path_delay $side -group_path_count 3 -digits 1 -fields {slew cap fanout}
+
+        # Failing endpoints by the level that launches and the level that captures.
+        set kinds {}
+        foreach path [find_timing_paths -path_delay $side -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+            set from [expr {[string match u_fold* [get_full_name [get_property $path startpoint]]] ? "partition" : "top"}]
+            set to [expr {[string match u_fold* [get_full_name [get_property $path endpoint]]] ? "partition" : "top"}]
+            dict incr kinds "$from to $to"
+        }
+        dict for {kind count} $kinds {
+            puts "$check misses, $kind: $count endpoints"
+        }
     }
 }
 
