@@ -1,2 +1,4 @@
 # HOLD ECO
-set eco_hold_margin 8                     ;# ps
+# Paths from the partitions are already held to a derated view in the SDC, and the top's own paths time
+# the same alone as flat, so only a small margin is kept. Any repair here costs a full detailed route.
+set eco_hold_margin 3                     ;# ps
