@@ -637,16 +637,17 @@ Floorplan
 ---------
 
 The plan's first estimate was a partition of 26,000 cells in a 120 x 98 um
-core. The sizes below are recomputed from the first synthesis and placement
-(run F1 and run S2 in the run records).
+core. The sizes below are recomputed from the netlist at RTL freeze (run F4 in
+the run records).
 
-Partition. The placed partition holds 27,093 cells of 3,977 um\ :sup:`2` and
-the two ring SRAMs of 2 x 16.72 x 42.0 = 1,404 um\ :sup:`2`. At 46%
-utilization the core is (3,977 + 1,404) / 0.46 = 11,700 um\ :sup:`2`. Rounded
-to whole rows and sites at about 1.2:1 it is 118.26 x 98.55 um, and with a
-1.08 um margin on each side the outline is 120.42 x 100.71 um. Utilization
-is (standard cells + macros) / core area, without taps, and measures 46.2%
-after placement. All signal pins are on
+Partition. The frozen netlist, with its scan flops, holds 27,699 cells of
+3,953 um\ :sup:`2` and the two ring SRAMs of 2 x 16.72 x 42.0 =
+1,404 um\ :sup:`2`. At 46% utilization the core is (3,953 + 1,404) / 0.46 =
+11,647 um\ :sup:`2`. Rounded to whole rows and sites at about 1.2:1 it is
+118.206 x 98.550 um, and with a 1.08 um margin on each side the outline is
+120.366 x 100.710 um. Utilization is (standard cells + macros) / core area,
+without taps, and reads 46.7% after placement, with the spare cells and the
+repair buffers. All signal pins are on
 the north edge on M5, with ``clk`` at the midpoint, ``slot_`` and ``cfg_``
 around it and ``rep_`` and ``scan_out`` towards the east end. The SRAMs are
 stacked at the west edge, R180, pins facing east, the accumulator array fills the
@@ -655,12 +656,13 @@ middle and the frame engine sits between the array and the SRAM pins.
 Top. The partitions form a 2 x 2 array on the west, ``u_fold0`` (south-west)
 and ``u_fold2`` (south-east) in R0 and ``u_fold1`` and ``u_fold3`` above them
 in MX, so every pin edge faces the horizontal channel between the rows. Both
-channels are at most 12 um. The core height is two partitions and a channel,
+channels are at most 12 um (11.97 um between the columns, 11.88 um between
+the rows). The core height is two partitions and a channel,
 rounded down to whole rows, and a 2 um margin is rounded up to the grid:
 
 * core height = 2 x 100.71 + 11.88 = 213.30 um, die height 217.62 um,
 * die width = 1.5 x 217.62 = 326.43 um,
-* east strip = 326.43 - 2 x 2.05 - 2 x 120.42 - 11.96 = 69.5 um, a 12 um gap
+* east strip = 326.43 - 2 x 2.05 - 2 x 120.37 - 11.97 = 69.6 um, a 12 um gap
   beside the partitions and a strip that takes the 33.25 um wide fold SRAM.
 
 The fold SRAM sits in the north-east corner (R0, pins facing west) and the
@@ -690,6 +692,22 @@ The guard window may later have to skip its first slot, spanning bins
 *p* + M + 1 to *p* + M + G - 1. That change falls in the partition's
 guard-window search only. Each partition holds about 1% spare cells from the
 first placement, with a denser group beside the search logic.
+
+RTL freeze
+----------
+
+The RTL is frozen from the commit that packs the window-sum arrays (the last
+change, made because the sign-off's register match failed on them). Every
+later RTL change needs a reason from a report, a review or a failing test, and
+its commit names that reason. The partition's outline is set at freeze from
+the frozen netlist at 46% utilization, as in the floorplan section above:
+
+==========  ==================  ==================  ======================
+level       core (um)           die (um)            utilization
+==========  ==================  ==================  ======================
+ppm_fold    118.206 x 98.550    120.366 x 100.710   46.0% at floorplan
+ppm_sync    322.326 x 213.300   326.430 x 217.620   die aspect 1.500
+==========  ==================  ==================  ======================
 
 Verification
 ------------

@@ -74,6 +74,16 @@ the die for the top.
      - 0
      - die 326.43 x 217.62 um
 
+   * - F4
+     - ppm_fold
+     - routed, hold ECO, sign-off
+     - +27.1
+     - 0
+     - +7.4 (FF)
+     - 0
+     - 0
+     - 46.7% placed of 118.206 x 98.550 um
+
 Records:
 
 * ``f1_fold_place.rst``: first placement of the partition.
@@ -84,3 +94,5 @@ Records:
   before), which moved FF hold from +4.2 to +4.8 ps and setup from +27.8 to
   +24.8 ps; sign-off then gave SIGNOFF OPEN with only ``rtl`` open.
 * ``s3_sync_back_end.rst``: the top's own clock trunk, channel density and global route.
+* ``f4_fold_freeze.rst``: the partition at RTL freeze, the tree walk past dummy loads and the
+  hold ECO after routing.
