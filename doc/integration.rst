@@ -15,7 +15,7 @@ Outline and pins
 item                      value
 ========================  ====================================================
 die                       326.43 x 217.62 um, west to east
-partition outline         120.42 x 100.71 um, four copies in a 2 x 2 array
+partition outline         120.366 x 100.710 um, four copies in a 2 x 2 array
 slot stream, ``clk``      west edge, within 5 um of the horizontal channel's
                           centre line, M4 and M6
 ``rst_n``, ``scan_*`` in  west edge
@@ -76,3 +76,9 @@ Hand-off views
 SPEF and the SDC of both modes under ``build/views/``. The partition's own
 views and its port budgets (450 ps after the mean arrival for inputs, 450 ps
 before the next edge for outputs) are kept for the chip's flat timing.
+
+The partition's Liberty views have one clock-to-output arc per output, built
+on the partition's late clock insertion (165 ps at FF against 108 ps early).
+Hold from the partition's outputs is therefore judged with its early delays
+derated to 80%, as the top's SDC does, or by flat timing with the partition's
+netlist and SPEF.
