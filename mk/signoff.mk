@@ -25,17 +25,20 @@ signoff-own: signoff-sync
 	exit $$status
 
 # HAND-OFF VIEWS
+# Built from the flow's final outputs of both levels, so that they need no sign-off run. The top's LEF and
+# Liberty are written like the partition's, one corner a session.
 VIEWS_DIR := $(BUILD)/views
+VIEWS_CORNERS := slow typical fast
 
-views: signoff-sync
+views: fold-final fold-views sync-final
 	mkdir -p $(VIEWS_DIR)/ppm_fold $(VIEWS_DIR)/ppm_sync
-	cp $(BUILD)/ppm_fold/final.gds $(BUILD)/ppm_fold/final.def $(BUILD)/ppm_fold/views/*.lef \
-		$(BUILD)/ppm_fold/views/*.lib $(VIEWS_DIR)/ppm_fold/
-	cp $(SIGNOFF_OUT)/ppm_fold/layout/final.v $(VIEWS_DIR)/ppm_fold/ppm_fold.v
-	cp $(SIGNOFF_OUT)/ppm_fold/parasitics/*.spef $(VIEWS_DIR)/ppm_fold/
-	cp constraints/ppm_fold_*.sdc $(VIEWS_DIR)/ppm_fold/
-	cp $(BUILD)/ppm_sync/final.gds $(BUILD)/ppm_sync/final.def $(VIEWS_DIR)/ppm_sync/
-	cp $(SIGNOFF_OUT)/ppm_sync/layout/final.v $(VIEWS_DIR)/ppm_sync/ppm_sync.v
-	cp $(SIGNOFF_OUT)/ppm_sync/parasitics/*.spef $(VIEWS_DIR)/ppm_sync/
-	cp constraints/ppm_sync_*.sdc $(VIEWS_DIR)/ppm_sync/
+	cp $(BUILD)/ppm_fold/final.gds $(BUILD)/ppm_fold/final.def $(BUILD)/ppm_fold/final.v $(BUILD)/ppm_fold/final.spef \
+		$(BUILD)/ppm_fold/views/*.lef $(BUILD)/ppm_fold/views/*.lib constraints/ppm_fold_*.sdc $(VIEWS_DIR)/ppm_fold/
+	cp $(BUILD)/ppm_sync/final.gds $(BUILD)/ppm_sync/final.def $(BUILD)/ppm_sync/final.v $(BUILD)/ppm_sync/final.spef \
+		constraints/ppm_sync_*.sdc $(VIEWS_DIR)/ppm_sync/
+	for corner in $(VIEWS_CORNERS); do \
+		$(SYNC_ENV) CORNERS=$$corner VIEWS=$(VIEWS_DIR)/ppm_sync $(SYNC_OPENROAD) flow/common/views.tcl \
+			> $(VIEWS_DIR)/ppm_sync/views_$$corner.log 2>&1 \
+			|| { tail -n 20 $(VIEWS_DIR)/ppm_sync/views_$$corner.log; exit 1; }; \
+	done
 	ls -l $(VIEWS_DIR)/*
