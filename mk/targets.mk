@@ -49,18 +49,25 @@ targets-ir: targets-inputs
 		| tee $(TARGETS_DIR)/ir.log
 
 # FLAT TIMING
-# One session for each corner and mode, on both levels' parasitics joined at the partition ports.
+# One session for each corner and mode, with each partition's SPEF read with -path into its instance.
+# targets-joined-* reads one SPEF joined at the partition ports instead, where the wires of a net
+# through a port are timed whole.
 targets-flat: $(addprefix targets-flat-,$(TARGETS_RUNS))
+
+targets-flat-%: targets-inputs
+	$(TARGETS_LOG) FLAT_CORNER=$(word 1,$(subst -, ,$*)) FLAT_MODE=$(word 2,$(subst -, ,$*)) \
+		FLAT_TOP_OUT=$(TARGETS_SYNC_SO) FLAT_FOLD_OUT=$(TARGETS_FOLD_SO) FLAT_PARASITICS=path \
+		THREADS=$(TARGETS_THREADS) $(TARGETS_STA) scripts/flat_timing.tcl 2>&1 | tee $(TARGETS_DIR)/flat_$*.log
 
 $(TARGETS_DIR)/flat_%.spef: targets-inputs
 	$(TARGETS_LOG) $(PYTHON) scripts/target_flat_spef.py --top $(TARGETS_SYNC_SO)/parasitics/$*.spef \
 		--partition $(TARGETS_FOLD_SO)/parasitics/$*.spef --out $@
 
-targets-flat-%: $(foreach corner,$(TARGETS_CORNERS),$(TARGETS_DIR)/flat_$(corner).spef)
+targets-joined-%: $(foreach corner,$(TARGETS_CORNERS),$(TARGETS_DIR)/flat_$(corner).spef)
 	$(TARGETS_LOG) FLAT_CORNER=$(word 1,$(subst -, ,$*)) FLAT_MODE=$(word 2,$(subst -, ,$*)) \
-		FLAT_TOP_OUT=$(TARGETS_SYNC_SO) FLAT_FOLD_OUT=$(TARGETS_FOLD_SO) \
+		FLAT_TOP_OUT=$(TARGETS_SYNC_SO) FLAT_FOLD_OUT=$(TARGETS_FOLD_SO) FLAT_PARASITICS=joined \
 		FLAT_SPEF=$(TARGETS_DIR)/flat_$(word 1,$(subst -, ,$*)).spef THREADS=$(TARGETS_THREADS) \
-		$(TARGETS_STA) scripts/flat_timing.tcl 2>&1 | tee $(TARGETS_DIR)/flat_$*.log
+		$(TARGETS_STA) scripts/flat_timing.tcl 2>&1 | tee $(TARGETS_DIR)/flat_joined_$*.log
 
 # PLACED DATABASES
 targets-placed:
