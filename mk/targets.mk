@@ -6,6 +6,7 @@ TARGETS_SYNC_SO ?= $(BUILD)/signoff/ppm_sync
 TARGETS_FOLD_ODB ?= $(BUILD)/ppm_fold/final.odb
 TARGETS_SYNC_ODB ?= $(BUILD)/ppm_sync/final.odb
 TARGETS_FOLD_PLACED ?= $(BUILD)/ppm_fold/3_place.odb
+TARGETS_FOLD_FLOORPLAN ?= $(BUILD)/ppm_fold/2_floorplan.odb
 TARGETS_SYNC_PLACED ?= $(BUILD)/ppm_sync/3_place.odb
 TARGETS_CORNERS := SS FF
 TARGETS_MODES := func shift
@@ -33,7 +34,11 @@ targets-inputs:
 		if [ ! -f $$file ]; then echo "FAIL missing input $$file"; missing=1; fi; \
 	done; exit $$missing
 
+# The specification's figure is the partition at RTL freeze, as floorplanned from the frozen netlist. The
+# routed partition is held to the same band, with the clock tree and the repair buffers in.
 targets-utilization: targets-inputs
+	$(TARGETS_LOG) $(TARGETS_ODB_PYTHON) scripts/target_utilization.py $(TARGETS_FOLD_FLOORPLAN) 2>&1 \
+		| tee $(TARGETS_DIR)/utilization_freeze.log
 	$(TARGETS_LOG) $(TARGETS_ODB_PYTHON) scripts/target_utilization.py $(TARGETS_FOLD_ODB) 2>&1 \
 		| tee $(TARGETS_DIR)/utilization.log
 
