@@ -194,7 +194,7 @@ $(SYNC)/gds.hash: $(SYNC_GDS_INPUTS) FORCE_SYNC | $(FOLD_GDS)
 	$(call sync_stamp,$(SYNC_GDS_INPUTS) $(FOLD_GDS))
 
 $(SYNC)/final.gds: $(SYNC)/gds.hash
-	$(call sync_step,$(SYNC_ENV) $(SYNC_PYTHON) flow/common/gds.py $< $(SYNC)/6_top.gds,6_2_gds)
+	$(call sync_step,$(SYNC_ENV) $(SYNC_PYTHON) flow/common/gds.py $(SYNC)/final.def $(SYNC)/6_top.gds,6_2_gds)
 	$(call sync_step,$(SYNC_ENV) $(SYNC_PYTHON) flow/ppm_sync/merge_gds.py $(SYNC)/6_top.gds $(FOLD_GDS) $@,6_3_merge)
 	tail -n 1 $(SYNC)/logs/6_3_merge.log
 
