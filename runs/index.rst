@@ -84,6 +84,16 @@ the die for the top.
      - 0
      - 46.7% placed of 118.206 x 98.550 um
 
+   * - S4
+     - ppm_sync
+     - routed, hold ECO, sign-off
+     - +29.2
+     - 0
+     - +2.8 (FF)
+     - 0
+     - 0
+     - die 326.430 x 217.620 um
+
 Records:
 
 * ``f1_fold_place.rst``: first placement of the partition.
@@ -96,3 +106,6 @@ Records:
 * ``s3_sync_back_end.rst``: the top's own clock trunk, channel density and global route.
 * ``f4_fold_freeze.rst``: the partition at RTL freeze, the tree walk past dummy loads and the
   hold ECO after routing.
+* ``s4_sync_signoff.rst``: the first sign-off of the routed top (GDS merge, slew, hold), flat
+  timing and the derated partition view, and the final top.
+* ``excerpts/``: short excerpts of the sign-off reports of F4 and S4.

@@ -54,3 +54,57 @@ found two things the top alone could not show:
   partition 22 ps earlier than the view says. Both top SDCs now derate the
   view's early delays to 80%, so that the top repairs and signs off these
   paths on the safe side.
+
+Final top, run S4
+-----------------
+
+The top was built again from its floorplan on the partition of run F4, with
+the derated view in both SDCs, the 20% slew margin and a hold margin of 10 ps
+at global route (``make sync-final`` at 6 threads). The views it was built on
+are those of F4 before the partition's hold ECO, which differ from the
+signed-off ones by under 0.4 ps.
+
+===============  =========  =====  =========  ========  =====  ==========================
+stage            WNS (ps)   TNS    hold (ps)  overflow  DRC    area
+===============  =========  =====  =========  ========  =====  ==========================
+placement        +13.2      0      +12.9      ``-``     ``-``  die 326.430 x 217.620 um
+clock tree       +3.4       0      +4.1       ``-``     ``-``
+global route     +23.9      0      +10.0      0         ``-``
+routed, RCX      +27.0      0      -0.4 (FF)  0         0
+hold ECO, RCX    +29.2      0      +2.8 (FF)  0         0      1,304 hold buffers, 1.5% SLVT
+===============  =========  =====  =========  ========  =====  ==========================
+
+Detailed routing converged in 41 minutes (8,428, 1,197, 895, 18 and 0
+markers). Extraction left three endpoints at -0.4 ps of hold, so the hold ECO
+added three buffers and routed the top again in full (8,389, 1,196, 767, 27,
+1, 1 and 0 markers in 50 minutes, the machine being shared). A first run of
+the GDS stage under make failed, since it streamed its input hash instead of
+``final.def``; the stage was fixed and run alone, because the partition's
+views had changed since the floorplan and make would have rebuilt the top.
+
+Flat timing on the signed-off outputs of both levels (SPEF with ``-path``):
+
+======  =====  ===============  ===============  =================================
+corner  mode   setup WNS (ps)   hold WNS (ps)    misses
+======  =====  ===============  ===============  =================================
+SS      func   +24.6            +9.8             none
+FF      func   +228.5           -0.4             1: partition to top
+FF      shift  +9,319.5         -0.4             1: partition to top
+======  =====  ===============  ===============  =================================
+
+The one miss is a scan hop at the chain's entry into the top, from the last
+flop of chain 4 in ``u_fold3`` to ``input_data[4]_reg/SI``. The derate of the
+view covers the functional outputs but leaves this one 0.4 ps short. It is
+listed as open; the fix is a hold buffer at that scan input by ECO.
+
+Sign-off of the final top (``signoff run signoff/ppm_sync.toml --record``)
+gave SIGNOFF PASS with 29 checks: setup +29.2 ps at SS, hold +2.8 ps at FF
+(``u_fold_sram.u_peak_a.word_best[5]_reg`` to ``buffer_word[327]_reg/SI``),
+clock-pin slew 38.8 ps at TT, port skew 14.6 ps at FF, DRC and LVS clean,
+IR drop 1.297% on VDD and 1.261% on VSS against 2.4%, 86.2 mW on the workload
+at TT, and the partition's own run found on this GDS (``levels``). The
+excerpt is in ``excerpts/s4_ppm_sync_signoff.txt``. The top's scan chains
+shifted 12 chains of 1,857 to 1,862 flops through all four partitions, and the
+four-state run passed on both levels' final netlists.
+
+.. image:: ../doc/images/ppm_sync_routed.png

@@ -14,3 +14,18 @@ ppm_fold,setup_slack_ns,0.027145
 ppm_fold,synth_cells,27699
 ppm_fold,timed_endpoints,18528
 ppm_fold,wire_length_um,168844
+ppm_sync,bench_cycles,8127
+ppm_sync,bench_latency_cycles,6
+ppm_sync,bench_slots_per_cycle,16
+ppm_sync,cell_area_um2,3914
+ppm_sync,core_area_um2,68752.1
+ppm_sync,die_area_um2,71037.7
+ppm_sync,excepted_endpoints,0
+ppm_sync,exceptions,2
+ppm_sync,hold_slack_ns,0.002758
+ppm_sync,period_ns,0.909
+ppm_sync,power_mw,86.1982
+ppm_sync,setup_slack_ns,0.029158
+ppm_sync,synth_cells,24148
+ppm_sync,timed_endpoints,18442
+ppm_sync,wire_length_um,208609

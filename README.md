@@ -10,62 +10,77 @@ hypothesis into 160 phase bins with two 256x64 ring SRAMs, and the top
 `ppm_sync`, which holds the trackers, the aligners, the marker correlators and
 the 256x256 marker fold SRAM.
 
-![placed top level](doc/images/ppm_sync_placed.png)
+![routed top level](doc/images/ppm_sync_routed.png)
 
-The top after placement (run S2): the four partitions in a 2 x 2 array with
-12 um channels, the fold SRAM in the north-east corner and the top's own logic
-in the east strip.
+The routed top (run S4, M3 to M7 shown): the four partitions in a 2 x 2 array
+with 12 um channels, the clock trunk and the slot bus along the horizontal
+channel, the fold SRAM in the north-east corner and the top's own logic in the
+east strip.
 
 ## Targets and results
 
-The design is **not signed off**. Figures come from the runs named in the table
-(records in `runs/`), on the commit given.
+RTL freeze is declared: the RTL is frozen from commit e6e94d9, and every later
+RTL change must name its reason (a report, a review or a failing test) in its
+commit. The partition (run F4) is signed off. The top (run S4) is signed off too.
+Figures come from the runs named in the table (records in `runs/`), on the
+commit given.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| throughput | 16 slots per cycle | 16.0 | bench `case=workload`, 07d70b9 |
-| latency, last slot in to beat out | constant, at most 7 cycles | 6, equal for every beat | bench, 07d70b9 |
-| clock at SS 0.63 V 100 C, 5% OCV, 27 ps | 909 ps | partition routed, sign-off: setup +24.8 ps; top placed: WNS -16.9 ps | F3 44f8fee; S2 07d70b9 |
-| hold at FF, 8 ps | no negative slack | partition sign-off +4.8 ps; top not yet routed | F3 44f8fee |
-| partition utilization at RTL freeze | 46% | 46.18% placed (cells and SRAMs over core); 49.2% routed with taps (sign-off) | F1, F2 |
-| die outline | about 1.5:1 | 326.43 x 217.62 um, 1.500 | S2, `scripts/target_outline.py` |
-| channels between partitions | at most 12 um | 11.88 and 11.96 um | S2 |
-| SLVT share | at most 32% of cells | 0% placed at both levels | F1, S2, `scripts/target_vt.py` |
-| static IR drop | 3% per rail, 0.6% partition, 2.4% top | partition 0.381% VDD, 0.356% VSS; top not run | F2 |
-| partition layers | M1-M6 | nothing above M6 (sign-off routing) | F2 |
-| function checks | bench, coverage, mutants, gate simulation | pass; mutants 29/30 and 18/20 at the top; gate simulation 24/24 on the partition's netlists | 95406ea, F2 |
-| partition sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass, `rtl` listed in `signoff/pending` | F3 44f8fee |
-| top sign-off | SIGNOFF PASS | not run | |
+| throughput | 16 slots per cycle | 16.0 | bench `case=workload`, sign-off of S4 |
+| latency, last slot in to beat out | constant, at most 7 cycles | 6, equal for every beat | bench, sign-off of S4 |
+| clock at SS 0.63 V 100 C, 5% OCV, 27 ps | 909 ps | partition setup +27.1 ps; top setup +29.2 ps; flat timing +24.6 ps | F4 4597894; S4 0061722 |
+| hold at FF, 8 ps | no negative slack | partition +7.4 ps; top +2.8 ps; flat timing -0.4 ps at one scan hop (open) | F4; S4 |
+| partition utilization at RTL freeze | 46% | 46.0% of the frozen netlist at floorplan; 46.7% placed; 49.4% routed with the tree and 2,414 hold buffers (own band 44 to 48%, missed) | F4, `scripts/target_utilization.py` |
+| partition core and die | | core 118.206 x 98.550 um, die 120.366 x 100.710 um | F4 |
+| die outline | about 1.5:1 | 326.430 x 217.620 um (1.500), core 322.326 x 213.300 um | S4, `scripts/target_outline.py` |
+| channels between partitions | at most 12 um | 11.88 and 11.97 um | S4 |
+| SLVT share | at most 32% of cells | partition 0%, top 1.50% (398 of 26,494) | F4, S4, `scripts/target_vt.py` |
+| static IR drop | 3% per rail, 0.6% partition, 2.4% top | partition 0.381% VDD, 0.356% VSS; top 1.297% VDD, 1.261% VSS (at most 2.4%); both levels added 1.678% VDD, 1.617% VSS | F4, S4, `scripts/target_ir.py` |
+| partition layers | M1-M6 | nothing above M6 (sign-off routing) | F4 |
+| function checks | bench, coverage, mutants, gate simulation | partition: coverage 100% of lines and branches, mutants 29/30 and 19/20, gate simulation 24/24; top: coverage 99.65% of lines and 99.28% of branches, mutants 30/30 and 19/20, gate simulation 24/24 | F4, S4 |
+| scan shift simulation | every chain shifts | partition 12 chains of 377 and 378 flops; top 12 chains of 1,857 to 1,862 flops, through all four partitions | F4, S4, `scripts/scan_shift_sim.py` |
+| four-state run | no unknown control output after reset | pass on the RTL and on both levels' final netlists | S4, `scripts/xprop_sim.sh` |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | F4 4597894 |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | S4 0061722 |
 
 ## What is closed and what is open
 
 Closed:
-- Specification, interface note, design review table, bit-exact model and
-  twelve bench cases; the RTL of both levels passes all twelve runs.
-- Both levels placed on the planned floorplan at 909 ps within 5% of the period.
-- The partition routed to GDS with views, through a full sign-off run in both
-  modes: every check passes but `rtl` (a register-naming fault, listed in
-  `signoff/pending`).
-- CI: function checks, the partition through global placement, early sign-off
-  of both levels, and the floorplan checks, in 12.5 minutes at 4 threads.
+- Specification, interface note, design review table, bit-exact model, twelve
+  bench cases and a partition bench; RTL freeze.
+- Both levels routed to GDS through the hold ECO stage, with views, and a full
+  sign-off run of each in both modes (results above).
+- Flat timing of both levels with each partition's SPEF read with `-path`, in
+  modes `func` and `shift` at SS and FF; the top's scan chains shift through
+  all four partitions; the four-state run passes on the final netlists.
+- CI: function checks with coverage and mutants at both levels, the partition
+  through global placement, early sign-off of both levels and the floorplan
+  checks; green in 1,191 s at 3 threads on 01c931b.
 
 Open:
-- The top's timing after routing, GDS and full sign-off (its own clock trunk
-  and balance against the partitions are built, global routing has no
-  overflow, and detailed routing ended with 0 markers in run S3).
-- Flat timing with extracted parasitics, the IR drop of the two levels added,
-  the scan shift simulation of the top and the four-state run on the final
-  netlists (the four-state run passes on RTL).
-- The partition's `rtl` check: pack the window-sum arrays so that register
-  names agree, and rebuild the partition.
-- Partition FF hold is 4.8 ps, just under the 5 ps kept for flat timing; the
-  worst paths are scan hops between clock branches.
-- Mutant survivors that need better tests: the picker's choice of the
-  secondary candidate when the high entry beats a second one
-  (`sync_picker.sv`, `merge_high_over_second`), an extra fold SRAM write after
-  a read (`sync_marker_fold.sv`, `write_pending`), and the second-energy update
-  of the search (`fold_guard_search.sv`, `energy_valid`).
-- RTL freeze, and the late change (ECO) of the guard window.
+- Flat timing misses hold by 0.4 ps at FF on one path, from the last flop of
+  chain 4 in `u_fold3` to the top's `input_data[4]_reg/SI`. The partition's
+  view has one clock-to-output arc on the late clock insertion, and the top's
+  SDC derates its early delays to 80%, which covers the functional outputs but
+  not this scan hop. The fix is a hold buffer there by ECO.
+- The routed partition reads 49.4% against the own band of 44 to 48%: its
+  2,414 hold buffers are mostly scan hops between clock branches, which a
+  stitch order by clock leaf would shorten.
+- `make signoff` from a clean checkout has not run end to end. In a clean
+  clone at 8417267 it rebuilt the partition through its hold ECO with the same
+  figures as F4 (wire length 168,840 um, setup +27.1 ps, hold +7.4 ps), whose
+  sign-off there failed only on the pending row and the recorded figures that
+  later commits renewed; the top's part had not finished at this landing.
+- The top was built on the partition's views from before its hold ECO (under
+  0.4 ps apart), so `make` in this workspace would rebuild the top from its
+  floorplan.
+- Mutant survivors judged equivalent without a proof: the extra fold SRAM
+  write after a read (`sync_marker_fold.sv`, `write_pending`, writes a word
+  that is written again before it is read), and two in
+  `fold_window_sequencer.sv` (`step` counting while no pass runs, and the
+  drain's reset value), which move sequencer state that every pass reloads.
+- The late change (ECO) of the guard window.
 
 ## Tools
 
@@ -84,7 +99,9 @@ Nothing else is installed.
 | `make fold-place`, `make sync-place` | the flow of each level through placement |
 | `make xprop`, `make scan-sim` | four-state run and scan shift simulation |
 | `make targets-placed` | own checks of utilization, threshold flavours and outline |
-| `make fold-final fold-views` | the partition routed, its GDS and views |
+| `make fold-final fold-views` | the partition routed, through its hold ECO, its GDS and views |
+| `make sync-final` | the top from synthesis to GDS, reports and bump sources, on the routed partition |
+| `make targets` | own checks on the final levels: utilization, threshold flavours, outline, IR sum, flat timing |
 | `make signoff` | every level from a clean checkout to GDS, sign-off and the own checks |
 | `make views` | hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) under `build/views/` |
 
