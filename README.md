@@ -56,7 +56,7 @@ Closed:
   all four partitions; the four-state run passes on the final netlists.
 - CI: function checks with coverage and mutants at both levels, the partition
   through global placement, early sign-off of both levels and the floorplan
-  checks; green in 1,191 s at 3 threads on 01c931b.
+  checks; `.ci/run` green in 858 s at 8 threads on 53f6430.
 
 Open:
 - Flat timing misses hold by 0.4 ps at FF on one path, from the last flop of
