@@ -93,9 +93,22 @@ FF      shift  +9,319.5         -0.4             1: partition to top
 ======  =====  ===============  ===============  =================================
 
 The one miss is a scan hop at the chain's entry into the top, from the last
-flop of chain 4 in ``u_fold3`` to ``input_data[4]_reg/SI``. The derate of the
-view covers the functional outputs but leaves this one 0.4 ps short. It is
-listed as open; the fix is a hold buffer at that scan input by ECO.
+flop of chain 4 in ``u_fold3`` to ``input_data[4]_reg/SI``. With the SPEF
+read with ``-path``, the top's side of a net through a partition port carries
+no wire (839 such pins), and flat timing puts ``input_data[4]_reg/SI`` right
+at the partition's output buffer. The top alone times 36.1 ps from
+``u_fold3/scan_out[6]`` to that pin, and +29.0 ps of slack with the view's
+early delays at 75%::
+
+    u_fold3/scan_out[6] (ppm_fold)        177.8  331.3 v
+    input_data[4]_reg/SI                   36.1  367.3 v
+    slack (MET)                                   29.0
+
+The miss is listed as open until flat timing annotates those wires. The
+joined form, with one SPEF joined at the partition ports, gave no answer
+either: at FF in mode ``func`` it moved the top's mean clock arrival from
+329.5 to 294.0 ps and reported 15 input-port hold misses of up to 24.5 ps,
+which neither the top's sign-off nor the ``-path`` form shows.
 
 Sign-off of the final top (``signoff run signoff/ppm_sync.toml --record``)
 gave SIGNOFF PASS with 29 checks: setup +29.2 ps at SS, hold +2.8 ps at FF

@@ -30,7 +30,7 @@ commit given.
 | throughput | 16 slots per cycle | 16.0 | bench `case=workload`, sign-off of S4 |
 | latency, last slot in to beat out | constant, at most 7 cycles | 6, equal for every beat | bench, sign-off of S4 |
 | clock at SS 0.63 V 100 C, 5% OCV, 27 ps | 909 ps | partition setup +27.1 ps; top setup +29.2 ps; flat timing +24.6 ps | F4 4597894; S4 0061722 |
-| hold at FF, 8 ps | no negative slack | partition +7.4 ps; top +2.8 ps; flat timing -0.4 ps at one scan hop (open) | F4; S4 |
+| hold at FF, 8 ps | no negative slack | partition +7.4 ps; top +2.8 ps; flat timing -0.4 ps at one net through a partition port (open) | F4; S4 |
 | partition utilization at RTL freeze | 46% | 46.0% of the frozen netlist at floorplan; 46.7% placed; 49.4% routed with the tree and 2,414 hold buffers (own band 44 to 48%, missed) | F4, `scripts/target_utilization.py` |
 | partition core and die | | core 118.206 x 98.550 um, die 120.366 x 100.710 um | F4 |
 | die outline | about 1.5:1 | 326.430 x 217.620 um (1.500), core 322.326 x 213.300 um | S4, `scripts/target_outline.py` |
@@ -60,10 +60,15 @@ Closed:
 
 Open:
 - Flat timing misses hold by 0.4 ps at FF on one path, from the last flop of
-  chain 4 in `u_fold3` to the top's `input_data[4]_reg/SI`. The partition's
-  view has one clock-to-output arc on the late clock insertion, and the top's
-  SDC derates its early delays to 80%, which covers the functional outputs but
-  not this scan hop. The fix is a hold buffer there by ECO.
+  chain 4 in `u_fold3` to the top's `input_data[4]_reg/SI`. With each
+  partition's SPEF read with `-path`, the top's side of a net through a
+  partition port carries no wire (839 such pins), and on this net the top
+  alone times 36 ps from the port to the pin and a slack of +29 ps with the
+  view's early delays at 75%. The miss stands until flat timing annotates
+  those wires. The joined form (`make targets-joined-FF-func`, one SPEF joined
+  at the ports) is no substitute yet: it moved the top's mean clock arrival
+  from 329.5 to 294.0 ps and reports 15 input-port hold misses of up to
+  24.5 ps that neither the top's sign-off nor the `-path` form shows.
 - The routed partition reads 49.4% against the own band of 44 to 48%: its
   2,414 hold buffers are mostly scan hops between clock branches, which a
   stitch order by clock leaf would shorten.
