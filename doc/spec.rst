@@ -766,7 +766,11 @@ interface note for the format and the comparison rules). The runs, selected by
        2\ :sup:`16` and 8 saturated bins. Then M = 128, N = 1,024, W = 1 with
        every count 15, so every bin up to 159 holds about 15,360 in all four
        partitions.
-     - 22,231
+       Four short M = 16 segments follow, each won by the partition that
+       follows one late slip of the channel, while a rate-0 partition must be
+       the secondary. Their pairs use every select of the picker's merge
+       stage.
+     - 29,569
    * - takeover
      - M = 32. The marker is one slot after the least-energy phase, B takes
        over and locks. A jump of 13 slots then drops lock and a far winner is
@@ -796,10 +800,16 @@ interface note for the format and the comparison rules). The runs, selected by
        while locked (LOCK_THRESH = 0), from 19 to 0 and back, each loaded
        together with a slot beat, then a fade of one frame's marker with
        LOCK_THRESH = 40, a fresh pick of the same winner, a new fold and a new
-       lock.
-     - 18,610
+       lock. The first pick is steered so that the primary slips -1 in the
+       picker's merge cycle, and two of the steps fall on -1 slips.
+     - 26,522
 
-The twelve runs take 274,049 cycles together, 5 to 8 s in Verilator.
+The twelve runs take 289,299 cycles together, 5 to 8 s in Verilator.
+
+A second bench, ``ppm_fold_tb``, drives one partition alone with a slipping
+M = 16 stream, resets and a restart. It checks every report word against its
+own histogram and that ``rep_data`` is 0 while ``rep_valid`` is low, which the
+top sees only on valid beats.
 
 Every run also reads back what the acquisition sees, because the reports of
 the partitions that lose the pick and the fold's peaks reach the ports no
