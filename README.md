@@ -39,6 +39,7 @@ commit given.
 | static IR drop | 3% per rail, 0.6% partition, 2.4% top | partition 0.381% VDD, 0.356% VSS; top 1.297% VDD, 1.261% VSS (at most 2.4%); both levels added 1.678% VDD, 1.617% VSS | F4, S4, `scripts/target_ir.py` |
 | partition layers | M1-M6 | nothing above M6 (sign-off routing) | F4 |
 | function checks | bench, coverage, mutants, gate simulation | partition: coverage 100% of lines and branches, mutants 29/30 and 19/20, gate simulation 24/24; top: coverage 99.65% of lines and 99.28% of branches, mutants 30/30 and 19/20, gate simulation 24/24 | F4, S4 |
+| clock arrival, top against partitions | balanced | at FF the top's registers average 350.6 ps and the partitions' 322.1 ps (offset -28.4 ps, widest pair 121.1 ps apart) | S4, flat timing |
 | scan shift simulation | every chain shifts | partition 12 chains of 377 and 378 flops; top 12 chains of 1,857 to 1,862 flops, through all four partitions | F4, S4, `scripts/scan_shift_sim.py` |
 | four-state run | no unknown control output after reset | pass on the RTL and on both levels' final netlists | S4, `scripts/xprop_sim.sh` |
 | partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | F4 4597894 |
