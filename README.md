@@ -74,10 +74,14 @@ Open:
   2,414 hold buffers are mostly scan hops between clock branches, which a
   stitch order by clock leaf would shorten.
 - `make signoff` from a clean checkout has not run end to end. In a clean
-  clone at 8417267 it rebuilt the partition through its hold ECO with the same
-  figures as F4 (wire length 168,840 um, setup +27.1 ps, hold +7.4 ps), whose
-  sign-off there failed only on the pending row and the recorded figures that
-  later commits renewed; the top's part had not finished at this landing.
+  clone it rebuilt the partition through its hold ECO with the same figures
+  as F4 (wire length 168,840 um, setup +27.1 ps, hold +7.4 ps), and at
+  53f6430 the partition's sign-off there gave SIGNOFF PASS (27 checks; the
+  lock check has nothing to compare outside the project's home). The clone's
+  top differs from S4 from global routing on (hold +1.4 ps there, +10.0 ps in
+  S4), since its partition views were the ones after the hold ECO; its hold
+  ECO added 16 buffers, and its routing and sign-off had not finished at this
+  landing.
 - The top was built on the partition's views from before its hold ECO (under
   0.4 ps apart), so `make` in this workspace would rebuild the top from its
   floorplan.
