@@ -55,6 +55,15 @@ Closed:
 - Flat timing of both levels with each partition's SPEF read with `-path`, in
   modes `func` and `shift` at SS and FF; the top's scan chains shift through
   all four partitions; the four-state run passes on the final netlists.
+- `make signoff` from a clean checkout, in a clone at 53f6430 (the partition
+  built by a first run at 8417267, which stopped at the pending row that
+  later commits removed; the rest in 7,198 s): both levels gave SIGNOFF PASS
+  (27 and 29 checks, the lock check having nothing to compare outside the
+  project's home), scan shift and the four-state runs passed, and the own
+  checks failed on the two misses listed below. The clone's top came out at
+  setup +28.2 ps and hold +3.0 ps, and its flat timing at FF missed hold by
+  7.2 ps on the same kind of net as in S4. The partition rebuilt with the
+  same figures as F4.
 - CI: function checks with coverage and mutants at both levels, the partition
   through global placement, early sign-off of both levels and the floorplan
   checks; `.ci/run` green in 858 s at 8 threads on 53f6430.
@@ -66,22 +75,14 @@ Open:
   partition port carries no wire (839 such pins), and on this net the top
   alone times 36 ps from the port to the pin and a slack of +29 ps with the
   view's early delays at 75%. The miss stands until flat timing annotates
-  those wires. The joined form (`make targets-joined-FF-func`, one SPEF joined
+  those wires (the clean-checkout top misses by 7.2 ps on the same kind of
+  net). The joined form (`make targets-joined-FF-func`, one SPEF joined
   at the ports) is no substitute yet: it moved the top's mean clock arrival
   from 329.5 to 294.0 ps and reports 15 input-port hold misses of up to
   24.5 ps that neither the top's sign-off nor the `-path` form shows.
 - The routed partition reads 49.4% against the own band of 44 to 48%: its
   2,414 hold buffers are mostly scan hops between clock branches, which a
   stitch order by clock leaf would shorten.
-- `make signoff` from a clean checkout has not run end to end. In a clean
-  clone it rebuilt the partition through its hold ECO with the same figures
-  as F4 (wire length 168,840 um, setup +27.1 ps, hold +7.4 ps), and at
-  53f6430 the partition's sign-off there gave SIGNOFF PASS (27 checks; the
-  lock check has nothing to compare outside the project's home). The clone's
-  top differs from S4 from global routing on (hold +1.4 ps there, +10.0 ps in
-  S4), since its partition views were the ones after the hold ECO; its hold
-  ECO added 16 buffers, and its routing and sign-off had not finished at this
-  landing.
 - The top was built on the partition's views from before its hold ECO (under
   0.4 ps apart), so `make` in this workspace would rebuild the top from its
   floorplan.
