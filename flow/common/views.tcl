@@ -77,10 +77,13 @@ proc worst_path {args} {
 }
 
 # The top drives the partition's inputs with 10 to 300 ps of slew at FF, which moves their setup and hold
-# by several ps, so the checks are tables over the input slew. With 80 and 160 ps as neighbours, a scan
-# input at 138 ps read 54 fs optimistic at SS, so the points are closer there.
+# by several ps, so the checks are tables over the input slew. Between two points the top interpolates,
+# and where the margin bends the line falls short of it (30 fs at a scan input at 138 ps at SS, between
+# 120 and 160). Each interval is timed at its middle too, and both its points are raised by what the line
+# misses there.
 set input_slews {5 10 20 40 60 80 120 160 240 320 480}   ;# ps
-foreach slew $input_slews {
+set middles [lmap low [lrange $input_slews 0 end-1] high [lrange $input_slews 1 end] {expr {($low + $high) / 2.0}}]
+foreach slew [concat $input_slews $middles] {
     set_input_transition $slew $data_inputs
     foreach port $data_inputs {
         set name [get_full_name $port]
@@ -92,6 +95,24 @@ foreach slew $input_slews {
         }
     }
 }
+set slew_points [llength $input_slews]
+set raised 0.0
+foreach key [array names margin] {
+    set values $margin($key)
+    if {[llength $values] != $slew_points + [llength $middles]} { error "$key timed at [llength $values] slews" }
+    set table [lrange $values 0 $slew_points-1]
+    set lift [lrepeat $slew_points 0.0]
+    for {set index 0} {$index < $slew_points - 1} {incr index} {
+        set line [expr {([lindex $table $index] + [lindex $table $index+1]) / 2.0}]
+        set miss [expr {[lindex $values $slew_points+$index] - $line}]
+        foreach point [list $index [expr {$index + 1}]] {
+            lset lift $point [expr {max([lindex $lift $point], $miss)}]
+        }
+    }
+    set margin($key) [lmap value $table extra $lift {expr {$value + $extra}}]
+    set raised [expr {max($raised, [tcl::mathfunc::max {*}$lift])}]
+}
+puts [format "input checks raised by up to %.1f fs for interpolation" [expr {$raised * 1e3}]]
 set_input_transition 0 $data_inputs
 
 # Each output is timed at every load of its axis, less its pin capacitance. The parasitics are read again

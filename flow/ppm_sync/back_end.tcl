@@ -16,11 +16,11 @@ set sram_clock_lead 100.0                 ;# ps
 # Placement estimates read about 30 ps better than global routing at the top
 # (+2 ps after the tree, -28 ps at global route), so repair aims higher.
 set setup_margin 25                       ;# ps
-# Extracted hold came out 5 ps under the global-route estimate in S4, and
-# 14.5 ps under it in a trial on the F5 partition (a scan hop into
-# u_registers.window[1]_reg/SI, +10 ps at global route, -4.5 ps routed),
-# which cost a hold ECO and a full reroute of the top for one buffer.
-set hold_margin 20                        ;# ps
+# Extracted hold came out 5 ps under the global-route estimate in S4. The
+# 14.5 ps loss of the F5 trial was a scan hop between two clock leaves, and
+# hops now stay on one leaf or go to an earlier one (SCAN ORDER in the tree
+# step), so the margin is back at the value of S4.
+set hold_margin 10                        ;# ps
 
 # GLOBAL ROUTING
 set route_adjustments {M2 0.5 M3 0.35 M4 0.2 M5 0.15 M6 0.15 M7 0.15}

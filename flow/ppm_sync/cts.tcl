@@ -370,6 +370,169 @@ puts [report_units $units "after balancing"]
 
 write_db [file rootname $::env(OUTPUT)]_2_balanced.odb
 
+# SCAN ORDER
+# The chains were stitched by clock net before the tree, and the tree builder splits a net into leaves
+# whose clocks differ. In S5 the hops between leaves took 917 hold buffers. Each chain is stitched again
+# in the order of its clock leaves, latest leaf first, so that a hop stays on one leaf or goes to an
+# earlier one. A chain still starts at the last partition's scan output and ends at the port's buffer.
+proc buffer_source {net} {
+    while {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} break
+        set net [[$inst findITerm A] getNet]
+    }
+    return $net
+}
+
+proc load_count {net} {
+    set count [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} { incr count }
+    }
+    return $count
+}
+
+# A net left without loads goes, with the buffers that drove only it, up to the first net still in use.
+proc remove_dangling {net} {
+    while {$net ne "NULL" && ![load_count $net]} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            odb::dbNet_destroy $net
+            return
+        }
+        set inst [$driver getInst]
+        if {![string match BUF* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} return
+        set upstream [[$inst findITerm A] getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        set net $upstream
+    }
+}
+
+set enable_net [[$block findBTerm $scan_enable] getNet]
+set scan_flops {}
+foreach inst [$block getInsts] {
+    set enable [$inst findITerm SE]
+    if {[$inst findITerm SI] eq "NULL" || $enable eq "NULL" || [$enable getNet] eq "NULL"} continue
+    if {[buffer_source [$enable getNet]] eq $enable_net} {
+        lappend scan_flops $inst
+    }
+}
+
+set old_nets {}
+foreach inst $scan_flops {
+    set pin [$inst findITerm SI]
+    lappend old_nets [$pin getNet]
+    $pin disconnect
+}
+set last_partition [$block findInst [lindex [lsort [dict keys $partition_orients]] end]]
+set chain_starts {}
+set port_buffers {}
+for {set index 0} {$index < $scan_chains} {incr index} {
+    lappend chain_starts [$last_partition findITerm ${scan_out}\[$index\]]
+    set driver [[[$block findBTerm ${scan_out}\[$index\]] getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        error "${scan_out}\[$index\] has no port buffer"
+    }
+    set input [[$driver getInst] findITerm A]
+    lappend port_buffers $input
+    lappend old_nets [$input getNet]
+    $input disconnect
+}
+foreach net [lsort -unique $old_nets] {
+    remove_dangling $net
+}
+
+# Clock leaves and their mean arrival at the slow corner
+estimate_parasitics -placement
+set leaf_flops [dict create]
+foreach inst $scan_flops {
+    dict lappend leaf_flops [[[$inst findITerm CLK] getNet] getName] $inst
+}
+set leaf_arrival [dict create]
+set leaves {}
+dict for {leaf flops} $leaf_flops {
+    set arrival 0.0
+    set x 0
+    foreach inst $flops {
+        set arrival [expr {$arrival + [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]}]
+        incr x [lindex [$inst getLocation] 0]
+    }
+    dict set leaf_arrival $leaf [expr {$arrival / [llength $flops]}]
+    lappend leaves [list $leaf [expr {$x / [llength $flops]}]]
+}
+
+# Leaves from west to east, their flops from south to north, cut into chains of equal length
+set sequence {}
+foreach item [lsort -integer -index 1 $leaves] {
+    set leaf [lindex $item 0]
+    set flops [lmap inst [dict get $leaf_flops $leaf] {list $inst [lindex [$inst getLocation] 1]}]
+    foreach pair [lsort -integer -index 1 $flops] {
+        lappend sequence [list $leaf [lindex $pair 0]]
+    }
+}
+
+# Within a chain the leaves go from the latest clock to the earliest, each leaf's flops nearest first.
+set total [llength $sequence]
+for {set index 0} {$index < $scan_chains} {incr index} {
+    set first [expr {$total * $index / $scan_chains}]
+    set last [expr {$total * ($index + 1) / $scan_chains - 1}]
+    set groups [dict create]
+    foreach item [lrange $sequence $first $last] {
+        dict lappend groups {*}$item
+    }
+    set ranked [lmap leaf [dict keys $groups] {list $leaf [dict get $leaf_arrival $leaf]}]
+
+    set start [lindex $chain_starts $index]
+    lassign [$start getAvgXY] found x y
+    set order {}
+    foreach item [lsort -real -decreasing -index 1 $ranked] {
+        set rest [dict get $groups [lindex $item 0]]
+        while {[llength $rest]} {
+            set best 0
+            set best_distance -1
+            set position 0
+            foreach inst $rest {
+                lassign [$inst getLocation] inst_x inst_y
+                set distance [expr {abs($inst_x - $x) + abs($inst_y - $y)}]
+                if {$best_distance < 0 || $distance < $best_distance} {
+                    set best $position
+                    set best_distance $distance
+                }
+                incr position
+            }
+            set inst [lindex $rest $best]
+            set rest [lreplace $rest $best $best]
+            lappend order $inst
+            lassign [$inst getLocation] x y
+        }
+    }
+
+    set net [$start getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block scan_thread_[$last_partition getName]_$index]
+        $start connect $net
+    }
+    foreach inst $order {
+        [$inst findITerm SI] connect $net
+        set output [$inst findITerm QN]
+        set net [$output getNet]
+        if {$net eq "NULL"} {
+            set net [odb::dbNet_create $block scan_[$inst getName]_QN]
+            $output connect $net
+        }
+    }
+    [lindex $port_buffers $index] connect $net
+    puts "chain $index: [llength $order] flops on [dict size $groups] clock leaves"
+}
+
+# The estimates go stale with the new connections, and repair_timing stops on them (EST-0104). The long
+# hops to and from the partition and the port are buffered by repair_design after global routing, because
+# here it crashed after the edits (signal 11 in findFlatDbNet).
+estimate_parasitics -placement
+
 foreach corner $corners {
     report_clock_skew -scenes $corner > $reports/4_cts_skew_$corner.txt
     report_clock_latency -scenes $corner >> $reports/4_cts_skew_$corner.txt
