@@ -51,6 +51,11 @@ MUTANTS = {
     "words_always": ("sync_report.sv", [
         ("    .enable      (word_valid),\n", "    .enable      (1'b1),\n"),
     ]),
+    # mutant 95 of the top: every fold SRAM read is followed by a write from the held write register
+    "write_pending": ("sync_marker_fold.sv", [
+        ("      write_pending <= read_request && write_request;\n",
+         "      write_pending <= read_request && 1'b1;\n"),
+    ]),
 }
 
 
