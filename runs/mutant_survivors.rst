@@ -97,22 +97,27 @@ a change that does reach a compared signal, and failed with a trace. The bad
 input of ``step`` and ``drain`` adds the change of mutant 24 to the mutant, and
 that of ``drain_control`` ends the drain after 8 cycles.
 
-======================  ======================  ======  ==================================================
-task                    engine                  time    result
-======================  ======================  ======  ==================================================
-fold step               smtbmc z3, k-induction  224 s   PASS, temporal induction successful
-fold drain_control      abc pdr                 78 s    PASS, property proved
-fold drain              smtbmc z3, k-induction  144 s   PASS, temporal induction successful
-report rep_idle         smtbmc z3, k-induction  < 1 s   PASS, temporal induction successful
-fold step_bad           smtbmc z3, BMC          7 s     FAIL, ``rep_data`` differs in step 2
-fold drain_control_bad  abc bmc3                5 s     FAIL, drain pair at the first pass start, step 26
-fold drain_bad          smtbmc z3, BMC          7 s     FAIL, ``rep_data`` differs in step 2
-report rep_idle_bad     smtbmc z3, BMC          < 1 s   FAIL, report words differ in step 2
-======================  ======================  ======  ==================================================
+=========================  ======================  ======  ==================================================
+task                       engine                  time    result
+=========================  ======================  ======  ==================================================
+fold step                  smtbmc z3, k-induction  224 s   PASS, temporal induction successful
+fold drain_control         abc pdr                 78 s    PASS, property proved
+fold drain                 smtbmc z3, k-induction  144 s   PASS, temporal induction successful
+report rep_idle            smtbmc z3, k-induction  < 1 s   PASS, temporal induction successful
+fold step_bad              smtbmc z3, BMC          7 s     FAIL, ``rep_data`` differs in step 2
+fold drain_control_bad     abc bmc3                5 s     FAIL, drain pair at the first pass start, step 26
+fold drain_bad             smtbmc z3, BMC          7 s     FAIL, ``rep_data`` differs in step 2
+report rep_idle_bad        smtbmc z3, BMC          < 1 s   FAIL, report words differ in step 2
+sync_marker pending        smtbmc z3, k-induction  36 s    PASS, successful proof by k-induction
+sync_marker pending_reach  smtbmc z3, cover        37 s    PASS, all three covers reached
+sync_marker pending_bad    smtbmc z3, BMC          4 s     FAIL, port address differs in step 6
+=========================  ======================  ======  ==================================================
 
 The times are from ``make formal`` and ``make formal-bad`` with
-``BUILD=build/mut_dev`` at 2 jobs. The two make targets run the tasks in turn
-and fail on any status other than the expected one.
+``BUILD=build/mut_dev`` at 2 jobs, and for the ``sync_marker`` tasks with
+``BUILD=build/m95_dev``. The two make targets run the tasks in turn and fail
+on any status other than the expected one. The ``sync_marker`` tasks are
+described in the last section.
 
 Figures
 -------
@@ -126,8 +131,12 @@ level     run        coverage (lines, br.)   mutants, all                mutants
 fold      normal     100%, 100%              29 of 30, 32 proved         19 of 20, 97 proved
 fold      release    100%, 100%              28 of 30, 32 proved,        19 of 20, 97 proved
                                              24 not equivalent
-sync      normal     99.65%, 99.28%          30 of 30                    19 of 20, 95 open
-sync      release    99.65%, 99.28%          30 of 30                    19 of 20, 95 open
+sync      normal     99.65%, 99.28%          30 of 30                    19 of 20, 95 open at the
+                                                                         top, proved in
+                                                                         ``sync_marker_fold``
+sync      release    99.65%, 99.28%          30 of 30                    19 of 20, 95 open at the
+                                                                         top, proved in
+                                                                         ``sync_marker_fold``
 ========  =========  ======================  ==========================  ==========================
 
 The bars are 26 of 30 and 14 of 20, and 90% of lines and branches, so both
@@ -137,16 +146,14 @@ coverage is reached by the top-level bench alone.
 Open
 ----
 
-* Mutant 95 has no proof. Its extra write goes to the word of the symbol that
-  entered three cycles before the read, with the last word written. That word
-  is either the one being read, whose own write follows two cycles later, or
-  the word before it, which was then last written with the same data or is
-  written again a cycle later. This holds only while the fold feed brings the
-  symbols of a frame in order and closes a word at lane 15 or at the frame
-  end, and while a frame has at least 1,024 symbols (Interface of the PPM
-  synchronizer, Concurrent requests). A proof at the module's ports would need
-  these as assumptions, and would have to track the fold SRAM's contents
-  across the two copies. We did not write it.
+* Mutant 95 is proved at the ports of ``sync_marker_fold`` (last section),
+  under the fold feed rules of the specification. Its extra write goes to the
+  word of the symbol that entered three cycles before the read, with the last
+  word written. That word is either the one being read, whose own write
+  follows two cycles later, or the word before it, which was then last written
+  with the same data or is written again a cycle later. That the top's
+  ``sync_control`` keeps the feed rules is not proved, so the mutant stays open
+  at the top.
 * The top's cases never reach the held write itself, which needs a short word
   to close three cycles after a full one (``sync_marker_fold.sv`` lines 214
   and 215). Also uncovered are a fold that ends without a lock or a takeover
@@ -220,11 +227,97 @@ with the case     99.82%, 99.52%          30 of 30                    19 of 20, 
 
 Still open:
 
-* Mutant 95 has no proof. By the argument above, no top-level bench can
-  catch it.
+* By the argument above, no top-level bench can catch mutant 95. Its proof
+  at the marker fold follows below.
 * The partition's sign-off runs the same bench and was not run again, so its
   figures above predate the longer case.
 * The Verification section of the specification still describes ``wrap1025``
   as M = 16 alone, with 6,480 cycles and 289,299 cycles for the twelve runs.
 * A fold that ends without a lock or a takeover and a saturating fold sum are
   still not reached.
+
+Proof of mutant 95
+------------------
+
+The task ``sync_marker:pending`` compares ``sync_marker_fold`` with its mutant
+copy on one fold feed. ``formal/mutate.py write_pending`` writes the copy by
+the same edit that the mutated netlist makes, where bit 95 of ``_03942_``
+switches the mutant on and ``_09028_`` is ``close_valid[3]``::
+
+    assign _03882_ = _09028_ | _03942_[95];   // write_request, for write_pending alone
+    assign _09034_ = _09027_ && _03882_;      // read_request && write_request
+
+The harness ``formal/sync_marker_miter.sv`` compares ``done``, both peaks and
+both offsets. The fold SRAM macro is cut out. The harness tracks one word at a
+free address in each copy and updates it from that copy's port, and a read of
+any other word gives both copies the same free value. A read that differed in
+a real run would differ first at some address, and the proof holds with every
+address as the tracked one, so it covers the whole memory. The SystemVerilog
+reader drops the ``anyconst`` attribute, so the address is a free input held
+from the first cycle.
+
+The fold inputs are free except for these rules, each cited in the harness:
+
+* FRAME_LEN is at least 1023, so a frame has at least 1,024 symbols
+  (Interface of the PPM synchronizer, Registers and Concurrent requests).
+* N stays fixed while a fold runs, since a write of FRAME_LEN restarts
+  acquisition and aborts the fold (Interface of the PPM synchronizer,
+  Registers and Concurrent requests).
+* Entries come in symbol order, 0 to N - 1 and back to 0, and after a reset
+  or an abort the next fold starts at symbol 0 of a first frame (PPM
+  synchronizer specification, Stage D and output flags, and Restart and reset
+  at cycle level).
+* A word closes at lane 15 and at symbol N - 1 (PPM synchronizer
+  specification, Marker fold).
+* The first-frame flag changes only at symbol 0 (PPM synchronizer
+  specification, Marker fold, and Stage D and output flags).
+
+Entries in a cycle of reset or abort, the correlations, the shift and the
+last-frame flag are free. A new fold may begin at any symbol 0, which is more
+than the state machine allows.
+
+Besides the outputs, the harness asserts that the copies keep every register
+equal except ``write_pending``, ``port_enable`` and ``port_address``, that
+every access of the design is made by the mutant too, to the same word, and
+that both copies read the same data. Induction needs these further facts:
+
+* The copies differ in the tracked word only while its own write is in the
+  close pipeline or at the port, or while it has not been written since the
+  last reset or abort.
+* Once no write is under way, the held write register holds the data of the
+  word last written.
+* Words are written in the order in which they close.
+* In frame 0, every word before the current one has been written or is on its
+  way. In a later frame, every word of the frame has.
+* The feed monitor's index and first-frame flag equal the input stage's.
+
+With these, k-induction on smtbmc z3 proves the task at depth 8 in 36 s.
+
+Two checks go with it:
+
+* ``sync_marker:pending_reach`` (cover mode) drives one fixed feed of
+  17-symbol frames, below the register's limit, with a gap after symbol 15 of
+  frame 1. It reaches the mutant's write to the word just read (step 36), a
+  later read of a word in which the copies had differed (step 54) and the
+  mutant's write to another word (step 55). The proof therefore covers states
+  in which the mutant acts.
+* ``sync_marker:pending_bad`` is the same harness without the frame length
+  rule, run as BMC. It fails in step 6 with N = 1: the design writes word 0
+  for the close of frame 0, while the mutant writes word 32, whose index an
+  entry during reset left in the input register.
+
+Outside make, the proof also passed with the limit lowered to N = 16 and
+N = 4, and was undecided at depth 8 for N = 2 and N = 3. The limit of 1,024
+symbols has a wide margin.
+
+Not proved:
+
+* The feed rules are assumed, not proved of ``sync_control`` and correlator A.
+  The Interface of the PPM synchronizer states the frame length limit and that
+  a fold word is read again only a frame later. The order of the entries, the
+  word closes and the first-frame flag are stated only in the PPM synchronizer
+  specification. Mutant 95 therefore stays open at the top's ports. A proof
+  there would have to show that correlator A pulses for every tagged symbol
+  and that no acquire switch falls inside a fold.
+* ``scan_en`` is held at 0, as in the other proofs, because the clock gates
+  become clock enables.
