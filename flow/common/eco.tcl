@@ -34,6 +34,20 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 repair_timing -hold -hold_margin $eco_hold_margin -verbose
+
+# Other modes
+# A mode whose port budgets count from another mean clock arrival needs a repair of its own. In shift mode
+# the clock gates pass the clock, so the top's inputs counted from 4 ps earlier and missed hold by 1.6 ps
+# at FF after a repair in mode func alone (run S6). Its constraints are read over the first mode's.
+if {[info exists eco_hold_modes]} {
+    foreach mode $eco_hold_modes {
+        if {$mode eq $flow_mode} continue
+        read_constraints [dict get $sdc_files $mode]
+        set_propagated_clock [all_clocks]
+        puts "mode $mode: hold [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps before repair"
+        repair_timing -hold -hold_margin $eco_hold_margin -verbose
+    }
+}
 detailed_placement
 foreach inst $placed {
     $inst setPlacementStatus PLACED
