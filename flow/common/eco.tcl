@@ -33,6 +33,11 @@ foreach inst [$block getInsts] {
     }
 }
 global_route -start_incremental
+
+# Electrical repair on extracted wires, where the level asks for it
+if {[info exists eco_slew_margin]} {
+    repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin -verbose
+}
 repair_timing -hold -hold_margin $eco_hold_margin -verbose
 
 # Other modes
