@@ -33,10 +33,15 @@ ECO_TARGETS := TARGETS_DIR=$(BUILD)/targets_eco TARGETS_FOLD_SO=$(SIGNOFF_OUT)/p
 
 signoff-eco: signoff-eco-fold signoff-eco-sync signoff-eco-own
 
-signoff-eco-fold: signoff-fold fold-eco-late fold-eco-late-views
+# The ECO stages read the closed databases without making them prerequisites, so under make -j they are
+# started only once the closed level is signed off. Listed beside it, they had started on a clean
+# checkout before the partition existed.
+signoff-eco-fold: signoff-fold
+	$(MAKE) fold-eco-late fold-eco-late-views
 	signoff run signoff/ppm_fold_eco.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ppm_fold_eco
 
-signoff-eco-sync: signoff-sync signoff-eco-fold sync-eco-late
+signoff-eco-sync: signoff-sync signoff-eco-fold
+	$(MAKE) sync-eco-late
 	signoff run signoff/ppm_sync_eco.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ppm_sync_eco
 
 signoff-eco-own: signoff-eco-sync
