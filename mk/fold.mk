@@ -137,6 +137,8 @@ $(FOLD_DIR)/eco.stamp: FORCE $(FOLD_DIR)/5_route.odb $(FOLD_SESSION) flow/common
 $(FOLD_DIR)/5_3_eco.odb: $(FOLD_DIR)/eco.stamp
 	$(FOLD_ENV) CORNERS="$(FOLD_CORNERS)" ECO_CONFIG=flow/ppm_fold/eco.tcl INPUT=$(FOLD_DIR)/5_route.odb OUTPUT=$@ $(FOLD_OPENROAD) \
 		flow/common/eco.tcl 2>&1 | tee $(FOLD_LOGS)/5_3_eco.log
+	@# With nothing to add, the stage copies the routed database and its date.
+	@touch $@
 
 # FINISH
 # Fill, the final database, DEF, netlist and SPEF, then the GDS and one timing report for each mode and corner.

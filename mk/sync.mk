@@ -171,6 +171,8 @@ $(SYNC)/5_3_eco.odb: $(SYNC)/eco.hash
 	$(call sync_step,$(SYNC_STAGE_ENV) ECO_CONFIG=flow/ppm_sync/eco.tcl INPUT=$(SYNC)/5_route.odb OUTPUT=$@ \
 	  $(SYNC_OPENROAD) flow/common/eco.tcl,5_3_eco)
 	grep -E "^routed:|hold ECO" $(SYNC)/logs/5_3_eco.log
+	@# With nothing to add, the stage copies the routed database and its date, which made every make run it again.
+	@touch $@
 
 # FINISH
 # Fill, then the final database, DEF, netlist and SPEF, all from one session.
