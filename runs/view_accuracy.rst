@@ -213,3 +213,47 @@ Not checked
   where one ``write_timing_model`` took about 20 s.
 * ``build/ppm_fold/views`` was not rebuilt here. All figures come from views
   written by hand from the F4 database into a build folder of this run.
+
+V2: input checks safe between their slew points
+===============================================
+
+After F6 the view's input checks had points at 5, 10, 20, 40, 60, 80, 120,
+160, 240, 320 and 480 ps, and ``make targets-view`` failed at SS. The top
+drives ``scan_in[0]`` and ``scan_in[1]`` with 138 ps there, between the
+points 120 and 160, and the line between them fell 22 and 30 fs short of the
+flat partition's setup margin::
+
+  FIGURE inputs_setup_slack_above_flat 2 FAIL
+  FAIL the view is optimistic against the flat partition at SS
+
+Two closer points had already been tried (80 and 160 ps gave 54 fs).
+Another pair of points would only move the miss to another slew, so the
+writer now times each interval at its middle as well and raises both of its
+points by what the line misses there. The tables keep their eleven points.
+The raise came to at most 62.9 fs at SS, 71.6 fs at TT and 53.3 fs at FF,
+and costs about twice the input timing (about 6 minutes a corner at 4 to 6
+threads, with other runs on the machine).
+
+The comparison ran on the F6 database with views written by the new
+``flow/common/views.tcl`` at SS and FF, input slews of 19 to 369 ps and 4 fF
+of load (``scripts/view_accuracy.tcl``, commit 3b0b74d). Slack on the view
+minus slack on the flat partition, in fs, min / max over the 106 inputs
+(positive is optimistic):
+
+==================  ==============  ==============  ========
+case                setup           hold            result
+==================  ==============  ==============  ========
+FF, 20 ps inputs    -52.4 / -4.8    -0.0 / +0.0     PASS
+FF, 87 ps inputs    -22.8 / -1.9    -1.9 / +0.3     PASS
+FF, 300 ps inputs   -2.9 / +0.9     -0.6 / -0.0     PASS
+SS, 19 ps inputs    -39.7 / +10.6   -20.2 / -2.0    PASS
+SS, 138 ps inputs   -5.3 / +0.0     -25.5 / -1.0    PASS
+SS, 369 ps inputs   -13.7 / +0.0    -10.8 / +0.2    PASS
+==================  ==============  ==============  ========
+
+At 138 ps, the top's slew at SS, the largest optimism is now 0 fs (30 fs
+before). The largest left is 10.6 fs at 19 ps and SS, where the margin bends
+within the interval more than its middle shows, and is inside the
+comparison's 20 fs. The output arcs did not change. The new views change
+the top's inputs, so the top was built again on them (run S6,
+``s6_sync_leaf_scan.rst``).
