@@ -37,7 +37,7 @@ signoff-eco: signoff-eco-fold signoff-eco-sync signoff-eco-own
 # started only once the closed level is signed off. Listed beside it, they had started on a clean
 # checkout before the partition existed.
 signoff-eco-fold: signoff-fold
-	$(MAKE) fold-eco-late fold-eco-late-views
+	$(MAKE) eco-cases fold-eco-late fold-eco-late-views
 	signoff run signoff/ppm_fold_eco.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ppm_fold_eco
 
 signoff-eco-sync: signoff-sync signoff-eco-fold
