@@ -129,6 +129,15 @@ the die for the top.
      - 0
      - 0
      - 48.25% routed
+   * - S6
+     - ppm_sync
+     - routed, hold and slew ECO, sign-off
+     - +14.5
+     - 0
+     - +2.4 (FF)
+     - 0
+     - 0
+     - die 326.430 x 217.620 um
 
 Records:
 
@@ -163,3 +172,9 @@ Records:
   register arrival, the 20 ps hold margin and what it cost, and the hold ECO's no-cell fix.
 * ``late_change_eco.rst`` also holds run E3, the late change on F6, and the changed top's
   sign-off is in ``excerpts/s5e_ppm_sync_eco_signoff.txt``.
+* ``view_accuracy.rst`` also holds run V2, the view's input checks raised by the interpolation miss at
+  each interval's middle.
+* ``s6_sync_leaf_scan.rst`` (run S6): the top's chains stitched by clock leaf after its tree, the hold
+  margin back at 10 ps, and the hold ECO in both modes with a slew repair on extracted wires.
+* ``excerpts/clean_86a594a.txt``: ``make -k signoff`` on a clean checkout of 86a594a, and
+  ``excerpts/clean_release_1.0.txt`` its continuation at the release commit.

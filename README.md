@@ -22,12 +22,26 @@ east strip.
 RTL freeze is declared: the RTL is frozen from commit e6e94d9, and every later
 RTL change must name its reason in its commit. The late change (the guard
 window skips its first guard slot) is a patch in `eco/`, applied by make to a
-copy, and an ECO on the closed partition. Both levels give SIGNOFF PASS in
-this workspace, closed (runs F6 and S5) and changed (run E3, and the top on
-it). The design is not signed off yet: `make signoff` has not run from a
-clean checkout on this commit, and two own checks miss (see Open). Figures come from
-the runs named in the table (records in `runs/`), built at the commit given:
-F6 at 11bf999, E3 at ef98bd5, S5 at 9599826.
+copy, and an ECO on the closed partition.
+
+The release candidate is branch `release-1.0` at 8ed2cf2: commit 86a594a
+(partition F6, top S5 and the late change E3, with the figures of the table
+below; F6 built at 11bf999, E3 at ef98bd5, S5 at 9599826) and two fixes of
+`mk/signoff.mk`. `make -k signoff` ran on a clean checkout of 86a594a with an
+empty HOME (`-j2`, 15:58 to 19:56 UTC on 2026-12-26, excerpt in
+`runs/excerpts/clean_86a594a.txt`). It rebuilt both closed levels with the
+same figures as F6 and S5 and gave SIGNOFF PASS for `ppm_fold` (28 checks)
+and `ppm_sync` (29 checks). Its late-change part failed on two faults of the
+make files: under `-j2` the ECO stages started before the closed partition
+existed, and the changed partition's bench cases were never built. Both are
+fixed on the branch, and the late-change part has not yet completed there,
+so release 1.0 is not declared. Two own checks miss in the clean run, as
+listed under Open: the partition's routed utilization, and the partition
+view at SS, which is fixed after the release candidate (run V2).
+
+On main, the top was built again (run S6, see below) with its scan chains
+stitched by clock leaf, the hold margin back at 10 ps and the view of V2. It
+is not part of the release candidate.
 
 | target | specification | closed design | changed design | run |
 |---|---|---|---|---|
@@ -50,6 +64,33 @@ F6 at 11bf999, E3 at ef98bd5, S5 at 9599826.
 | partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks (frozen included) | F6, E3 |
 | top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks | S5 |
 
+## After the release candidate: run S6
+
+The top was built again on main after the release candidate (record
+`runs/s6_sync_leaf_scan.rst`, final database from commit 98d59a0, partition
+F6 unchanged). Its chains are stitched again by clock leaf after the tree,
+the hold margin before routing is back at 10 ps, its hold ECO repairs both
+modes and first repairs slew on the extracted wires, and it reads the
+partition view of V2, whose input checks are safe between their slew points.
+
+| figure | S5 (release candidate) | S6 |
+|---|---|---|
+| hold buffers at the top | 3,676 | 861 |
+| setup at SS, func | +31.8 ps | +14.5 ps (flow report) |
+| hold at FF, func and shift | +7.7 ps | +2.4 and +8.6 ps (flow report) |
+| `make targets-view` | fails at SS (30 fs) | passes (largest optimism 10.6 fs) |
+| placed cells at the top | 28,868 | 26,204 |
+| power on the workload | 86.5 mW | 86.5 mW |
+| scan shift simulation | 12 chains of 1,857 to 1,863 flops | 12 chains, 2,118 shift cycles, pass |
+| top sign-off | SIGNOFF PASS, 29 checks | 29 checks pass; `record` fails (see below) |
+
+The sign-off of S6 failed only its `record` check, which compares the run
+with the figures recorded for the release candidate in `runs/signoff.csv`:
+cell area 3,899.3 against 4,091.8 um2, and wire 218,676 against 210,352 um.
+A run with `--record` was stopped unfinished to leave the machine to the
+release candidate's run, so the file still holds S5's figures and S6 is not
+signed off.
+
 ## What is closed and what is open
 
 Closed:
@@ -71,42 +112,42 @@ Closed:
   intended), layout ECO on F6 with 53 of 123 gates on spares, sign-off of both
   levels, and the changed instances (115 added, 221 removed, 11 resized, 1
   moved, 80 rewired; `runs/excerpts/e3_changed_instances.txt`).
-- CI (`.ci/run`, which calls `make ci`) passed with an empty HOME in 887 s at
-  8 threads on 6e23162; later commits change only documents and run records.
+- CI (`.ci/run`, which calls `make ci`) passed with an empty HOME in 918 s at
+  8 threads on f4588dd; later commits change the ECO stage and make files of
+  the layout flow, which CI does not run, and documents.
 - `make views` builds the four hand-off sets, with SDCs whose port budgets are
   written as numbers for each corner and which read in `sta` without the
   sign-off installation (`make views-bad` shows the check failing).
 
 Open:
 - The routed partition reads 48.38% (changed 48.25%) against the own band of
-  44 to 48%. The clock tree takes 1.5 points: each of the 22 clock gates gets
-  a tree of its own.
-- `make targets-view` fails at SS: the view's setup slack at `scan_in[0]` and
-  `scan_in[1]` reads 22 and 30 fs above the flat partition's (limit 20 fs), on
-  paths with 970 ps of slack. Interpolation between the input tables' slew
-  points leaves that much; the FF case passes.
-- The top's hold margin before routing is 20 ps, after a trial lost 14.5 ps
-  on one scan hop between global route and extraction. It more than doubled
-  the top's hold buffers (3,676 against 1,304). Stitching the top's chains by
-  clock leaf, as in the partition, is the next step.
+  44 to 48%. Three attempts were made (hold buffers by class, a wider spread,
+  smaller clock buffers). The clock tree takes 1.5 points: each of the 22
+  clock gates gets a tree of its own. The release candidate keeps this miss.
+- In the release candidate `make targets-view` fails at SS: the view's setup
+  slack at `scan_in[0]` and `scan_in[1]` reads 22 and 30 fs above the flat
+  partition's (limit 20 fs), on paths with 970 ps of slack. The view of V2
+  on main fixes it (largest optimism 10.6 fs, record
+  `runs/view_accuracy.rst`).
 - The hold ECO routes the whole level again when it adds a cell. Kept wires
   were refused from the routed database in three forms, while the late
   change's ECO on the finished database keeps them; the cause is not found.
-- Mutant 95 at the top (`write_pending` in `sync_marker_fold.sv`) survives.
-  `wrap1025` now reaches the held write, and the record gives the argument
-  that no input can make it visible; it has no proof.
+- Mutant 95 at the top (`write_pending` in `sync_marker_fold.sv`) survives
+  the top's bench. `make formal` now proves it equivalent at the ports of
+  `sync_marker_fold` under the fold feed's rules (symbols in order, words
+  closed at lane 15 or the frame end, FRAME_LEN at least 1,023), which
+  the specification states; no proof shows that the top's control keeps them,
+  so at the top it stays open (record `runs/mutant_survivors.rst`).
 - The late window ties a phase with the one before it when the first guard
   slot carries no afterpulse counts (DR17). That is the change as specified.
-- `signoff run --release` gave SIGNOFF PASS on all four configurations:
-  closed and changed partition (29 and 30 checks) and closed and changed top
-  (30 checks each), about 25 to 50 minutes each at 3 cores side by side
-  (`runs/excerpts/release_*.txt`). Release 1.0 is still not declared, because
-  the clean-checkout run is missing.
-- `make signoff` was not run from a clean checkout on this commit; the last
-  clean run was on 53f6430 (F4 and S4). In this workspace the partition's hold
-  ECO stage is older than its script (the fix for the no-cell case came after
-  F6, whose ECO added cells and did not take that path), so `make` would run
-  it again.
+- S6 is not in the release candidate, has not run from a clean checkout,
+  and is not signed off (its `record` check). Its setup at SS is +14.5 ps
+  against S5's +31.8 ps, and hold lost 12.5 ps from global route to
+  extraction, which the ECO covers without a known cause.
+- `make signoff` rebuilt the hold ECO stage of the top on every run when
+  the stage added nothing, because the copied database kept its old date
+  (fixed on main in fc9defc, not on the release branch; the stage then adds
+  nothing again and costs about 5 minutes).
 
 ## Tools
 
