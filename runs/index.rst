@@ -131,7 +131,7 @@ the die for the top.
      - 48.25% routed
    * - S6
      - ppm_sync
-     - routed, hold and slew ECO, sign-off
+     - routed, hold and slew ECO, sign-off failed (record only)
      - +14.5
      - 0
      - +2.4 (FF)
@@ -176,5 +176,4 @@ Records:
   each interval's middle.
 * ``s6_sync_leaf_scan.rst`` (run S6): the top's chains stitched by clock leaf after its tree, the hold
   margin back at 10 ps, and the hold ECO in both modes with a slew repair on extracted wires.
-* ``excerpts/clean_86a594a.txt``: ``make -k signoff`` on a clean checkout of 86a594a, and
-  ``excerpts/clean_release_1.0.txt`` its continuation at the release commit.
+* ``excerpts/clean_86a594a.txt``: ``make -k signoff`` on a clean checkout of 86a594a.
