@@ -131,6 +131,25 @@ release candidate's run, so ``runs/signoff.csv`` still holds S5's figures.
 The scan shift simulation of the top with F6 passed (12 chains, 2,118 shift
 cycles).
 
+Own checks
+----------
+
+``make -k targets`` on S6 with F6 (flat timing on one joined SPEF, every
+loaded driver annotated):
+
+=======  =====  ===========  =========  ====================
+corner   mode   setup (ps)   hold (ps)  offset, fold to top
+=======  =====  ===========  =========  ====================
+SS       func   +14.5        +23.0      -2.5 ps
+SS       shift  +9,105.5     +23.0      -2.5 ps
+FF       func   +218.3       +2.4       -5.2 ps
+FF       shift  +9,309.3     +2.4       -5.2 ps
+=======  =====  ===========  =========  ====================
+
+``targets-view`` passed at SS and FF, and outline, SLVT share and IR sum
+passed. Utilization failed as in F6 (48.38% routed), since the partition is
+unchanged. In S5 the offset was +7.2 ps at SS and +1.5 ps at FF.
+
 Not done
 --------
 

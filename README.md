@@ -79,6 +79,7 @@ partition view of V2, whose input checks are safe between their slew points.
 | setup at SS, func | +31.8 ps | +14.5 ps (flow report) |
 | hold at FF, func and shift | +7.7 ps | +2.4 and +8.6 ps (flow report) |
 | `make targets-view` | fails at SS (30 fs) | passes (largest optimism 10.6 fs) |
+| flat timing, SS and FF, both modes | pass, setup +30.6 ps, hold +7.7 ps | pass, setup +14.5 ps, hold +2.4 ps |
 | placed cells at the top | 28,868 | 26,204 |
 | power on the workload | 86.5 mW | 86.5 mW |
 | scan shift simulation | 12 chains of 1,857 to 1,863 flops | 12 chains, 2,118 shift cycles, pass |
