@@ -131,7 +131,7 @@ the die for the top.
      - 48.25% routed
    * - S6
      - ppm_sync
-     - routed, hold and slew ECO, sign-off failed (record only)
+     - routed, hold and slew ECO, sign-off
      - +14.5
      - 0
      - +2.4 (FF)

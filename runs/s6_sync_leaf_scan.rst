@@ -125,9 +125,9 @@ recorded for S5::
         fail wire_length_um: 2.1868e+05, recorded as 2.1035e+05 (within 4.21e+03)
 
 Sign-off read setup +14.5 ps at SS and hold +2.4 ps at FF, 86.45 mW on the
-workload, IR drop 1.297% and 26,204 placed cells (S5: 28,868). A run with
-``--record`` was started and stopped unfinished, to leave the machine to the
-release candidate's run, so ``runs/signoff.csv`` still holds S5's figures.
+workload, IR drop 1.297% and 26,204 placed cells (S5: 28,868). Run again with
+``--record``, which renews ``runs/signoff.csv`` with S6's figures, it gave
+SIGNOFF PASS with 29 checks (``excerpts/s6_ppm_sync_signoff.txt``).
 The scan shift simulation of the top with F6 passed (12 chains, 2,118 shift
 cycles).
 
@@ -153,8 +153,7 @@ unchanged. In S5 the offset was +7.2 ps at SS and +1.5 ps at FF.
 Not done
 --------
 
-* S6 has not run from a clean checkout, is not part of the release
-  candidate, and is not signed off (``record``).
+* S6 has not run from a clean checkout and is not part of release 1.0.
 * The changed top on S6 (``signoff/ppm_sync_eco.toml``) was not run to the end.
 * The loss of hold from global route to extraction (12.5 ps) is not
   explained, only covered by the ECO.

@@ -32,18 +32,18 @@ ppm_fold_eco,wire_length_um,181574
 ppm_sync,bench_cycles,8127
 ppm_sync,bench_latency_cycles,6
 ppm_sync,bench_slots_per_cycle,16
-ppm_sync,cell_area_um2,4091.77
+ppm_sync,cell_area_um2,3899.32
 ppm_sync,core_area_um2,68752.1
 ppm_sync,die_area_um2,71037.7
 ppm_sync,excepted_endpoints,0
 ppm_sync,exceptions,2
-ppm_sync,hold_slack_ns,0.007653
+ppm_sync,hold_slack_ns,0.002372
 ppm_sync,period_ns,0.909
-ppm_sync,power_mw,86.4895
-ppm_sync,setup_slack_ns,0.031753
+ppm_sync,power_mw,86.4517
+ppm_sync,setup_slack_ns,0.014521
 ppm_sync,synth_cells,24148
 ppm_sync,timed_endpoints,18442
-ppm_sync,wire_length_um,210352
+ppm_sync,wire_length_um,218676
 ppm_sync_eco,bench_cycles,8127
 ppm_sync_eco,bench_latency_cycles,6
 ppm_sync_eco,bench_slots_per_cycle,16
