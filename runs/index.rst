@@ -176,4 +176,6 @@ Records:
   each interval's middle.
 * ``s6_sync_leaf_scan.rst`` (run S6): the top's chains stitched by clock leaf after its tree, the hold
   margin back at 10 ps, and the hold ECO in both modes with a slew repair on extracted wires.
-* ``excerpts/clean_86a594a.txt``: ``make -k signoff`` on a clean checkout of 86a594a.
+* ``excerpts/clean_86a594a.txt``: ``make -k signoff`` on a clean checkout of 86a594a, and
+  ``excerpts/clean_release_1.0.txt`` the late-change part in the same checkout at 8ed2cf2, the
+  release 1.0 commit.

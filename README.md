@@ -24,24 +24,35 @@ RTL change must name its reason in its commit. The late change (the guard
 window skips its first guard slot) is a patch in `eco/`, applied by make to a
 copy, and an ECO on the closed partition.
 
-The release candidate is branch `release-1.0` at 8ed2cf2: commit 86a594a
-(partition F6, top S5 and the late change E3, with the figures of the table
-below; F6 built at 11bf999, E3 at ef98bd5, S5 at 9599826) and two fixes of
-`mk/signoff.mk`. `make -k signoff` ran on a clean checkout of 86a594a with an
-empty HOME (`-j2`, 15:58 to 19:56 UTC on 2026-12-26, excerpt in
-`runs/excerpts/clean_86a594a.txt`). It rebuilt both closed levels with the
-same figures as F6 and S5 and gave SIGNOFF PASS for `ppm_fold` (28 checks)
-and `ppm_sync` (29 checks). Its late-change part failed on two faults of the
-make files: under `-j2` the ECO stages started before the closed partition
-existed, and the changed partition's bench cases were never built. Both are
-fixed on the branch, and the late-change part has not yet completed there,
-so release 1.0 is not declared. Two own checks miss in the clean run, as
-listed under Open: the partition's routed utilization, and the partition
-view at SS, which is fixed after the release candidate (run V2).
+Release 1.0 is declared at commit 8ed2cf2 (branch `release-1.0`). It is
+commit 86a594a (partition F6, top S5 and the late change E3, with the
+figures of the table below; F6 built at 11bf999, E3 at ef98bd5, S5 at
+9599826) with two fixes of `mk/signoff.mk`. It was run from one clean
+checkout with an empty HOME, in two steps (excerpts in `runs/excerpts/`):
+
+- `make -k -j2 signoff` at 86a594a (15:58 to 19:56 UTC on 2026-12-26)
+  rebuilt both closed levels with the same figures as F6 and S5 and gave
+  SIGNOFF PASS for `ppm_fold` (28 checks) and `ppm_sync` (29 checks). Its
+  late-change part failed on two faults of the make files: under `-j2` the
+  ECO stages started before the closed partition existed, and the changed
+  design's bench cases were never built (`clean_86a594a.txt`). A first
+  continuation at b65bf9e, with the first fix only, signed off both closed
+  levels again and failed the changed partition's bench on the second.
+- With both fixed, the same checkout at 8ed2cf2 ran `make -k -j2 -o
+  signoff-fold -o signoff-sync signoff-eco` (21:23 to 22:43 UTC), which
+  keeps the closed levels as built and signed off: SIGNOFF PASS for
+  `ppm_fold_eco` and `ppm_sync_eco` (29 checks each), then the own checks of
+  the changed design (`clean_release_1.0.txt`).
+
+Every own check passes at both steps except two, listed under Open: the
+partition's routed utilization (48.38%, changed 48.25%) after three
+attempts, and the partition view at SS (30 fs), which the view of V2 fixes
+on main after the release. The release goes on with both, as the best
+routed databases.
 
 On main, the top was built again (run S6, see below) with its scan chains
 stitched by clock leaf, the hold margin back at 10 ps and the view of V2. It
-is not part of the release candidate.
+is not part of release 1.0.
 
 | target | specification | closed design | changed design | run |
 |---|---|---|---|---|
@@ -64,16 +75,16 @@ is not part of the release candidate.
 | partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks (frozen included) | F6, E3 |
 | top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks | S5 |
 
-## After the release candidate: run S6
+## After release 1.0: run S6
 
-The top was built again on main after the release candidate (record
+The top was built again on main after release 1.0 (record
 `runs/s6_sync_leaf_scan.rst`, final database from commit 98d59a0, partition
 F6 unchanged). Its chains are stitched again by clock leaf after the tree,
 the hold margin before routing is back at 10 ps, its hold ECO repairs both
 modes and first repairs slew on the extracted wires, and it reads the
 partition view of V2, whose input checks are safe between their slew points.
 
-| figure | S5 (release candidate) | S6 |
+| figure | S5 (release 1.0) | S6 |
 |---|---|---|
 | hold buffers at the top | 3,676 | 861 |
 | setup at SS, func | +31.8 ps | +14.5 ps (flow report) |
@@ -124,8 +135,8 @@ Open:
 - The routed partition reads 48.38% (changed 48.25%) against the own band of
   44 to 48%. Three attempts were made (hold buffers by class, a wider spread,
   smaller clock buffers). The clock tree takes 1.5 points: each of the 22
-  clock gates gets a tree of its own. The release candidate keeps this miss.
-- In the release candidate `make targets-view` fails at SS: the view's setup
+  clock gates gets a tree of its own. Release 1.0 keeps this miss.
+- In release 1.0 `make targets-view` fails at SS: the view's setup
   slack at `scan_in[0]` and `scan_in[1]` reads 22 and 30 fs above the flat
   partition's (limit 20 fs), on paths with 970 ps of slack. The view of V2
   on main fixes it (largest optimism 10.6 fs, record
@@ -141,8 +152,7 @@ Open:
   so at the top it stays open (record `runs/mutant_survivors.rst`).
 - The late window ties a phase with the one before it when the first guard
   slot carries no afterpulse counts (DR17). That is the change as specified.
-- S6 is not in the release candidate and has not run from a clean
-  checkout. Its setup at SS is +14.5 ps
+- S6 is not in release 1.0 and has not run from a clean checkout. Its setup at SS is +14.5 ps
   against S5's +31.8 ps, and hold lost 12.5 ps from global route to
   extraction, which the ECO covers without a known cause.
 - `make signoff` rebuilt the hold ECO stage of the top on every run when
