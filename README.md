@@ -181,7 +181,7 @@ Nothing else is installed.
 | `make fold-final fold-views` | the partition routed, through its hold ECO, its GDS and views |
 | `make sync-final` | the top from synthesis to GDS, reports and bump sources, on the routed partition |
 | `make targets` | own checks on the final levels: utilization, threshold flavours, outline, IR sum, partition view, flat timing |
-| `make formal` | proofs that the partition's surviving mutants change no output |
+| `make formal` | proofs that the surviving mutants change no output: the partition's two, and mutant 95 at the ports of `sync_marker_fold` |
 | `make eco-rtl`, `make eco-sim` | the late change's patched RTL and its bench runs |
 | `make fold-eco-late fold-eco-late-views` | the late change as an ECO on the closed partition |
 | `make sync-eco-late` | the top's GDS with the changed partition |
