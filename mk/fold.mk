@@ -104,12 +104,13 @@ fold-final: $(FOLD_DIR)/final.gds $(FOLD_DIR)/reports/6_summary.txt
 fold-views: $(FOLD_DIR)/views/routed.stamp
 
 # CLOCK TREE
-$(FOLD_DIR)/cts.stamp: FORCE $(FOLD_DIR)/3_place.odb $(FOLD_SESSION) flow/common/cts.tcl
+# The stage runs from Python, which alone reaches the tree builder's leaf fanout.
+$(FOLD_DIR)/cts.stamp: FORCE $(FOLD_DIR)/3_place.odb $(FOLD_SESSION) flow/common/cts.tcl scripts/flow_cts.py
 	$(fold_stamp)
 
 $(FOLD_DIR)/4_cts.odb: $(FOLD_DIR)/cts.stamp
-	$(FOLD_ENV) CORNERS="$(FOLD_CORNERS)" INPUT=$(FOLD_DIR)/3_place.odb OUTPUT=$@ $(FOLD_OPENROAD) \
-		flow/common/cts.tcl 2>&1 | tee $(FOLD_LOGS)/4_cts.log
+	$(FOLD_ENV) CORNERS="$(FOLD_CORNERS)" INPUT=$(FOLD_DIR)/3_place.odb OUTPUT=$@ $(FOLD_ODB_PYTHON) \
+		scripts/flow_cts.py 2>&1 | tee $(FOLD_LOGS)/4_cts.log
 
 # GLOBAL ROUTING
 # The stage fails, and keeps its database as 5_1_grt_failed.odb, on overflow or on timing too far off for

@@ -18,9 +18,12 @@ foreach inst [$block getInsts] {
 
 # CLOCK TREE
 # The builder's own sink clustering balanced the gated groups against the free-running registers within
-# about 35 ps at the fast corner. A fixed cluster size of 20 in 30 um doubled that.
+# about 35 ps at the fast corner. A fixed cluster size of 20 in 30 um doubled that. The leaf fanout comes
+# from cts_leaf_sinks (scripts/flow_cts.py). Dummy loads are left out, because at 180 inverters they
+# took 0.3 points of utilization and gave no less skew.
 configure_cts_characterization -max_slew $cts_max_slew
-clock_tree_synthesis -buf_list $cts_buffer -root_buf $cts_buffer -sink_clustering_enable -repair_clock_nets
+clock_tree_synthesis -buf_list $cts_buffer -root_buf $cts_buffer -sink_clustering_enable -repair_clock_nets \
+    -dont_use_dummy_load
 
 # LEAVES OF THE FREE-RUNNING TREE
 # Nets reached from the clock port through tree buffers alone, and driving at least one register.
