@@ -6,8 +6,10 @@
 FORMAL_DIR := $(BUILD)/formal
 FORMAL_JOBS := 2
 FORMAL_TIMEOUT := 3600
-FORMAL_PROOFS := fold:step fold:drain_control fold:drain report:rep_idle sync_marker:pending sync_marker:pending_reach
-FORMAL_BAD := fold:step_bad fold:drain_control_bad fold:drain_bad report:rep_idle_bad sync_marker:pending_bad
+FORMAL_PROOFS := fold:step fold:drain_control fold:drain report:rep_idle sync_marker:pending sync_marker:pending_reach \
+	sync_feed:done sync_feed:rules sync_feed:rules_reach
+FORMAL_BAD := fold:step_bad fold:drain_control_bad fold:drain_bad report:rep_idle_bad sync_marker:pending_bad \
+	sync_feed:done_bad sync_feed:rules_bad
 
 FORMAL_RUN = file=$${job%%:*}; task=$${job\#*:}; work=$(FORMAL_DIR)/$${file}_$$task; \
 	mkdir -p $(FORMAL_DIR); \
@@ -15,7 +17,7 @@ FORMAL_RUN = file=$${job%%:*}; task=$${job\#*:}; work=$(FORMAL_DIR)/$${file}_$$t
 	status=$$(cut -d ' ' -f 1 $$work/status 2>/dev/null); \
 	printf '%-28s %s\n' $${file}_$$task "$${status:-MISSING}"
 
-.PHONY: formal formal-bad formal-marker
+.PHONY: formal formal-bad formal-marker formal-feed
 
 formal:
 	@failed=0; \
@@ -37,3 +39,8 @@ formal-bad:
 formal-marker:
 	@$(MAKE) --no-print-directory formal FORMAL_PROOFS="sync_marker:pending sync_marker:pending_reach"
 	@$(MAKE) --no-print-directory formal-bad FORMAL_BAD=sync_marker:pending_bad
+
+# The top's fold feed against the rules that the marker fold's proof assumes.
+formal-feed:
+	@$(MAKE) --no-print-directory formal FORMAL_PROOFS="sync_feed:done sync_feed:rules sync_feed:rules_reach"
+	@$(MAKE) --no-print-directory formal-bad FORMAL_BAD="sync_feed:done_bad sync_feed:rules_bad"
