@@ -111,13 +111,19 @@ report rep_idle_bad        smtbmc z3, BMC          < 1 s   FAIL, report words di
 sync_marker pending        smtbmc z3, k-induction  36 s    PASS, successful proof by k-induction
 sync_marker pending_reach  smtbmc z3, cover        37 s    PASS, all three covers reached
 sync_marker pending_bad    smtbmc z3, BMC          4 s     FAIL, port address differs in step 6
+sync_feed done             smtbmc z3, k-induction  < 1 s   PASS, successful proof by k-induction
+sync_feed rules            smtbmc z3, k-induction  9 s     PASS, successful proof by k-induction
+sync_feed rules_reach      smtbmc z3, cover        38 s    PASS, all five covers reached
+sync_feed done_bad         smtbmc z3, BMC          < 1 s   FAIL, done pulse differs in step 7
+sync_feed rules_bad        smtbmc z3, BMC          6 s     FAIL, entry order broken in step 16
 =========================  ======================  ======  ==================================================
 
 The times are from ``make formal`` and ``make formal-bad`` with
-``BUILD=build/mut_dev`` at 2 jobs, and for the ``sync_marker`` tasks with
-``BUILD=build/m95_dev``. The two make targets run the tasks in turn and fail
-on any status other than the expected one. The ``sync_marker`` tasks are
-described in the last section.
+``BUILD=build/mut_dev`` at 2 jobs, for the ``sync_marker`` tasks with
+``BUILD=build/m95_dev`` and for the ``sync_feed`` tasks with
+``BUILD=build/m95_top_dev``. The two make targets run the tasks in turn and
+fail on any status other than the expected one. The ``sync_marker`` and
+``sync_feed`` tasks are described in the last section.
 
 Figures
 -------
@@ -131,12 +137,8 @@ level     run        coverage (lines, br.)   mutants, all                mutants
 fold      normal     100%, 100%              29 of 30, 32 proved         19 of 20, 97 proved
 fold      release    100%, 100%              28 of 30, 32 proved,        19 of 20, 97 proved
                                              24 not equivalent
-sync      normal     99.65%, 99.28%          30 of 30                    19 of 20, 95 open at the
-                                                                         top, proved in
-                                                                         ``sync_marker_fold``
-sync      release    99.65%, 99.28%          30 of 30                    19 of 20, 95 open at the
-                                                                         top, proved in
-                                                                         ``sync_marker_fold``
+sync      normal     99.65%, 99.28%          30 of 30                    19 of 20, 95 proved
+sync      release    99.65%, 99.28%          30 of 30                    19 of 20, 95 proved
 ========  =========  ======================  ==========================  ==========================
 
 The bars are 26 of 30 and 14 of 20, and 90% of lines and branches, so both
@@ -146,14 +148,12 @@ coverage is reached by the top-level bench alone.
 Open
 ----
 
-* Mutant 95 is proved at the ports of ``sync_marker_fold`` (last section),
-  under the fold feed rules of the specification. Its extra write goes to the
-  word of the symbol that entered three cycles before the read, with the last
-  word written. That word is either the one being read, whose own write
-  follows two cycles later, or the word before it, which was then last written
-  with the same data or is written again a cycle later. That the top's
-  ``sync_control`` keeps the feed rules is not proved, so the mutant stays open
-  at the top.
+* Mutant 95 is proved at the top's ports (last section), from the zero state
+  and in func mode only. Its extra write goes to the word of the symbol that
+  entered three cycles before the read, with the last word written. That word
+  is either the one being read, whose own write follows two cycles later, or
+  the word before it, which was then last written with the same data or is
+  written again a cycle later.
 * The top's cases never reach the held write itself, which needs a short word
   to close three cycles after a full one (``sync_marker_fold.sv`` lines 214
   and 215). Also uncovered are a fold that ends without a lock or a takeover
@@ -310,14 +310,100 @@ Outside make, the proof also passed with the limit lowered to N = 16 and
 N = 4, and was undecided at depth 8 for N = 2 and N = 3. The limit of 1,024
 symbols has a wide margin.
 
+Feed rules at the top
+~~~~~~~~~~~~~~~~~~~~~
+
+The task ``sync_feed:rules`` proves that the feed which ``ppm_sync`` drives
+into ``sync_marker_fold`` keeps the five rules above. The harness
+``formal/sync_feed_harness.sv`` instantiates the top and asserts the
+assumptions of the marker fold harness unchanged, on the fold's own ports
+(``rst_q``, ``restart`` and the ``fold_`` signals), with the same feed
+monitor. The FRAME_LEN register is the frame length behind the feed. It starts
+from 0 like every flip-flop in the proof and takes its reset value of 1023 at
+the first edge, while the fold is in reset, so the rules are given 1023 in
+that first cycle.
+
+The feed comes from ``sync_control`` (the stage D counters, the fold-active
+flag and the symbol tags) and from the pulse of correlator A. Its timing comes
+from the register file, stages P and I with the alignment switch, the beat
+pipeline to stage D, the picker and the state machine, which are all kept. The
+script ``formal/sync_feed_cut.ys`` cuts out the following, and their outputs
+become free in every cycle:
+
+* the four partitions and the four report collectors, so every report is free,
+* the marker fold, so its peaks and offsets are free,
+* correlator A's value, the relative positions of both alignments, the
+  trackers' bases and slips, and the picker's pick (hypotheses, phases and
+  positions). These only decide when a data beat completes, when a switch is
+  made and whether a lock holds.
+
+Correlator B and the output stage fall away, because no checked signal reads
+them. The cut values let more happen than the design can do, for example a
+symbol that completes in every cycle, so the proof covers the design.
+
+Every input of the top is free, ``rst_n`` included, and ``scan_en`` is tied
+to 0. No interface rule on the top's inputs is needed, since the frame length
+limit follows from the register's clamp and reset value. The one assumption
+is on the fold's done pulse, which feeds back into ``sync_control``:
+
+* ``done`` is high exactly 8 cycles after an accepted entry with
+  ``sym_last_in_word``, ``last_frame`` and ``frame_end``, with no reset or
+  abort in between (PPM synchronizer specification, Marker fold, and Restart
+  and reset at cycle level).
+
+``sync_feed:done`` proves this of ``sync_marker_fold`` with all its inputs
+free. Without it, a done pulse in mid-fold would end the fold, and the next
+fold would start again at symbol 0.
+
+Induction needs these further facts, all asserted:
+
+* After the first cycle, FRAME_LEN stays at 1023 or more and FOLD between 1
+  and 16.
+* Each fold tag in the tag pipeline continues the sequence from the entry
+  ahead of it or, with none ahead, from the feed monitor, and correlator A's
+  pulse for it is on the way.
+* While a fold runs, the state is FOLD, no alignment is pending and no data
+  beat that would start a fold is waited for or on its way. Before frame F,
+  the symbol counter holds the index of the next entry and the frame counter
+  agrees with its first-frame flag. In frame F, the last entry has closed the
+  fold, and the counter cannot reach the next frame end before the done pulse.
+* Between folds no tag or done pulse is under way, and the last entry since
+  the last reset or abort, if any, closed a fold.
+* A data beat that starts a fold is waited for or on its way only in FOLD. An
+  acquire alignment is pending exactly in SWITCH, and the picker loads one only
+  in WAIT.
+
+With these, k-induction on smtbmc z3 proves the task at depth 8.
+
+Two checks go with it:
+
+* ``sync_feed:rules_reach`` (cover mode, all inputs free) reaches the first
+  entry of a fold (step 13), the second (step 14), a word close at lane 15
+  (step 28), a restart during a fold (step 14) and the second entry of a fold
+  after such an abort (step 27). A frame has at least 1,024 symbols, so a
+  frame wrap and a fold after a done pulse lie beyond a cover run.
+* ``sync_feed:rules_bad`` drops the done assumption and checks the five rules
+  alone as BMC. It fails in step 16: with the done pulse free, one fold is
+  ended after its entry 0, and the fold that a takeover switch starts then
+  takes entry 0 where the rule wants entry 1. ``sync_feed:done_bad`` checks
+  the done pulse one cycle early and fails in step 7.
+
+Together the two proofs close mutant 95 at the top. Every rule that
+``sync_marker:pending`` assumes is proved unbounded of the top's feed for all
+inputs of the top, and the done pulse that the feed proof assumes is proved of
+the fold. A top with the mutant has the same logic around the fold, so while
+both folds have given the same outputs, both tops drive the same feed. That
+feed keeps the rules, so the marker fold proof gives equal outputs in the next
+cycle as well, and the two tops never differ.
+
 Not proved:
 
-* The feed rules are assumed, not proved of ``sync_control`` and correlator A.
-  The Interface of the PPM synchronizer states the frame length limit and that
-  a fold word is read again only a frame later. The order of the entries, the
-  word closes and the first-frame flag are stated only in the PPM synchronizer
-  specification. Mutant 95 therefore stays open at the top's ports. A proof
-  there would have to show that correlator A pulses for every tagged symbol
-  and that no acquire switch falls inside a fold.
+* Both proofs start from the zero state, like the other proofs here. A start
+  from an arbitrary state followed by the 4-cycle reset of the specification is
+  not covered.
 * ``scan_en`` is held at 0, as in the other proofs, because the clock gates
   become clock enables.
+* The covers reach no frame wrap and no second fold, so those states rest on
+  the induction alone.
+* The sign-off figures are unchanged, and its report still lists mutant 95
+  as a survivor.
