@@ -136,8 +136,10 @@ $(FOLD_DIR)/eco.stamp: FORCE $(FOLD_DIR)/5_route.odb $(FOLD_SESSION) flow/common
 	$(fold_stamp)
 
 $(FOLD_DIR)/5_3_eco.odb: $(FOLD_DIR)/eco.stamp
-	$(FOLD_ENV) CORNERS="$(FOLD_CORNERS)" ECO_CONFIG=flow/ppm_fold/eco.tcl INPUT=$(FOLD_DIR)/5_route.odb OUTPUT=$@ $(FOLD_OPENROAD) \
-		flow/common/eco.tcl 2>&1 | tee $(FOLD_LOGS)/5_3_eco.log
+	$(FOLD_ENV) CORNERS="$(FOLD_CORNERS)" ECO_CONFIG=flow/ppm_fold/eco.tcl ECO_STEP=extract INPUT=$(FOLD_DIR)/5_route.odb \
+		OUTPUT=$@ $(FOLD_OPENROAD) flow/common/eco.tcl 2>&1 | tee $(FOLD_LOGS)/5_3_eco_extract.log
+	$(FOLD_ENV) CORNERS="$(FOLD_CORNERS)" ECO_CONFIG=flow/ppm_fold/eco.tcl ECO_STEP=repair INPUT=$(FOLD_DIR)/5_route.odb \
+		OUTPUT=$@ $(FOLD_OPENROAD) flow/common/eco.tcl 2>&1 | tee $(FOLD_LOGS)/5_3_eco.log
 	@# With nothing to add, the stage copies the routed database and its date.
 	@touch $@
 

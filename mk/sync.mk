@@ -168,8 +168,10 @@ $(SYNC)/eco.hash: $(SYNC_ECO_INPUTS) FORCE_SYNC
 	$(call sync_stamp,$(SYNC_ECO_INPUTS) $(FOLD_VIEW_FILES))
 
 $(SYNC)/5_3_eco.odb: $(SYNC)/eco.hash
-	$(call sync_step,$(SYNC_STAGE_ENV) ECO_CONFIG=flow/ppm_sync/eco.tcl INPUT=$(SYNC)/5_route.odb OUTPUT=$@ \
-	  $(SYNC_OPENROAD) flow/common/eco.tcl,5_3_eco)
+	$(call sync_step,$(SYNC_STAGE_ENV) ECO_CONFIG=flow/ppm_sync/eco.tcl ECO_STEP=extract INPUT=$(SYNC)/5_route.odb \
+	  OUTPUT=$@ $(SYNC_OPENROAD) flow/common/eco.tcl,5_3_eco_extract)
+	$(call sync_step,$(SYNC_STAGE_ENV) ECO_CONFIG=flow/ppm_sync/eco.tcl ECO_STEP=repair INPUT=$(SYNC)/5_route.odb \
+	  OUTPUT=$@ $(SYNC_OPENROAD) flow/common/eco.tcl,5_3_eco)
 	grep -E "^routed:|hold ECO" $(SYNC)/logs/5_3_eco.log
 	@# With nothing to add, the stage copies the routed database and its date, which made every make run it again.
 	@touch $@

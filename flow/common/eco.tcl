@@ -6,14 +6,20 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set reports $::env(REPORTS)
 file mkdir $reports
+set spef [file rootname $::env(OUTPUT)]_routed.spef
 
 # EXTRACTION
 # Hold after routing is judged on extracted wires. Global-route estimates put the tree's branches up to
 # 10 ps closer than extraction does, so scan hops between branches came out under their repair margin.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rcx_rules
-set spef [file rootname $::env(OUTPUT)]_routed.spef
-write_spef $spef
+# Extraction drops the router's patches from the database, and a router run after it in the same session
+# met 336,357 markers at 30% of its first pass. It therefore runs in a session of its own.
+if {$::env(ECO_STEP) eq "extract"} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $rcx_rules
+    write_spef $spef
+    exit
+}
+
 foreach corner $corners {
     read_spef -corner $corner $spef
 }
@@ -26,11 +32,18 @@ puts "routed: setup [format %.1f $setup_before] ps, hold [format %.1f $hold_befo
 set placed {}
 set existing {}
 foreach inst [$block getInsts] {
-    dict set existing [$inst getName] 1
+    dict set existing [$inst getName] [[$inst getMaster] getName]
     if {[$inst getPlacementStatus] eq "PLACED"} {
         lappend placed $inst
         $inst setPlacementStatus LOCKED
     }
+}
+set pin_counts {}
+foreach net [$block getNets] {
+    dict set pin_counts [$net getName] [llength [$net getITerms]]
+}
+foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -start_incremental
 
@@ -58,28 +71,41 @@ foreach inst $placed {
     $inst setPlacementStatus PLACED
 }
 
+# NETS TO ROUTE
+# Every net that is new, lost or gained a pin, or reaches a new or resized cell loses its wires. The rest
+# keep theirs.
 set added 0
-foreach inst [$block getInsts] {
-    if {![dict exists $existing [$inst getName]]} {
-        incr added
+set touched {}
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net getSigType] in {POWER GROUND}} continue
+    if {![dict exists $pin_counts $name] || [dict get $pin_counts $name] != [llength [$net getITerms]]} {
+        dict set touched $name $net
     }
 }
-puts "hold ECO: $added cells added"
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $existing $name] && [dict get $existing $name] eq [[$inst getMaster] getName]} continue
+    if {![dict exists $existing $name]} {
+        incr added
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+puts "hold ECO: $added cells added, [dict size $touched] nets to route"
 
 # Incremental global routing, once started, cut the wires of a routed database read from disk (a top
 # written here with no cell added lost part of 20,000 nets' wiring). With nothing to add, the routed
 # database goes on as it came.
-if {!$added} {
+if {![dict size $touched]} {
     file copy -force $::env(INPUT) $::env(OUTPUT)
     exit
 }
-
-# The router does not keep the wires of a database read from disk. With the wires of only the 30 nets
-# of 15 new cells removed, and guides left on those nets alone (485 guides), its first pass still stood at
-# 336,357 markers at 30%, as with every guide kept. So every signal wire is removed, and the design is
-# routed again in full on the new guides.
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
+dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
@@ -89,11 +115,35 @@ global_connect
 global_route -end_incremental -congestion_report_file $reports/5_3_eco_congestion.rpt
 
 # DETAILED ROUTING
-detailed_route -output_drc $reports/5_3_eco_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+# The router can stop on a pin without an access point (DRT-1231), on a net that the ECO did not touch.
+# That net's wires are then removed too, and the router runs again.
+for {set attempt 1} {1} {incr attempt} {
+    set log $reports/5_3_eco_route_attempt$attempt.log
+    utl::teeFileBegin $log
+    set failed [catch {
+        detailed_route -output_drc $reports/5_3_eco_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+    } message]
+    utl::teeFileEnd
+    if {!$failed} break
+    set channel [open $log]
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $channel]]
+    close $channel
+    if {![llength $pins] || $attempt >= 3} {
+        error "detailed routing failed in attempt $attempt: $message"
+    }
+    foreach {line pin} $pins {
+        set net [[$block findITerm $pin] getNet]
+        puts "attempt $attempt: $line, so the wires of [$net getName] are removed"
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+}
 set channel [open $reports/5_3_eco_drc.rpt]
 set markers [regexp -all -line {^\s*violation type:} [read $channel]]
 close $channel
-puts "hold ECO detailed route: $markers markers"
+puts "hold ECO detailed route: $markers markers after $attempt attempts"
 if {$markers} {
     error "$markers routing markers remain after the hold ECO"
 }
