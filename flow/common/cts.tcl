@@ -19,11 +19,62 @@ foreach inst [$block getInsts] {
 # CLOCK TREE
 # The builder's own sink clustering balanced the gated groups against the free-running registers within
 # about 35 ps at the fast corner. A fixed cluster size of 20 in 30 um doubled that. The leaf fanout comes
-# from cts_leaf_sinks (scripts/flow_cts.py). Dummy loads are left out, because at 180 inverters they
-# took 0.3 points of utilization and gave no less skew.
+# from cts_leaf_sinks (scripts/flow_cts.py). Dummy loads are left out: with leaves of 16, the partition
+# read 0.45 points less utilization at global route without their 212 inverters, at the same skew.
 configure_cts_characterization -max_slew $cts_max_slew
 clock_tree_synthesis -buf_list $cts_buffer -root_buf $cts_buffer -sink_clustering_enable -repair_clock_nets \
     -dont_use_dummy_load
+
+# LEAF SPLIT
+# The H-tree halves regions, not sink counts, so a leaf in a dense region can hold half again as many
+# registers as the limit. Leaves of 24 and 27 registers read 54 and 61 ps at their far clock pins at TT,
+# where sign-off allows 60. Each leaf with more registers than cts_leaf_split gets a second buffer of the
+# same kind on the same input, which takes the half of its registers along the longer side.
+set split 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set leaf_buffer [$driver getInst]
+    if {[[$leaf_buffer getMaster] getName] ne $cts_buffer} continue
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {![[$inst getMaster] isSequential] || [string match ICG* [[$inst getMaster] getName]]} {
+            set loads {}
+            break
+        }
+        lassign [$inst getLocation] x y
+        lappend loads [list $iterm $x $y]
+    }
+    if {[llength $loads] <= $cts_leaf_split} continue
+
+    set xs [lmap load $loads {lindex $load 1}]
+    set ys [lmap load $loads {lindex $load 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set moved [lrange [lsort -integer -index $axis $loads] [expr {[llength $loads] / 2}] end]
+
+    set clone [odb::dbInst_create $block [$leaf_buffer getMaster] clkbuf_split_$split]
+    set clone_net [odb::dbNet_create $block clknet_split_$split]
+    $clone_net setSigType CLOCK
+    [$clone findITerm A] connect [[$leaf_buffer findITerm A] getNet]
+    [$clone findITerm Y] connect $clone_net
+    set sum_x 0
+    set sum_y 0
+    foreach load $moved {
+        lassign $load iterm x y
+        $iterm disconnect
+        $iterm connect $clone_net
+        incr sum_x $x
+        incr sum_y $y
+    }
+    $clone setLocation [expr {$sum_x / [llength $moved]}] [expr {$sum_y / [llength $moved]}]
+    $clone setPlacementStatus PLACED
+    incr split
+}
+puts "leaf split: $split leaves of more than $cts_leaf_split registers"
 
 # LEAVES OF THE FREE-RUNNING TREE
 # Nets reached from the clock port through tree buffers alone, and driving at least one register.

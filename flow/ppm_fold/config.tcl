@@ -72,8 +72,9 @@ set spare_dense_share 0.25                ;# of the spare groups, beside the gua
 set cts_buffer BUFx12_ASAP7_75t_L
 set cts_max_slew 60                       ;# ps, clock pins at the slow corner
 # With the default of 15 sinks, each clock gate's 128 registers took 25 BUFx12 in leaves of 8. Leaves of
-# 32 took 7, and utilization fell by 0.6 points.
-set cts_leaf_sinks 40                     ;# leaf regions are divided until they hold fewer sinks
+# 16 take 13 and read 0.8 points less utilization. Leaves of 32 read 77 ps at clock pins at TT (F7).
+set cts_leaf_sinks 20                     ;# leaf regions are divided until they hold fewer sinks
+set cts_leaf_split 21                     ;# registers on one leaf buffer, above which it is split
 set sram_clock_pins {fakeram_256x64 clk}  ;# SRAM masters and their clock pins
 # The SRAM inputs had 470 ps of setup slack and still took 76 hold buffers at a lead of 40 ps, so the
 # SRAMs are clocked earlier to cover their 50 ps input hold at the fast corner.
