@@ -150,12 +150,39 @@ FF       shift  +9,309.3     +2.4       -5.2 ps
 passed. Utilization failed as in F6 (48.38% routed), since the partition is
 unchanged. In S5 the offset was +7.2 ps at SS and +1.5 ps at FF.
 
+Hold from global route to extraction
+------------------------------------
+
+Hold at FF fell from +10.3 ps at global route to -2.6 ps on the extracted
+routed top. ``scripts/hold_clock_split.tcl`` lists the 400 worst hold paths
+at FF, each with the launch register's early clock arrival and the capture
+register's late one, once on the global-route estimate and once on the
+extracted SPEF (both on S6's own databases). Of the 241 endpoints in both
+lists, the worst ones lose their hold in the clock, not in the data:
+
+=======  ======  ======  =======  ========  ===================================================
+routed   global  change  launch   capture   path
+=======  ======  ======  =======  ========  ===================================================
+-1.8     +10.8   -12.5   -6.9     +1.9      ``input_beat_valid[0]_reg`` to a correlator B scan in
+-1.5     +12.9   -14.4   -10.5    +2.0      ``g_report[3]`` word to ``words[12]_reg``
+-0.6     +13.1   -13.6   -9.3     +1.6      ``fold_index[3]_reg`` to ``u_fold_sram.input_index[3]_reg``
+-0.3     +14.6   -15.0   -8.1     +4.1      ``frame[11]_reg`` to ``u_output.status_data[19]_reg``
+-0.0     +12.2   -12.2   -9.1     +0.9      ``fold_last_frame_reg`` to ``u_fold_sram.input_last_reg``
+=======  ======  ======  =======  ========  ===================================================
+
+On these paths the launch clock arrives 7 to 10 ps earlier after extraction
+and the capture clock 1 to 4 ps later, so 9 to 14 ps of skew appear between
+two leaves that the estimate held close. Over all 238 register paths the
+mean change is only -1.0 ps of clock and -1.2 ps of data. The estimate is
+therefore uneven between leaves rather than biased. The partition shows the
+same on F6: its worst scan hop lost 15.7 ps, 8.5 ps of it in the clock. The
+hold ECO on extracted wires covers this; no correction of the estimate is
+made.
+
 Not done
 --------
 
 * S6 has not run from a clean checkout and is not part of release 1.0.
 * The changed top on S6 (``signoff/ppm_sync_eco.toml``) was not run to the end.
-* The loss of hold from global route to extraction (12.5 ps) is not
-  explained, only covered by the ECO.
 * ``repair_design`` after the new scan order crashes in the tree step, so
   the long hops wait for the repair after global routing.
