@@ -99,3 +99,37 @@ hold at FF after the ECO (ps)   +10.3          +9.8            +12.2
 Each pass still visits the whole partition, so the router saves only about a
 third of its time. What the ECO gains is that no other net moves, so the
 routed setup slack is kept to the tenth of a picosecond.
+
+F8
+--
+
+``make fold-final fold-views`` at 6 threads from synthesis (commit 09e2865;
+the leaf settings are in the partition's settings file, which every stage
+reads). Global route gave setup +8.0 ps and hold +15.0 ps, as in the trial.
+Routing ended with 0 markers at setup +20.6 ps and hold +6.2 ps, and the hold
+ECO added 4 buffers and routed their 8 nets in four passes (217, 195, 1 and 0
+markers).
+
+==============================  ============  ============
+figure                          F6            F8
+==============================  ============  ============
+setup at SS, func               +28.5 ps      +20.8 ps
+hold at FF, func and shift      +10.3 ps      +12.1, +13.0 ps
+clock pins, worst slew at TT    20.4 ps       under 36 ps
+cell area (sign-off)            4,231.5 um2   4,144.0 um2
+power on the workload           16.14 mW      15.74 mW
+hold buffers                    704           791
+  port paths                    345           427
+  scan hops                     80            69
+  functional paths              279           295
+utilization, routed             48.38%        47.63%
+==============================  ============  ============
+
+``signoff run signoff/ppm_fold.toml --record`` gave SIGNOFF PASS with 28
+checks and renewed the partition's figures in ``runs/signoff.csv``. Setup at
+SS is 7.7 ps below F6's: the worst path is the one named above, from a gated
+group's ``dump_reg`` to ``bin_values`` on the engine tree, whose skew the
+larger leaves widen. The worst slew in the tree is 60.6 ps at SS at a leaf
+buffer's input (``clkbuf_leaf_48_engine_clk/A``), 0.6 ps above the
+builder's target of 60 ps, which holds only inside the tree. The late
+change (E4) and the top (S7) are built on F8.

@@ -138,6 +138,24 @@ the die for the top.
      - 0
      - 0
      - die 326.430 x 217.620 um
+   * - F7
+     - ppm_fold
+     - routed, incremental hold ECO; sign-off's clocks check failed (77 ps at TT)
+     - +19.7
+     - 0
+     - +12.2 (FF)
+     - 0
+     - 0
+     - 47.50% routed
+   * - F8
+     - ppm_fold
+     - routed, incremental hold ECO, sign-off
+     - +20.8
+     - 0
+     - +12.1 (FF)
+     - 0
+     - 0
+     - 47.63% routed
 
 Records:
 
@@ -156,6 +174,8 @@ Records:
 * ``excerpts/``: short excerpts of the sign-off reports of F4 and S4.
 * ``flat_joined.rst``: flat timing on one SPEF joined at the partition ports, the coupling
   capacitance fault of the first joiner and the second read that left port nets bare.
+* ``f7_fold_clock_leaves.rst`` (runs F7, F8): smaller clock trees judged at global route, leaves of 32
+  failing sign-off's clock slew, split leaves, and the hold ECO routing only the nets it changes.
 * ``f5_fold_spread.rst``: wider placement spread and smaller clock buffers judged at global
   route and dropped, and the refused incremental routing of the hold ECO.
 * ``view_accuracy.rst`` (run V1): the partition's Liberty view against the flat partition, and the

@@ -2,18 +2,18 @@ name,figure,value
 ppm_fold,bench_cycles,8127
 ppm_fold,bench_latency_cycles,6
 ppm_fold,bench_slots_per_cycle,16
-ppm_fold,cell_area_um2,4231.48
+ppm_fold,cell_area_um2,4143.97
 ppm_fold,core_area_um2,11649.2
 ppm_fold,die_area_um2,12122.1
 ppm_fold,excepted_endpoints,0
 ppm_fold,exceptions,2
-ppm_fold,hold_slack_ns,0.010293
+ppm_fold,hold_slack_ns,0.012103
 ppm_fold,period_ns,0.909
-ppm_fold,power_mw,16.1364
-ppm_fold,setup_slack_ns,0.028459
+ppm_fold,power_mw,15.7347
+ppm_fold,setup_slack_ns,0.02076
 ppm_fold,synth_cells,27699
 ppm_fold,timed_endpoints,18528
-ppm_fold,wire_length_um,179203
+ppm_fold,wire_length_um,175237
 ppm_fold_eco,bench_cycles,8127
 ppm_fold_eco,bench_latency_cycles,6
 ppm_fold_eco,bench_slots_per_cycle,16
