@@ -115,7 +115,7 @@ figure                          F6            F8
 ==============================  ============  ============
 setup at SS, func               +28.5 ps      +20.8 ps
 hold at FF, func and shift      +10.3 ps      +12.1, +13.0 ps
-clock pins, worst slew at TT    20.4 ps       under 36 ps
+clock pins, worst slew at TT    20.4 ps       33.9 ps
 cell area (sign-off)            4,231.5 um2   4,144.0 um2
 power on the workload           16.14 mW      15.74 mW
 hold buffers                    704           791
