@@ -50,9 +50,8 @@ attempts, and the partition view at SS (30 fs), which the view of V2 fixes
 on main after the release. The release goes on with both, as the best
 routed databases.
 
-On main, the top was built again (run S6, see below) with its scan chains
-stitched by clock leaf, the hold margin back at 10 ps and the view of V2. It
-is not part of release 1.0.
+The table gives release 1.0's figures. What main has changed since (runs S6
+and F8) is in the next section.
 
 | target | specification | closed design | changed design | run |
 |---|---|---|---|---|
@@ -75,33 +74,41 @@ is not part of release 1.0.
 | partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks (frozen included) | F6, E3 |
 | top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks | S5 |
 
-## After release 1.0: run S6
+## On main after release 1.0
 
-The top was built again on main after release 1.0 (record
-`runs/s6_sync_leaf_scan.rst`, final database from commit 98d59a0, partition
-F6 unchanged). Its chains are stitched again by clock leaf after the tree,
-the hold margin before routing is back at 10 ps, its hold ECO repairs both
-modes and first repairs slew on the extracted wires, and it reads the
-partition view of V2, whose input checks are safe between their slew points.
+Main has moved on from release 1.0 in three runs, none of them yet run from a
+clean checkout:
 
-| figure | S5 (release 1.0) | S6 |
+- S6 (record `runs/s6_sync_leaf_scan.rst`, final database from commit
+  98d59a0, on F6): the top with its chains stitched by clock leaf after the
+  tree, the hold margin back at 10 ps, a hold ECO that repairs both modes and
+  slew on the extracted wires, and the partition view of V2. SIGNOFF PASS
+  with 29 checks after `--record`.
+- F8 (record `runs/f7_fold_clock_leaves.rst`, built at 09e2865, signed off
+  at c5d50e4): the partition with clock leaves of 16 registers, any leaf of
+  more than 21 split in two, and no dummy loads, which brings its routed
+  utilization into the own band. Its hold ECO now routes only the nets that
+  it changes. SIGNOFF PASS with 28 checks after `--record`.
+- S7, the top on F8, and E4, the late change on F8, were running when this
+  page was written; their figures are not in it.
+
+| figure | release 1.0 (F6, S5) | main |
 |---|---|---|
-| hold buffers at the top | 3,676 | 861 |
-| setup at SS, func | +31.8 ps | +14.5 ps (flow report) |
-| hold at FF, func and shift | +7.7 ps | +2.4 and +8.6 ps (flow report) |
-| `make targets-view` | fails at SS (30 fs) | passes (largest optimism 10.6 fs) |
-| flat timing, SS and FF, both modes | pass, setup +30.6 ps, hold +7.7 ps | pass, setup +14.5 ps, hold +2.4 ps |
-| placed cells at the top | 28,868 | 26,204 |
-| power on the workload | 86.5 mW | 86.5 mW |
-| scan shift simulation | 12 chains of 1,857 to 1,863 flops | 12 chains, 2,118 shift cycles, pass |
-| top sign-off | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks |
+| partition utilization, routed | 48.38% (missed) | 47.63% (F8, pass) |
+| partition setup at SS, hold at FF | +28.5 ps, +10.3 ps | +20.8 ps, +12.1 ps (F8) |
+| partition clock tree (tree buffers, dummy loads) | 730 BUFx12, 301 inverters | 431 BUFx12, none (F8) |
+| partition clock pins, worst slew at TT | 20.4 ps | 33.9 ps (F8; sign-off allows 60) |
+| partition hold buffers | 704 | 791 (F8) |
+| partition power on the workload | 16.14 mW | 15.74 mW (F8) |
+| top hold buffers | 3,676 | 861 (S6) |
+| top setup at SS, hold at FF | +31.8 ps, +7.7 ps | +14.5 ps, +2.4 ps (S6 on F6) |
+| `make targets-view` | fails at SS (30 fs) | passes, largest optimism 10.6 fs (S6 on F6) |
+| flat timing, SS and FF, both modes | pass, setup +30.6 ps, hold +7.7 ps | pass, setup +14.5 ps, hold +2.4 ps (S6 on F6) |
 
-The first sign-off of S6 failed only its `record` check, which compared the
-run with S5's figures (cell area 3,899.3 against 4,091.8 um2, wire 218,676
-against 210,352 um). Run again with `--record`, which renews
-`runs/signoff.csv` on main with S6's figures, it gave SIGNOFF PASS. The
-changed top on S6 (`signoff/ppm_sync_eco.toml`) was not run to the end, so
-main's record still holds S5's figures for it.
+F7, the first try at a smaller tree, used leaves of 32 registers and routed
+at 47.50%, but a leaf in a dense region held 45 registers and sign-off's
+clocks check failed at 77 ps on its far clock pin at TT (limit 60). F8 keeps
+leaves of 16 and splits the 18 largest.
 
 ## What is closed and what is open
 
@@ -124,37 +131,46 @@ Closed:
   intended), layout ECO on F6 with 53 of 123 gates on spares, sign-off of both
   levels, and the changed instances (115 added, 221 removed, 11 resized, 1
   moved, 80 rewired; `runs/excerpts/e3_changed_instances.txt`).
-- CI (`.ci/run`, which calls `make ci`) passed with an empty HOME in 918 s at
-  8 threads on f4588dd; later commits change the ECO stage and make files of
-  the layout flow, which CI does not run, and documents.
+- CI (`.ci/run`, which calls `make ci`) passed with an empty HOME in 846 s at
+  8 threads on 94fc2d4; later commits change run records and documents.
+- The hold ECO routes only the nets that it changes. Extraction had dropped
+  the router's patches in the same session, so every kept wire broke the
+  minimum area rule again (336,357 markers); it now runs in a session of its
+  own (record `runs/f7_fold_clock_leaves.rst`).
+- Mutant 95 at the top: `make formal` proves it equivalent at the ports of
+  `sync_marker_fold` under the fold feed's rules, and proves that the top's
+  feed keeps those rules for every input of the top (`sync_feed:rules`, with
+  the fold's done pulse proved in `sync_feed:done`; record
+  `runs/mutant_survivors.rst`).
 - `make views` builds the four hand-off sets, with SDCs whose port budgets are
   written as numbers for each corner and which read in `sta` without the
   sign-off installation (`make views-bad` shows the check failing).
 
 Open:
-- The routed partition reads 48.38% (changed 48.25%) against the own band of
-  44 to 48%. Three attempts were made (hold buffers by class, a wider spread,
-  smaller clock buffers). The clock tree takes 1.5 points: each of the 22
-  clock gates gets a tree of its own. Release 1.0 keeps this miss.
+- In release 1.0 the routed partition reads 48.38% (changed 48.25%)
+  against the own band of 44 to 48%. F8 on main reads 47.63%; the changed
+  partition on F8 (E4) is not yet measured.
 - In release 1.0 `make targets-view` fails at SS: the view's setup
   slack at `scan_in[0]` and `scan_in[1]` reads 22 and 30 fs above the flat
   partition's (limit 20 fs), on paths with 970 ps of slack. The view of V2
   on main fixes it (largest optimism 10.6 fs, record
   `runs/view_accuracy.rst`).
-- The hold ECO routes the whole level again when it adds a cell. Kept wires
-  were refused from the routed database in three forms, while the late
-  change's ECO on the finished database keeps them; the cause is not found.
-- Mutant 95 at the top (`write_pending` in `sync_marker_fold.sv`) survives
-  the top's bench. `make formal` now proves it equivalent at the ports of
-  `sync_marker_fold` under the fold feed's rules (symbols in order, words
-  closed at lane 15 or the frame end, FRAME_LEN at least 1,023), which
-  the specification states; no proof shows that the top's control keeps them,
-  so at the top it stays open (record `runs/mutant_survivors.rst`).
+- Mutant 95 at the top is proved equivalent from the zero state in mode
+  `func` only: a start from any state followed by the specification's reset,
+  and shift mode, are not covered. Sign-off still lists it as a survivor
+  (19 of 20 control mutants caught, against a bar of 70%).
 - The late window ties a phase with the one before it when the first guard
   slot carries no afterpulse counts (DR17). That is the change as specified.
-- S6 is not in release 1.0 and has not run from a clean checkout. Its setup at SS is +14.5 ps
-  against S5's +31.8 ps, and hold lost 12.5 ps from global route to
-  extraction, which the ECO covers without a known cause.
+- S6, F8, S7 and E4 are not in a release and have not run from a clean
+  checkout. S6's setup at SS is +14.5 ps against S5's +31.8 ps, because a
+  flop's output also drives a long scan hop.
+- Hold at the top fell 12.5 ps from global route to extraction in S6. The
+  loss is in the clock: on the worst paths the launch leaf arrives 7 to 10
+  ps earlier and the capture leaf 1 to 4 ps later once extracted
+  (`scripts/hold_clock_split.tcl`, record `runs/s6_sync_leaf_scan.rst`).
+  The hold ECO on extracted wires covers it; the estimate is not corrected.
+- The hold ECO's router still visits the whole level in each pass, so it
+  saves only about a third of its time against routing everything again.
 - `make signoff` rebuilt the hold ECO stage of the top on every run when
   the stage added nothing, because the copied database kept its old date
   (fixed on main in fc9defc, not on the release branch; the stage then adds
@@ -181,7 +197,7 @@ Nothing else is installed.
 | `make fold-final fold-views` | the partition routed, through its hold ECO, its GDS and views |
 | `make sync-final` | the top from synthesis to GDS, reports and bump sources, on the routed partition |
 | `make targets` | own checks on the final levels: utilization, threshold flavours, outline, IR sum, partition view, flat timing |
-| `make formal` | proofs that the surviving mutants change no output: the partition's two, and mutant 95 at the ports of `sync_marker_fold` |
+| `make formal` | proofs that the surviving mutants change no output: the partition's two, and mutant 95 with the top's feed rules |
 | `make eco-rtl`, `make eco-sim` | the late change's patched RTL and its bench runs |
 | `make fold-eco-late fold-eco-late-views` | the late change as an ECO on the closed partition |
 | `make sync-eco-late` | the top's GDS with the changed partition |
