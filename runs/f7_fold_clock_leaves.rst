@@ -133,3 +133,15 @@ larger leaves widen. The worst slew in the tree is 60.6 ps at SS at a leaf
 buffer's input (``clkbuf_leaf_48_engine_clk/A``), 0.6 ps above the
 builder's target of 60 ps, which holds only inside the tree. The late
 change (E4) and the top (S7) are built on F8.
+
+The routed partition is in ``images/f8_fold_routed.png``, drawn from the GDS
+with its fill.
+
+E4, the late change on F8
+-------------------------
+
+``make eco-cases fold-eco-late fold-eco-late-views`` at 4 threads on F8
+(commit eeeffd7): 114 cells added, 225 removed, 11 resized, 1 moved and 78
+rewired (``build/eco_layout/reports/7_changes.txt``). Setup at SS +20.4 ps,
+hold at FF +9.8 ps, routed utilization 47.50%. ``signoff run
+signoff/ppm_fold_eco.toml --record`` gave SIGNOFF PASS with 29 checks.

@@ -156,6 +156,15 @@ the die for the top.
      - 0
      - 0
      - 47.63% routed
+   * - E4
+     - ppm_fold, late change
+     - ECO on F8, routed, sign-off
+     - +20.4
+     - 0
+     - +9.8 (FF)
+     - 0
+     - 0
+     - 47.50% routed
 
 Records:
 

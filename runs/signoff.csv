@@ -17,18 +17,18 @@ ppm_fold,wire_length_um,175237
 ppm_fold_eco,bench_cycles,8127
 ppm_fold_eco,bench_latency_cycles,6
 ppm_fold_eco,bench_slots_per_cycle,16
-ppm_fold_eco,cell_area_um2,4216.27
+ppm_fold_eco,cell_area_um2,4128.39
 ppm_fold_eco,core_area_um2,11649.2
 ppm_fold_eco,die_area_um2,12122.1
 ppm_fold_eco,excepted_endpoints,0
 ppm_fold_eco,exceptions,2
-ppm_fold_eco,hold_slack_ns,0.01099
+ppm_fold_eco,hold_slack_ns,0.009795
 ppm_fold_eco,period_ns,0.909
-ppm_fold_eco,power_mw,16.1382
-ppm_fold_eco,setup_slack_ns,0.027637
+ppm_fold_eco,power_mw,15.7355
+ppm_fold_eco,setup_slack_ns,0.020368
 ppm_fold_eco,synth_cells,27670
 ppm_fold_eco,timed_endpoints,18444
-ppm_fold_eco,wire_length_um,181574
+ppm_fold_eco,wire_length_um,177620
 ppm_sync,bench_cycles,8127
 ppm_sync,bench_latency_cycles,6
 ppm_sync,bench_slots_per_cycle,16

@@ -89,8 +89,13 @@ clean checkout:
   more than 21 split in two, and no dummy loads, which brings its routed
   utilization into the own band. Its hold ECO now routes only the nets that
   it changes. SIGNOFF PASS with 28 checks after `--record`.
-- S7, the top on F8, and E4, the late change on F8, were running when this
-  page was written; their figures are not in it.
+- E4 (built at eeeffd7, on F8): the late change as an ECO on F8, with 114
+  cells added, 225 removed, 11 resized, 1 moved and 78 rewired. Routed
+  utilization 47.50%, setup +20.4 ps at SS, hold +9.8 ps at FF. SIGNOFF
+  PASS with 29 checks after `--record`.
+- S7, the top on F8, was in its hold ECO when this page was written (routed
+  setup +31.9 ps at SS, hold -1.4 ps at FF before the ECO); it is not signed
+  off, and the changed top on F8 has not been built.
 
 | figure | release 1.0 (F6, S5) | main |
 |---|---|---|
@@ -148,8 +153,7 @@ Closed:
 
 Open:
 - In release 1.0 the routed partition reads 48.38% (changed 48.25%)
-  against the own band of 44 to 48%. F8 on main reads 47.63%; the changed
-  partition on F8 (E4) is not yet measured.
+  against the own band of 44 to 48%. On main F8 reads 47.63% and E4 47.50%.
 - In release 1.0 `make targets-view` fails at SS: the view's setup
   slack at `scan_in[0]` and `scan_in[1]` reads 22 and 30 fs above the flat
   partition's (limit 20 fs), on paths with 970 ps of slack. The view of V2
@@ -161,8 +165,8 @@ Open:
   (19 of 20 control mutants caught, against a bar of 70%).
 - The late window ties a phase with the one before it when the first guard
   slot carries no afterpulse counts (DR17). That is the change as specified.
-- S6, F8, S7 and E4 are not in a release and have not run from a clean
-  checkout. S6's setup at SS is +14.5 ps against S5's +31.8 ps, because a
+- S6, F8, E4 and S7 are not in a release and have not run from a clean
+  checkout. S7 and the changed top on F8 are not signed off. S6's setup at SS is +14.5 ps against S5's +31.8 ps, because a
   flop's output also drives a long scan hop.
 - Hold at the top fell 12.5 ps from global route to extraction in S6. The
   loss is in the clock: on the worst paths the launch leaf arrives 7 to 10
