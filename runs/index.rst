@@ -165,6 +165,15 @@ the die for the top.
      - 0
      - 0
      - 47.50% routed
+   * - S7
+     - ppm_sync
+     - routed; hold ECO did not converge (1,091 markers after 4 passes), stopped
+     - +31.9
+     - 0
+     - -1.4 (FF, before ECO)
+     - 0
+     - 1,091
+     - die 326.430 x 217.620 um
 
 Records:
 
@@ -183,7 +192,8 @@ Records:
 * ``excerpts/``: short excerpts of the sign-off reports of F4 and S4.
 * ``flat_joined.rst``: flat timing on one SPEF joined at the partition ports, the coupling
   capacitance fault of the first joiner and the second read that left port nets bare.
-* ``f7_fold_clock_leaves.rst`` (runs F7, F8): smaller clock trees judged at global route, leaves of 32
+* ``s7_sync_on_f8.rst`` (run S7): the top on F8 and its hold ECO that did not converge.
+* ``f7_fold_clock_leaves.rst`` (runs F7, F8, E4): smaller clock trees judged at global route, leaves of 32
   failing sign-off's clock slew, split leaves, and the hold ECO routing only the nets it changes.
 * ``f5_fold_spread.rst``: wider placement spread and smaller clock buffers judged at global
   route and dropped, and the refused incremental routing of the hold ECO.

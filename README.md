@@ -93,9 +93,12 @@ clean checkout:
   cells added, 225 removed, 11 resized, 1 moved and 78 rewired. Routed
   utilization 47.50%, setup +20.4 ps at SS, hold +9.8 ps at FF. SIGNOFF
   PASS with 29 checks after `--record`.
-- S7, the top on F8, was in its hold ECO when this page was written (routed
-  setup +31.9 ps at SS, hold -1.4 ps at FF before the ECO); it is not signed
-  off, and the changed top on F8 has not been built.
+- S7, the top on F8 (record `runs/s7_sync_on_f8.rst`), routed clean with
+  setup +31.9 ps at SS and hold -1.4 ps at FF before its hold ECO. The ECO
+  added 19 cells, but routing only their nets did not converge at the top
+  (796, 716, 1,172 and 1,091 markers, nearly all metal spacing on M1 and
+  M2), so S7 has no final database and is not signed off. The changed top
+  on F8 has not been built.
 
 | figure | release 1.0 (F6, S5) | main |
 |---|---|---|
@@ -175,6 +178,8 @@ Open:
   The hold ECO on extracted wires covers it; the estimate is not corrected.
 - The hold ECO's router still visits the whole level in each pass, so it
   saves only about a third of its time against routing everything again.
+  At the top (S7) it did not converge; the stage needs a fall-back to
+  routing every signal net again.
 - `make signoff` rebuilt the hold ECO stage of the top on every run when
   the stage added nothing, because the copied database kept its old date
   (fixed on main in fc9defc, not on the release branch; the stage then adds
