@@ -135,7 +135,10 @@ builder's target of 60 ps, which holds only inside the tree. The late
 change (E4) and the top (S7) are built on F8.
 
 The routed partition is in ``images/f8_fold_routed.png``, drawn from the GDS
-with its fill.
+with its fill. ``make scan-sim LEVEL=ppm_fold`` on F8 passed (12 chains of
+377 and 378 flops, 634 shift cycles), and on E4 as well (4,512 flops in 12
+chains). The four-state run needs the top's netlist as well and was not run
+on F8.
 
 E4, the late change on F8
 -------------------------
