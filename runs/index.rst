@@ -167,12 +167,12 @@ the die for the top.
      - 47.50% routed
    * - S7
      - ppm_sync
-     - routed; hold ECO did not converge (1,091 markers after 4 passes), stopped
+     - routed; hold ECO did not converge (716 markers after 64 passes)
      - +31.9
      - 0
      - -1.4 (FF, before ECO)
      - 0
-     - 1,091
+     - 716
      - die 326.430 x 217.620 um
 
 Records:

@@ -23,26 +23,42 @@ Hold ECO
 
 The ECO repaired slew on 2 nets and hold at 17 endpoints in mode ``func``
 (shift read +4.0 ps and needed nothing), 19 cells and 34 nets in all. The
-partition's ECOs had routed such changes in three or four passes. The top's
-did not converge::
+partition's ECOs had routed such changes in three or four passes. At the top
+the router stopped twice on a pin without an access point on a net that the
+ECO had not touched (DRT-1231 at ``best_phase[30]_reg/SE``, then at
+``u_corr_b.input_data[59]_reg/SI``), and the stage removed that net's wires
+each time and ran again. The third run did not converge::
 
-    pass   markers   of which metal spacing on M1, M2
-    0      796       254, 422
-    1      716
-    2      1,172     395, 652
-    3      1,091
+    attempt 2:  796, 716 markers, then DRT-1231
+    attempt 3:  1,172, 1,091, 1,091, 718, then 716 in every pass to the 64th
 
-Almost all markers are metal spacing on M1 and M2, which the router's full
-run on the same database cleared in five passes (8,798, 1,143, 694, 6, 0).
-The cause is not found. The new cells sit under wiring that the ECO keeps,
-and at the top that wiring includes the slot bus and the clock trunk in the
-channels, which may leave the router too little room, but no marker location
-was read, since the router writes its report only at its end.
+The stage then stopped on its own check (``716 routing markers remain after
+the hold ECO``). The marker report shows what is left:
+
+================================  =======
+nets in the marker                markers
+================================  =======
+clock net and VDD or VSS          601
+clock net and signal net          72
+two signal nets                   27
+other                             16
+================================  =======
+
+Of the markers, 435 are on M2 and 254 on M1, and 125 clock nets take part,
+62 of them the first net below a clock gate or tree root (``clknet_0_*``).
+None of these clock nets was touched by the ECO, and the router's full run
+on the same database had left them clean (8,798, 1,143, 694, 6 and 0
+markers). So the ECO's router judges the kept clock wires against the rails
+by rules that the full run did not apply to them. The tree builder gives its
+root nets a non-default rule with double spacing, which would fit, but this
+was not checked. A scratch run of the same steps at 6 threads, stopped
+after two passes of its second attempt, also read 716 markers with the same
+split.
 
 Not done
 --------
 
-* S7 has no final database and is not signed off. The stage needs a way out
-  when kept wires do not converge, such as routing every signal net again
-  after a few passes, as the ECO did before.
+* S7 has no final database and is not signed off. The ECO stage needs a
+  way out when kept wires do not converge, such as routing every signal net
+  again, as it did before, or the clock nets' rules looked at first.
 * The changed top on F8 has not been built.

@@ -95,10 +95,11 @@ clean checkout:
   PASS with 29 checks after `--record`.
 - S7, the top on F8 (record `runs/s7_sync_on_f8.rst`), routed clean with
   setup +31.9 ps at SS and hold -1.4 ps at FF before its hold ECO. The ECO
-  added 19 cells, but routing only their nets did not converge at the top
-  (796, 716, 1,172 and 1,091 markers, nearly all metal spacing on M1 and
-  M2), so S7 has no final database and is not signed off. The changed top
-  on F8 has not been built.
+  added 19 cells, but routing only their nets did not converge at the top:
+  716 markers stayed to the 64th pass, 601 of them spacing between clock
+  nets that the ECO did not touch and the rails on M1 and M2. S7 has no
+  final database and is not signed off. The changed top on F8 has not been
+  built.
 
 | figure | release 1.0 (F6, S5) | main |
 |---|---|---|
