@@ -131,7 +131,8 @@ $(FOLD_DIR)/5_route.odb: $(FOLD_DIR)/drt.stamp
 		$(FOLD_OPENROAD) flow/common/route.tcl 2>&1 | tee $(FOLD_LOGS)/5_2_route.log
 
 # HOLD ECO
-# Hold repair on the routed database with extracted wires, then routing of the new cells' nets.
+# Extraction, then hold repair on the routed database with extracted wires and routing of the new cells'
+# nets, then, where that leaves markers, every signal net routed again in a session of its own.
 $(FOLD_DIR)/eco.stamp: FORCE $(FOLD_DIR)/5_route.odb $(FOLD_SESSION) flow/common/eco.tcl flow/ppm_fold/eco.tcl
 	$(fold_stamp)
 
@@ -140,6 +141,8 @@ $(FOLD_DIR)/5_3_eco.odb: $(FOLD_DIR)/eco.stamp
 		OUTPUT=$@ $(FOLD_OPENROAD) flow/common/eco.tcl 2>&1 | tee $(FOLD_LOGS)/5_3_eco_extract.log
 	$(FOLD_ENV) CORNERS="$(FOLD_CORNERS)" ECO_CONFIG=flow/ppm_fold/eco.tcl ECO_STEP=repair INPUT=$(FOLD_DIR)/5_route.odb \
 		OUTPUT=$@ $(FOLD_OPENROAD) flow/common/eco.tcl 2>&1 | tee $(FOLD_LOGS)/5_3_eco.log
+	$(FOLD_ENV) CORNERS="$(FOLD_CORNERS)" ECO_CONFIG=flow/ppm_fold/eco.tcl ECO_STEP=reroute INPUT=$(FOLD_DIR)/5_route.odb \
+		OUTPUT=$@ $(FOLD_OPENROAD) flow/common/eco.tcl 2>&1 | tee $(FOLD_LOGS)/5_3_eco_reroute.log
 	@# With nothing to add, the stage copies the routed database and its date.
 	@touch $@
 

@@ -55,6 +55,52 @@ was not checked. A scratch run of the same steps at 6 threads, stopped
 after two passes of its second attempt, also read 716 markers with the same
 split.
 
+Second hold ECO
+---------------
+
+Scratch runs of the stage on the same routed database, at 8 threads unless
+said, looked for the cause. Each made the same repair (19 cells, 34 nets).
+
+======================================================  ==========================================
+try                                                     markers at the end
+======================================================  ==========================================
+kept nets give up their non-default rule (130 nets:     28 from the 5th pass to the 64th; none
+tree roots and clock gate outputs)                      between a clock net and a rail
+the same session: every signal net (26,457) loses its   the same 28 at the same places
+wires and is routed again on the same guides
+the same session: a new global route from the start     the same 28 at the same places
+(no overflow, 12.8% of the resources used), then every
+signal net routed again
+one free site beside each new cell                      32, mostly at the same places
+the router's rip-up order changed (``-or_seed 1``)      the same 28 at the same places
+a session of its own, reading the database after the    8,414, 1,094, 735, 24, 3, 3, 0
+ECO's global route with every signal wire removed
+(6 threads)
+======================================================  ==========================================
+
+Every one of the 28 markers names a net of a new cell: 15 shorts, 10
+end-of-line keep-outs, one end-of-line spacing, one metal spacing and one
+cut spacing, on M2 to M4, in the east strip and the channel between the
+east partitions. The router stopped once on DRT-1231 at
+``best_phase[30]_reg/SE`` in every try that kept wires, also with the free
+sites. So the cause lies in what the router keeps from its first run in a
+session, its pin access for example; the kept wires and the guides are not
+the cause. It was not traced further.
+
+The first try also explains the 601 markers of the first ECO: the tree's
+root nets and the clock gates' outputs carry a rule of double spacing,
+which the router that laid them met except where it reached their pins
+next to a rail, while the router that read the wires back judged those
+reaches by the rule.
+
+The stage now has three steps: extraction, the repair with the routing of
+the changed nets, and routing every signal net again in a session of its
+own where the level asks for it or where the second step leaves markers.
+The top asks for it (``eco_route all`` in ``flow/ppm_sync/eco.tcl``); the
+partition routes only the changed nets, and its ECO gives the same database
+as before, byte for byte (F8). The rule change of the first try is not
+kept, since the top no longer routes with kept wires.
+
 Not done
 --------
 

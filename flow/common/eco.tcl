@@ -1,12 +1,78 @@
 source flow/common/open.tcl
 source $::env(ECO_CONFIG)
 set ::clock_tree_built 1
-load_design $::env(INPUT)
-set_propagated_clock [all_clocks]
-set block [ord::get_db_block]
 set reports $::env(REPORTS)
 file mkdir $reports
 set spef [file rootname $::env(OUTPUT)]_routed.spef
+set reroute_db [file rootname $::env(OUTPUT)]_reroute.odb
+
+# DETAILED ROUTING
+# The router can stop on a pin without an access point (DRT-1231), on a net that the ECO did not touch.
+# That net's wires are then removed too, and the router runs again.
+proc route_eco {block reports step} {
+    global route_end_iteration
+    for {set attempt 1} {1} {incr attempt} {
+        set log $reports/5_3_eco_route_${step}_attempt$attempt.log
+        utl::teeFileBegin $log
+        set failed [catch {
+            detailed_route -output_drc $reports/5_3_eco_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+        } message]
+        utl::teeFileEnd
+        if {!$failed} break
+        set channel [open $log]
+        set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $channel]]
+        close $channel
+        if {![llength $pins] || $attempt >= 3} {
+            error "detailed routing failed in attempt $attempt: $message"
+        }
+        foreach {line pin} $pins {
+            set net [[$block findITerm $pin] getNet]
+            puts "attempt $attempt: $line, so the wires of [$net getName] are removed"
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+        }
+    }
+    set channel [open $reports/5_3_eco_drc.rpt]
+    set markers [regexp -all -line {^\s*violation type:} [read $channel]]
+    close $channel
+    puts "hold ECO detailed route ($step): $markers markers after $attempt attempts"
+    return $markers
+}
+
+# The routed database with its changes, once no wire of a signal net is kept.
+proc finish_eco {block reports markers} {
+    if {$markers} {
+        error "$markers routing markers remain after the hold ECO"
+    }
+    check_antennas -report_file $reports/5_3_eco_antennas.txt
+    write_db $::env(OUTPUT)
+}
+
+# ROUTING EVERY NET AGAIN
+# At the top (run S7), routing only the changed nets left 28 markers on them to the last pass. Routing
+# every signal net again in the same session, on the same guides or after a new global route, left the
+# same 28 markers at the same places, while the same database with every signal wire removed routed clean
+# in a session of its own (0 markers in the 7th pass). State that the router keeps from its first run in
+# a session, such as its pin access, is the likely cause; it was not traced further. So where the level
+# asks for it, or where routing the changed nets leaves markers, the repair step writes the database with
+# every signal wire removed, and this step routes it in a session of its own. Otherwise the repair step
+# has written the output, and this step does nothing.
+if {$::env(ECO_STEP) eq "reroute"} {
+    if {![file exists $reroute_db]} {
+        exit
+    }
+    load_design $reroute_db
+    set block [ord::get_db_block]
+    finish_eco $block $reports [route_eco $block $reports reroute]
+    file delete $reroute_db
+    exit
+}
+file delete -force $reroute_db
+load_design $::env(INPUT)
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
 
 # EXTRACTION
 # Hold after routing is judged on extracted wires. Global-route estimates put the tree's branches up to
@@ -114,38 +180,22 @@ dict for {name net} $touched {
 global_connect
 global_route -end_incremental -congestion_report_file $reports/5_3_eco_congestion.rpt
 
-# DETAILED ROUTING
-# The router can stop on a pin without an access point (DRT-1231), on a net that the ECO did not touch.
-# That net's wires are then removed too, and the router runs again.
-for {set attempt 1} {1} {incr attempt} {
-    set log $reports/5_3_eco_route_attempt$attempt.log
-    utl::teeFileBegin $log
-    set failed [catch {
-        detailed_route -output_drc $reports/5_3_eco_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
-    } message]
-    utl::teeFileEnd
-    if {!$failed} break
-    set channel [open $log]
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $channel]]
-    close $channel
-    if {![llength $pins] || $attempt >= 3} {
-        error "detailed routing failed in attempt $attempt: $message"
+if {![info exists eco_route] || $eco_route ne "all"} {
+    set markers [route_eco $block $reports changed]
+    if {!$markers} {
+        finish_eco $block $reports 0
+        exit
     }
-    foreach {line pin} $pins {
-        set net [[$block findITerm $pin] getNet]
-        puts "attempt $attempt: $line, so the wires of [$net getName] are removed"
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
+    puts "hold ECO: $markers markers remain with the kept wires"
+}
+set removed 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr removed
     }
 }
-set channel [open $reports/5_3_eco_drc.rpt]
-set markers [regexp -all -line {^\s*violation type:} [read $channel]]
-close $channel
-puts "hold ECO detailed route: $markers markers after $attempt attempts"
-if {$markers} {
-    error "$markers routing markers remain after the hold ECO"
-}
-check_antennas -report_file $reports/5_3_eco_antennas.txt
-write_db $::env(OUTPUT)
+puts "hold ECO: $removed signal nets lose their wires and are routed again in a session of their own"
+write_db $reroute_db

@@ -7,3 +7,7 @@ set eco_hold_modes {func shift}
 # A 182 um net from a placement buffer to input_base[16]_reg/D passed the repair at global route and read
 # 321.6 ps of slew at SS after extraction, against the 320 ps limit (run S6).
 set eco_slew_margin 10                    ;# %
+
+# Every signal net is routed again after the repair, in a session of its own. Routing only the changed
+# nets left 28 markers on them that the router did not remove (run S7).
+set eco_route all
