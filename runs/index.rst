@@ -167,12 +167,12 @@ the die for the top.
      - 47.50% routed
    * - S7
      - ppm_sync
-     - routed; hold ECO did not converge (716 markers after 64 passes)
-     - +31.9
+     - routed, hold ECO (every signal net routed again in a session of its own), sign-off
+     - +34.1
      - 0
-     - -1.4 (FF, before ECO)
+     - +3.7 (FF)
      - 0
-     - 716
+     - 0
      - die 326.430 x 217.620 um
 
 Records:
@@ -192,7 +192,8 @@ Records:
 * ``excerpts/``: short excerpts of the sign-off reports of F4 and S4.
 * ``flat_joined.rst``: flat timing on one SPEF joined at the partition ports, the coupling
   capacitance fault of the first joiner and the second read that left port nets bare.
-* ``s7_sync_on_f8.rst`` (run S7): the top on F8 and its hold ECO that did not converge.
+* ``s7_sync_on_f8.rst`` (run S7): the top on F8, the tries on its hold ECO (routing only the changed
+  nets left 28 markers), the ECO routing every signal net in a session of its own, sign-off.
 * ``f7_fold_clock_leaves.rst`` (runs F7, F8, E4): smaller clock trees judged at global route, leaves of 32
   failing sign-off's clock slew, split leaves, and the hold ECO routing only the nets it changes.
 * ``f5_fold_spread.rst``: wider placement spread and smaller clock buffers judged at global

@@ -101,10 +101,53 @@ partition routes only the changed nets, and its ECO gives the same database
 as before, byte for byte (F8). The rule change of the first try is not
 kept, since the top no longer routes with kept wires.
 
+Final and sign-off
+------------------
+
+``make sync-final`` on the stage of commit abff652, at 8 threads: the repair
+as before (19 cells), then every signal net routed again in a session of its
+own: 8,820, 1,176, 854, 16, 3, 3 and 0 markers. The partition's ECO was run
+again for the new stage script and gave F8's database byte for byte, so its
+views and the top's inputs stayed the same.
+
+==============================  ================  ================
+figure (extracted, final)       S6 (on F6)        S7 (on F8)
+==============================  ================  ================
+setup at SS, mode func          +14.5 ps          +34.1 ps
+hold at FF, mode func           +2.4 ps           +3.7 ps
+hold at SS, mode func                             +1.3 ps
+hold at FF, mode shift                            +6.6 ps
+hold buffers                    861               1,081
+power on the workload           86.5 mW           84.7 mW
+==============================  ================  ================
+
+The 1,081 hold buffers (``scripts/hold_buffer_classes.py``) are 711 on
+functional paths, 210 on port paths, 111 on scan hops between clock nets,
+49 on partition paths and none at the SRAM. Setup came out 2.2 ps above the
+routed +31.9 ps.
+
+* ``signoff run signoff/ppm_sync.toml --record``: SIGNOFF PASS with 29
+  checks (``excerpts/s7_ppm_sync_signoff.txt``).
+* ``make sync-eco-late`` and ``signoff run signoff/ppm_sync_eco.toml
+  --record``, the top with the changed partition E4: SIGNOFF PASS with 29
+  checks (``excerpts/s7e_ppm_sync_eco_signoff.txt``).
+* ``make -k targets`` on S7 and F8: every check passes
+  (``excerpts/s7_targets.txt``). Flat timing: setup +22.8 ps at SS and hold
+  +0.3 ps at SS and +4.2 ps at FF, in both modes; mean clock offset of the
+  partitions against the top +3.9 ps at SS and -1.5 ps at FF. Static IR
+  drop summed over both levels 1.649% on VDD and 1.589% on VSS; SLVT share
+  of the top 1.50% (395 cells).
+* Scan shift simulation of the top: 12 chains of 1,857 to 1,862 flops
+  shift (``excerpts/s7_scan_sim.txt``). Four-state run on both sign-off
+  netlists: pass (``excerpts/s7_xprop.txt``).
+
+The flat hold of +0.3 ps at SS is thin; its path was not read.
+
+.. image:: images/s7_sync_routed.png
+
 Not done
 --------
 
-* S7 has no final database and is not signed off. The ECO stage needs a
-  way out when kept wires do not converge, such as routing every signal net
-  again, as it did before, or the clock nets' rules looked at first.
-* The changed top on F8 has not been built.
+* S7 and its changed top have not run from a clean checkout.
+* At the top the ECO does not route only the changed nets (see above); the
+  router's state that keeps the 28 markers was not traced.

@@ -32,30 +32,30 @@ ppm_fold_eco,wire_length_um,177620
 ppm_sync,bench_cycles,8127
 ppm_sync,bench_latency_cycles,6
 ppm_sync,bench_slots_per_cycle,16
-ppm_sync,cell_area_um2,3899.32
+ppm_sync,cell_area_um2,3912.18
 ppm_sync,core_area_um2,68752.1
 ppm_sync,die_area_um2,71037.7
 ppm_sync,excepted_endpoints,0
 ppm_sync,exceptions,2
-ppm_sync,hold_slack_ns,0.002372
+ppm_sync,hold_slack_ns,0.001281
 ppm_sync,period_ns,0.909
-ppm_sync,power_mw,86.4517
-ppm_sync,setup_slack_ns,0.014521
+ppm_sync,power_mw,84.745
+ppm_sync,setup_slack_ns,0.034058
 ppm_sync,synth_cells,24148
 ppm_sync,timed_endpoints,18442
-ppm_sync,wire_length_um,218676
+ppm_sync,wire_length_um,217952
 ppm_sync_eco,bench_cycles,8127
 ppm_sync_eco,bench_latency_cycles,6
 ppm_sync_eco,bench_slots_per_cycle,16
-ppm_sync_eco,cell_area_um2,4091.77
+ppm_sync_eco,cell_area_um2,3912.18
 ppm_sync_eco,core_area_um2,68752.1
 ppm_sync_eco,die_area_um2,71037.7
 ppm_sync_eco,excepted_endpoints,0
 ppm_sync_eco,exceptions,2
-ppm_sync_eco,hold_slack_ns,0.007653
+ppm_sync_eco,hold_slack_ns,0.001281
 ppm_sync_eco,period_ns,0.909
-ppm_sync_eco,power_mw,86.5588
-ppm_sync_eco,setup_slack_ns,0.031753
+ppm_sync_eco,power_mw,84.8092
+ppm_sync_eco,setup_slack_ns,0.034058
 ppm_sync_eco,synth_cells,24148
 ppm_sync_eco,timed_endpoints,18442
-ppm_sync_eco,wire_length_um,210352
+ppm_sync_eco,wire_length_um,217952

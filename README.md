@@ -76,7 +76,7 @@ and F8) is in the next section.
 
 ## On main after release 1.0
 
-Main has moved on from release 1.0 in three runs, none of them yet run from a
+Main has moved on from release 1.0 in four runs, none of them yet run from a
 clean checkout:
 
 - S6 (record `runs/s6_sync_leaf_scan.rst`, final database from commit
@@ -93,13 +93,20 @@ clean checkout:
   cells added, 225 removed, 11 resized, 1 moved and 78 rewired. Routed
   utilization 47.50%, setup +20.4 ps at SS, hold +9.8 ps at FF. SIGNOFF
   PASS with 29 checks after `--record`.
-- S7, the top on F8 (record `runs/s7_sync_on_f8.rst`), routed clean with
-  setup +31.9 ps at SS and hold -1.4 ps at FF before its hold ECO. The ECO
-  added 19 cells, but routing only their nets did not converge at the top:
-  716 markers stayed to the 64th pass, 601 of them spacing between clock
-  nets that the ECO did not touch and the rails on M1 and M2. S7 has no
-  final database and is not signed off. The changed top on F8 has not been
-  built.
+- S7, the top on F8 (record `runs/s7_sync_on_f8.rst`, flow of commit
+  abff652): routed clean with setup +31.9 ps at SS and hold -1.4 ps at FF,
+  then a hold ECO of 19 cells. Routing only the changed nets left 28 markers
+  on them at the top, also after every net was routed again in the same
+  session; the same database routed clean in a session of its own. The
+  top's ECO now routes every signal net again in a session of its own.
+  Final: setup +34.1 ps at SS, hold +3.7 ps at FF and +1.3 ps at SS.
+  SIGNOFF PASS with 29 checks after `--record`, and the same for the top
+  with the changed partition E4 (`make sync-eco-late`). `make -k targets`
+  passes every check; scan shift simulation and the four-state run pass.
+
+![routed top level, S7](runs/images/s7_sync_routed.png)
+
+S7 on F8, M3 to M7 shown.
 
 | figure | release 1.0 (F6, S5) | main |
 |---|---|---|
@@ -109,10 +116,13 @@ clean checkout:
 | partition clock pins, worst slew at TT | 20.4 ps | 33.9 ps (F8; sign-off allows 60) |
 | partition hold buffers | 704 | 791 (F8) |
 | partition power on the workload | 16.14 mW | 15.74 mW (F8) |
-| top hold buffers | 3,676 | 861 (S6) |
-| top setup at SS, hold at FF | +31.8 ps, +7.7 ps | +14.5 ps, +2.4 ps (S6 on F6) |
-| `make targets-view` | fails at SS (30 fs) | passes, largest optimism 10.6 fs (S6 on F6) |
-| flat timing, SS and FF, both modes | pass, setup +30.6 ps, hold +7.7 ps | pass, setup +14.5 ps, hold +2.4 ps (S6 on F6) |
+| top hold buffers | 3,676 | 1,081 (S7) |
+| top setup at SS, hold at FF | +31.8 ps, +7.7 ps | +34.1 ps, +3.7 ps (S7; hold +1.3 ps at SS) |
+| top power on the workload | 86.5 mW | 84.7 mW (S7) |
+| `make targets-view` | fails at SS (30 fs) | passes (S7 on F8) |
+| flat timing, SS and FF, both modes | pass, setup +30.6 ps, hold +7.7 ps | pass, setup +22.8 ps, hold +0.3 ps at SS and +4.2 ps at FF (S7 on F8) |
+| clock offset, partitions against top | +7.2 ps at SS, +1.5 ps at FF | +3.9 ps at SS, -1.5 ps at FF (S7 on F8) |
+| static IR drop, both levels summed | 1.683% VDD, 1.621% VSS | 1.649% VDD, 1.589% VSS (S7 on F8) |
 
 F7, the first try at a smaller tree, used leaves of 32 registers and routed
 at 47.50%, but a leaf in a dense region held 45 registers and sign-off's
@@ -140,8 +150,10 @@ Closed:
   intended), layout ECO on F6 with 53 of 123 gates on spares, sign-off of both
   levels, and the changed instances (115 added, 221 removed, 11 resized, 1
   moved, 80 rewired; `runs/excerpts/e3_changed_instances.txt`).
-- CI (`.ci/run`, which calls `make ci`) passed with an empty HOME in 846 s at
-  8 threads on 94fc2d4; later commits change run records and documents.
+- CI (`.ci/run`, which calls `make ci`) passed with an empty HOME in 876 s at
+  8 threads on abff652; later commits change run records and documents.
+- The top on F8 (S7) is signed off, and so is the top with the changed
+  partition E4 (record `runs/s7_sync_on_f8.rst`).
 - The hold ECO routes only the nets that it changes. Extraction had dropped
   the router's patches in the same session, so every kept wire broke the
   minimum area rule again (336,357 markers); it now runs in a session of its
@@ -170,17 +182,22 @@ Open:
 - The late window ties a phase with the one before it when the first guard
   slot carries no afterpulse counts (DR17). That is the change as specified.
 - S6, F8, E4 and S7 are not in a release and have not run from a clean
-  checkout. S7 and the changed top on F8 are not signed off. S6's setup at SS is +14.5 ps against S5's +31.8 ps, because a
-  flop's output also drives a long scan hop.
+  checkout, so there is no release 1.1 yet. S6's setup at SS was +14.5 ps
+  against S5's +31.8 ps, because a flop's output also drives a long scan
+  hop; S7 reads +34.1 ps, and its worst path was not read.
+- Flat hold at SS on S7 and F8 is +0.3 ps; its path was not read.
 - Hold at the top fell 12.5 ps from global route to extraction in S6. The
   loss is in the clock: on the worst paths the launch leaf arrives 7 to 10
   ps earlier and the capture leaf 1 to 4 ps later once extracted
   (`scripts/hold_clock_split.tcl`, record `runs/s6_sync_leaf_scan.rst`).
   The hold ECO on extracted wires covers it; the estimate is not corrected.
-- The hold ECO's router still visits the whole level in each pass, so it
-  saves only about a third of its time against routing everything again.
-  At the top (S7) it did not converge; the stage needs a fall-back to
-  routing every signal net again.
+- The hold ECO routes only the changed nets in the partition, but its
+  router still visits the whole level in each pass, so it saves only about
+  a third of its time. At the top (S7) routing only the changed nets left
+  28 markers on them, which no routing in the same session removed; the
+  top's ECO therefore routes every signal net again in a session of its
+  own (about 30 minutes at 8 threads). The router's state behind the 28
+  markers was not traced.
 - `make signoff` rebuilt the hold ECO stage of the top on every run when
   the stage added nothing, because the copied database kept its old date
   (fixed on main in fc9defc, not on the release branch; the stage then adds
