@@ -141,7 +141,11 @@ routed +31.9 ps.
   shift (``excerpts/s7_scan_sim.txt``). Four-state run on both sign-off
   netlists: pass (``excerpts/s7_xprop.txt``).
 
-The flat hold of +0.3 ps at SS is thin; its path was not read.
+The flat hold of +0.3 ps at SS is thin. Its path is a top input:
+``in_data[49]`` through a hold buffer and an input buffer to
+``u_input.port_data[49]_reg/D``, launched at the port's reference clock
+arrival (502.4 ps) and captured at 576.7 ps with 8 ps of uncertainty. It
+was not repaired further.
 
 .. image:: images/s7_sync_routed.png
 

@@ -185,7 +185,8 @@ Open:
   checkout, so there is no release 1.1 yet. S6's setup at SS was +14.5 ps
   against S5's +31.8 ps, because a flop's output also drives a long scan
   hop; S7 reads +34.1 ps, and its worst path was not read.
-- Flat hold at SS on S7 and F8 is +0.3 ps; its path was not read.
+- Flat hold at SS on S7 and F8 is +0.3 ps, on the top input `in_data[49]`
+  to `u_input.port_data[49]_reg/D`; it was not repaired further.
 - Hold at the top fell 12.5 ps from global route to extraction in S6. The
   loss is in the clock: on the worst paths the launch leaf arrives 7 to 10
   ps earlier and the capture leaf 1 to 4 ps later once extracted
