@@ -16,7 +16,8 @@ setup at SS, routed and extracted  +15.0 ps    +31.9 ps
 hold at FF, routed and extracted   -2.6 ps     -1.4 ps
 =================================  ==========  ==========
 
-S7's routed setup is 16.9 ps above S6's. Its worst path was not read.
+S7's routed setup is 16.9 ps above S6's. Its worst path was not read at this stage;
+the final's is read below (Worst setup path).
 
 Hold ECO
 --------
@@ -149,9 +150,55 @@ was not repaired further.
 
 .. image:: images/s7_sync_routed.png
 
+Worst setup path
+----------------
+
+The worst setup path of S7 at SS in mode ``func`` (sign-off report
+``timing/func/SS/setup.rpt``, +34.1 ps) runs inside the marker fold's peak
+search, from ``u_fold_sram.u_peak_a.group_best_q[2][11]_reg`` to
+``u_fold_sram.u_peak_a.word_best[0]_reg``: 16 cells, 803 ps from clock to
+data. Both registers hang on the register strip's tree; the capture leaf
+arrives 64 ps before the launch leaf, of which the common path gives back
+54.7 ps. The next four of the report's five paths lie within 5 ps: two from
+``order[0]_reg`` to the input alignment's ``pending_relative`` registers
+(+36.4 and +38.2 ps) and two from the fold SRAM's read register
+``port_data`` into the peak search (+36.6 and +39.1 ps). S6's worst path
+(+14.5 ps) began at ``u_fold_sram.port_data[4]_reg``, whose output also
+drove a long scan hop; S7's report does not hold that register.
+
+Routing the changed nets in a session of their own
+--------------------------------------------------
+
+Two more scratch tries at 4 threads, after the S7 records, asked whether a
+session of its own is what clears the 28 markers. Each ran the repair step
+of the stage on S7's routed database (the same 19 cells and 34 nets), wrote
+the database with only those 34 nets' wires removed, and routed it in a
+new session.
+
+===================================================  ===================================================
+try                                                  markers
+===================================================  ===================================================
+a session of its own, every other wire kept          DRT-1231 at ``best_phase[30]_reg/SE`` as before,
+                                                     then 796 and 716 (stopped after the second pass;
+                                                     the first ECO read 796, 716 and 716 to the 64th)
+the same, with the kept nets' non-default rule       DRT-1231 as before, then 104, 29, 29 and 28 in
+cleared (130 nets)                                   each of the 42 passes after, at the same 28
+                                                     places as in each try of one session
+===================================================  ===================================================
+
+So a session of its own does not clear the markers while the other nets'
+wires are kept; only a route with no kept signal wire has done so. The
+comment in the stage that names the router's state from its first run in a
+session as the likely cause is contradicted by these tries: the markers
+come with the kept wires around the new cells, in any session. Why the
+router does not rip up the kept wires next to the new cells' pins was not
+traced. The stage is unchanged. Log lines are in
+``excerpts/s7_eco_own_session.txt``.
+
 Not done
 --------
 
 * S7 and its changed top have not run from a clean checkout.
-* At the top the ECO does not route only the changed nets (see above); the
-  router's state that keeps the 28 markers was not traced.
+* At the top the ECO does not route only the changed nets (see above). The
+  28 markers come with the kept wires, in one session or in a session of
+  its own; why the router leaves them was not traced.
