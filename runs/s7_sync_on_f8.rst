@@ -184,16 +184,31 @@ a session of its own, every other wire kept          DRT-1231 at ``best_phase[30
 the same, with the kept nets' non-default rule       DRT-1231 as before, then 104, 29, 29 and 28 in
 cleared (130 nets)                                   each of the 42 passes after, at the same 28
                                                      places as in each try of one session
+the same database as the second try, where also the  216, 6 and 0 (no DRT-1231)
+17 kept nets named in its 28 markers and the net of
+DRT-1231 (``net3804``) lose their wires
 ===================================================  ===================================================
 
 So a session of its own does not clear the markers while the other nets'
-wires are kept; only a route with no kept signal wire has done so. The
-comment in the stage that names the router's state from its first run in a
-session as the likely cause is contradicted by these tries: the markers
-come with the kept wires around the new cells, in any session. Why the
-router does not rip up the kept wires next to the new cells' pins was not
-traced. The stage is unchanged. Log lines are in
-``excerpts/s7_eco_own_session.txt``.
+wires are kept. What clears them is removing the wires of the kept nets
+that the markers name, next to the new cells: with those 18 nets and the 34
+changed nets routed, and every other signal net kept, the third try routed
+clean in three passes. The comment in the stage that names the
+router's state from its first run in a session as the likely cause is
+contradicted by these tries: the markers come with the kept wires around
+the new cells, in any session, and the router does not rip those wires up
+by itself. Why it does not was not traced.
+
+An incremental stage at the top would therefore route the changed nets,
+then remove the wires of the kept nets named in the markers (and of any net
+behind DRT-1231) and route again in a session of its own. It was not made
+part of the flow, because it saves little time at the top: the router
+visits the whole level in its first pass either way. The two routes of the
+second and third tries took 1.2 h and 1.3 h of processor time at 4 threads
+(18 and 20 minutes), besides the first try's stop on DRT-1231 after 14
+minutes, against 4.6 h (44.5 minutes at 8 threads) for routing every net
+again in S7. The stage is unchanged; its kept wires would be the gain.
+Log lines are in ``excerpts/s7_eco_own_session.txt``.
 
 Not done
 --------
@@ -201,4 +216,6 @@ Not done
 * S7 and its changed top have not run from a clean checkout.
 * At the top the ECO does not route only the changed nets (see above). The
   28 markers come with the kept wires, in one session or in a session of
-  its own; why the router leaves them was not traced.
+  its own, and went once the kept nets that they name lost their wires too;
+  the stage does not do that yet, and why the router leaves them was not
+  traced.
