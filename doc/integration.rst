@@ -48,22 +48,22 @@ The latency from the cycle in which a data beat's last slot is on ``in_`` to
 the cycle in which the beat is on ``out_`` is 6 cycles for every beat, flags
 included.
 
-The clock arrives at the registers as below, from the flow's reports of S5
-and F6 (late arrival, ps). The earliest figures at the top are the fold
-SRAM's clock pin, which is clocked 100 ps ahead at SS, and the partition's
+The clock arrives at the registers as below, from the flow's reports of S8
+and F8 in release 1.1 (late arrival in mode ``func``, ps). The earliest
+figures at the top are the fold SRAM's clock pin, which is clocked 100 ps ahead at SS, and the partition's
 figures count from its own ``clk`` pin.
 
 =======  ===========================  ================================
 corner   top registers, min to max    partition registers, min to max
          (mean)                       from its pin (mean)
 =======  ===========================  ================================
-SS       301.4 to 592.9 (570.0)       272.2 to 311.4 (292.6)
-TT       227.5 to 445.8 (429.4)       200.7 to 230.8 (216.0)
-FF       185.4 to 364.3 (349.4)       160.0 to 185.2 (172.7)
+SS       297.7 to 596.3 (575.0)       275.3 to 318.7 (294.4)
+TT       224.8 to 449.7 (433.6)       203.4 to 235.0 (217.4)
+FF       183.0 to 366.8 (353.3)       162.4 to 188.2 (174.0)
 =======  ===========================  ================================
 
-In flat timing of S5 with F6 the partitions' registers average 1.5 ps later
-than the top's at FF and 7.2 ps later at SS.
+In flat timing of S8 with F8 the partitions' registers average 2.7 ps later
+than the top's at SS and 2.6 ps earlier at FF.
 
 Reset is synchronous and active low, and must be held for at least 4 cycles.
 A beat in the first cycle with ``rst_n`` high is ignored, and beats are taken
@@ -76,11 +76,11 @@ Size
 level                         placed      note
                               cells
 ============================  ==========  =================================
-``ppm_fold`` (F6), each       28,926      with taps, spares and the tree
-``ppm_fold`` changed (E3)     28,820
-``ppm_sync`` own cells (S5)   28,868      the same in the changed design
-whole block, closed           144,572     the top and four partitions
-whole block, changed          144,148
+``ppm_fold`` (F8), each       28,399      with taps, spares and the tree
+``ppm_fold`` changed (E4)     28,288
+``ppm_sync`` own cells (S8)   26,351      the same in the changed design
+whole block, closed           139,947     the top and four partitions
+whole block, changed          139,503
 ============================  ==========  =================================
 
 Sign-off counts 125,650 logic cells over all levels of the closed block and
@@ -170,19 +170,20 @@ late arrival, and its ``-min`` is the early arrival negated. The budgets
 themselves are 450 ps for the partition's inputs and outputs, and 365 ps for
 the top's inputs and 455 ps for its outputs, with 0 as the minimum
 everywhere. The tables give the reference's early and late clock arrival and
-the numbers written for the ports, in ps, from runs F6, E3 and S5.
+the numbers written for the ports, in ps, from runs F8, E4 and S8 (``make -j2
+views`` in the clean checkout of release 1.1).
 
 Closed partition (``ppm_fold``):
 
 =========  ======  =======  =======  =========  =========  ==========  ==========
 mode       corner  early    late     input max  input min  output max  output min
 =========  ======  =======  =======  =========  =========  ==========  ==========
-``func``   SS      252.798  292.627  742.627    252.798    157.373     -252.798
-``func``   TT      187.489  215.920  665.920    187.489    234.080     -187.489
-``func``   FF      150.337  172.719  622.719    150.337    277.281     -150.337
-``shift``  SS      266.934  303.229  753.229    266.934    146.771     -266.934
-``shift``  TT      196.120  222.694  672.694    196.120    227.306     -196.120
-``shift``  FF      156.246  177.568  627.568    156.246    272.432     -156.246
+``func``   SS      253.259  295.484  745.484    253.259    154.516     -253.259
+``func``   TT      188.407  217.411  667.411    188.407    232.589     -188.407
+``func``   FF      151.428  174.011  624.011    151.428    275.989     -151.428
+``shift``  SS      272.180  310.883  760.883    272.180    139.117     -272.180
+``shift``  TT      200.231  227.600  677.600    200.231    222.400     -200.231
+``shift``  FF      159.309  181.097  631.097    159.309    268.903     -159.309
 =========  ======  =======  =======  =========  =========  ==========  ==========
 
 Changed partition (``ppm_fold_eco``):
@@ -190,12 +191,12 @@ Changed partition (``ppm_fold_eco``):
 =========  ======  =======  =======  =========  =========  ==========  ==========
 mode       corner  early    late     input max  input min  output max  output min
 =========  ======  =======  =======  =========  =========  ==========  ==========
-``func``   SS      253.058  293.489  743.489    253.058    156.511     -253.058
-``func``   TT      187.736  216.524  666.524    187.736    233.476     -187.736
-``func``   FF      150.766  172.977  622.977    150.766    277.023     -150.766
-``shift``  SS      267.106  305.013  755.013    267.106    144.987     -267.106
-``shift``  TT      196.661  223.778  673.778    196.661    226.222     -196.661
-``shift``  FF      157.242  178.037  628.037    157.242    271.963     -157.242
+``func``   SS      254.381  294.552  744.552    254.381    155.448     -254.381
+``func``   TT      187.822  218.144  668.144    187.822    231.856     -187.822
+``func``   FF      151.531  174.021  624.021    151.531    275.979     -151.531
+``shift``  SS      272.573  310.713  760.713    272.573    139.287     -272.573
+``shift``  TT      200.299  227.672  677.672    200.299    222.328     -200.299
+``shift``  FF      159.388  181.174  631.174    159.388    268.826     -159.388
 =========  ======  =======  =======  =========  =========  ==========  ==========
 
 Closed top (``ppm_sync``):
@@ -203,12 +204,12 @@ Closed top (``ppm_sync``):
 =========  ======  =======  =======  =========  =========  ==========  ==========
 mode       corner  early    late     input max  input min  output max  output min
 =========  ======  =======  =======  =========  =========  ==========  ==========
-``func``   SS      501.456  568.218  933.218    501.456    -113.218    -501.456
-``func``   TT      377.278  429.194  794.194    377.278    25.806      -377.278
-``func``   FF      306.249  350.649  715.649    306.249    104.351     -306.249
-``shift``  SS      504.861  572.740  937.740    504.861    -117.740    -504.861
-``shift``  TT      382.421  431.061  796.061    382.421    23.939      -382.421
-``shift``  FF      310.896  352.285  717.285    310.896    102.715     -310.896
+``func``   SS      505.359  573.932  938.932    505.359    -118.932    -505.359
+``func``   TT      380.645  433.989  798.989    380.645    21.011      -380.645
+``func``   FF      310.790  353.504  718.504    310.790    101.496     -310.790
+``shift``  SS      504.740  572.905  937.905    504.740    -117.905    -504.740
+``shift``  TT      381.321  432.380  797.380    381.321    22.620      -381.321
+``shift``  FF      311.070  352.325  717.325    311.070    102.675     -311.070
 =========  ======  =======  =======  =========  =========  ==========  ==========
 
 The changed top has the same figures as the closed top, because it is the
@@ -218,9 +219,9 @@ same database.
 installation, and each SDC is timed by ``sta`` on the set's netlist, SPEF and
 Liberty in a mount namespace in which ``/opt/signoff`` is empty. The worst
 setup and hold slack of the design and of every data port must agree within
-0.1 ps with the committed SDC on the layout. In the same build all 24 SDCs
-agreed within 0.002 ps, on 274 slacks for each partition SDC and 322 for each
-top SDC. ``make views-bad`` shows the check failing on the committed SDCs and
+0.1 ps with the committed SDC on the layout. In the build of release 1.1 all
+24 SDCs agreed within 0.002 ps, on 274 slacks for each partition SDC and 322
+for each top SDC. ``make views-bad`` shows the check failing on the committed SDCs and
 on input budgets moved by 0.2 ps.
 
 Partition timing view
@@ -273,12 +274,12 @@ Late change
 
 The guard-window energy of each partition skips the first guard slot, as the
 link team asked, so it sums M/4 - 1 slots. The change is an ECO on the closed
-partition (run E3), the same in all four instances since they are one master.
-The partition keeps its outline, pins, pin order and LEF, and the top keeps
-its netlist, placement and wiring. Only the top's GDS takes the changed
-partition. The ECO adds 115 instances, removes 221, resizes 11, moves 1 and
-rewires 80, and 731 nets are routed again; the list is in the run record
-(``runs/excerpts/e3_changed_instances.txt``). Both partitions' views are
+partition (run E4 in release 1.1), the same in all four instances since they
+are one master. The partition keeps its outline, pins, pin order and LEF, and
+the top keeps its netlist, placement and wiring. Only the top's GDS takes the
+changed partition. The ECO adds 114 instances, removes 225, resizes 11, moves
+1 and rewires 78, and 750 nets are routed again; the list is in the run record
+(``runs/excerpts/e4_changed_instances.txt``). Both partitions' views are
 handed over. When the first guard slot carries no afterpulse counts, the new
 window cannot tell the true phase from the one before it (design review
 DR17).

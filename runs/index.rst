@@ -174,6 +174,15 @@ the die for the top.
      - 0
      - 0
      - die 326.430 x 217.620 um
+   * - S8
+     - ppm_sync
+     - S7's inputs and flow from the clean checkout of release 1.1: routed, hold ECO, sign-off
+     - +34.8
+     - 0
+     - +1.3 (FF)
+     - 0
+     - 0
+     - die 326.430 x 217.620 um
 
 Records:
 
@@ -216,6 +225,9 @@ Records:
   each interval's middle.
 * ``s6_sync_leaf_scan.rst`` (run S6): the top's chains stitched by clock leaf after its tree, the hold
   margin back at 10 ps, and the hold ECO in both modes with a slew repair on extracted wires.
+* ``release_1_1.rst`` (run S8): ``make -k -j2 signoff`` on a clean checkout of 28f5dcf, the partition
+  byte for byte as F8, the top's tree stage not repeating exactly, every sign-off and own check, and
+  ``excerpts/clean_release_1.1.txt``.
 * ``excerpts/clean_86a594a.txt``: ``make -k signoff`` on a clean checkout of 86a594a, and
   ``excerpts/clean_release_1.0.txt`` the late-change part in the same checkout at 8ed2cf2, the
   release 1.0 commit.

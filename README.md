@@ -12,8 +12,8 @@ the 256x256 marker fold SRAM.
 
 ![routed top level](doc/images/ppm_sync_routed.png)
 
-The routed top (run S5, M3 to M7 shown): the four partitions in a 2 x 2 array
-with 12 um channels, the clock trunk and the slot bus along the horizontal
+The routed top (run S8 of release 1.1, M3 to M7 shown): the four partitions in
+a 2 x 2 array with 12 um channels, the clock trunk and the slot bus along the horizontal
 channel, the fold SRAM in the north-east corner and the top's own logic in the
 east strip.
 
@@ -24,106 +24,87 @@ RTL change must name its reason in its commit. The late change (the guard
 window skips its first guard slot) is a patch in `eco/`, applied by make to a
 copy, and an ECO on the closed partition.
 
-Release 1.0 is declared at commit 8ed2cf2 (branch `release-1.0`). It is
-commit 86a594a (partition F6, top S5 and the late change E3, with the
-figures of the table below; F6 built at 11bf999, E3 at ef98bd5, S5 at
-9599826) with two fixes of `mk/signoff.mk`. It was run from one clean
-checkout with an empty HOME, in two steps (excerpts in `runs/excerpts/`):
+Release 1.1 is declared (branch `release-1.1`, tag `v1.1`): the code of
+commit 28f5dcf (partition F8, top S7's flow and inputs, late change E4) with
+the records of its run. It was run from one clean checkout
+with an empty HOME (record `runs/release_1_1.rst`, excerpts in
+`runs/excerpts/clean_release_1.1.txt`):
 
-- `make -k -j2 signoff` at 86a594a (15:58 to 19:56 UTC on 2026-12-26)
-  rebuilt both closed levels with the same figures as F6 and S5 and gave
-  SIGNOFF PASS for `ppm_fold` (28 checks) and `ppm_sync` (29 checks). Its
-  late-change part failed on two faults of the make files: under `-j2` the
-  ECO stages started before the closed partition existed, and the changed
-  design's bench cases were never built (`clean_86a594a.txt`). A first
-  continuation at b65bf9e, with the first fix only, signed off both closed
-  levels again and failed the changed partition's bench on the second.
-- With both fixed, the same checkout at 8ed2cf2 ran `make -k -j2 -o
-  signoff-fold -o signoff-sync signoff-eco` (21:23 to 22:43 UTC), which
-  keeps the closed levels as built and signed off: SIGNOFF PASS for
-  `ppm_fold_eco` and `ppm_sync_eco` (29 checks each), then the own checks of
-  the changed design (`clean_release_1.0.txt`).
+- `make -k -j2 signoff` at 28f5dcf, 11:33 to 16:03 UTC on 2026-12-27, built
+  every level from RTL and gave SIGNOFF PASS for `ppm_fold` (28 checks),
+  `ppm_fold_eco`, `ppm_sync` and `ppm_sync_eco` (29 checks each), each with
+  its record check within the bounds of `runs/signoff.csv`, and then passed
+  every own check of both designs.
+- The partition came out as F8 byte for byte, and the changed partition as
+  E4, database and views. The top did not come out as S7: the tree stage's mirroring step put one
+  cell in another orientation from the same inputs, and the routes and the
+  hold ECO differ from there. The release's top is that database, named S8,
+  signed off as built. `runs/signoff.csv` keeps S7's figures, which S8 meets
+  within the record check's bounds.
+- `make -j2 views` in the same checkout built the four hand-off sets, from
+  which the integration note's port budgets are taken.
 
-Every own check passes at both steps except two, listed under Open: the
-partition's routed utilization (48.38%, changed 48.25%) after three
-attempts, and the partition view at SS (30 fs), which the view of V2 fixes
-on main after the release. The release goes on with both, as the best
-routed databases.
+Release 1.0 (commit 8ed2cf2, branch `release-1.0`, tag `v1.0`: partition F6,
+top S5, late change E3) was run the same way on 2026-12-26, in two steps
+because of two faults of the make files, and missed two own checks: the
+partition's routed utilization (48.38%) and the view at SS (30 fs); its
+record is in `runs/index.rst` and `runs/excerpts/clean_release_1.0.txt`.
+Release 1.1 closes both.
 
-The table gives release 1.0's figures. What main has changed since (runs S6
-and F8) is in the next section.
+The table gives release 1.1's figures.
 
 | target | specification | closed design | changed design | run |
 |---|---|---|---|---|
-| throughput | 16 slots per cycle | 16.0 | 16.0 | bench `case=workload`, F6, E3 |
-| latency, last slot in to beat out | constant, at most 7 cycles | 6, equal for every beat | 6 | F6, E3 |
-| setup at SS 0.63 V 100 C, 5% OCV, 27 ps | no negative slack at 909 ps | partition +28.5 ps; top +31.8 ps; flat +30.6 ps | partition +27.6 ps; top +31.8 ps; flat +29.7 ps | F6, S5, E3, `make targets` |
-| hold at FF, 8 ps | no negative slack | partition +10.3 ps; top +7.7 ps; flat +7.7 ps | partition +11.0 ps; top +7.7 ps; flat +7.7 ps | F6, S5, E3 |
+| throughput | 16 slots per cycle | 16.0 | 16.0 | bench `case=workload` |
+| latency, last slot in to beat out | constant, at most 7 cycles | 6, equal for every beat | 6 | bench |
+| setup at SS 0.63 V 100 C, 5% OCV, 27 ps | no negative slack at 909 ps | partition +20.8 ps; top +34.8 ps; flat +22.8 ps | partition +20.4 ps; top +34.8 ps; flat +22.4 ps | F8, S8, E4, `make targets` |
+| hold at FF, 8 ps | no negative slack | partition +12.1 ps; top +1.3 ps; flat +1.3 ps | partition +9.8 ps; top +1.3 ps; flat +1.3 ps | F8, S8, E4 |
+| hold at SS, 8 ps | no negative slack | partition +34.5 ps; top +6.0 ps; flat +3.2 ps | partition +34.2 ps; top +6.0 ps; flat +3.2 ps | F8, S8, E4 |
 | flat timing, both modes, SS and FF | closes across both levels | pass; every loaded driver annotated | pass | `scripts/flat_timing.tcl` on one joined SPEF |
-| clock, partitions against top | balanced | mean offset +1.5 ps at FF, +7.2 ps at SS (S4: -14.8 and -16.9) | +1.8 and +7.7 ps | flat timing |
-| partition utilization at RTL freeze | 46% | 45.99% of the frozen netlist at floorplan; 48.38% routed (own band 44 to 48%, missed) | 48.25% routed (missed) | F6, E3, `scripts/target_utilization.py` |
-| hold buffers | | partition 704 (F4: 2,414); top 3,676 (S4: 1,304) | | `scripts/hold_buffer_classes.py` |
-| die outline, goal | about 1.5:1, at most 71,038 um2 | 326.430 x 217.620 um (1.500) | the same database | S5, `scripts/target_outline.py` |
-| channels between partitions | at most 12 um | 11.88 and 11.97 um | the same | S5 |
-| SLVT share | at most 32% of cells | partition 0%, top 1.27% (366 of 28,868) | partition 0% | `scripts/target_vt.py` |
-| static IR drop | 3% per rail | partition 0.385% VDD, 0.360% VSS; top 1.297%, 1.261%; sum 1.683% VDD, 1.621% VSS | sum 1.683%, 1.621% | `scripts/target_ir.py` |
-| power on the workload | | top with partitions 86.5 mW | 86.6 mW | S5 sign-off |
-| function checks | bench, coverage, mutants, gate simulation | partition 100% lines and branches, mutants 29/30 and 19/20 (survivors proved equivalent, `make formal`); top 99.82% and 99.52%, 30/30 and 19/20; gate simulation 24/24 | the same, with the afterpulse case | F6, S5, E3 |
-| scan shift simulation | every chain shifts | partition 12 chains of 377 and 378 flops; top 12 chains of 1,857 to 1,863 flops | partition 4,512 flops in 12 chains | `scripts/scan_shift_sim.py` |
+| clock, partitions against top | balanced | mean offset +2.7 ps at SS, -2.6 ps at FF | +2.8 and -2.5 ps | flat timing |
+| partition utilization at RTL freeze | 46% | 45.99% of the frozen netlist at floorplan; 47.63% routed (own band 44 to 48%) | 47.50% routed | F8, E4, `scripts/target_utilization.py` |
+| hold buffers | | partition 791; top 1,072 (705 functional, 210 port, 108 scan, 49 partition, 0 SRAM) | | `scripts/hold_buffer_classes.py` |
+| die outline, goal | about 1.5:1, at most 71,038 um2 | 326.430 x 217.620 um (1.500) | the same database | S8, `scripts/target_outline.py` |
+| channels between partitions | at most 12 um | 11.88 and 11.97 um | the same | S8 |
+| SLVT share | at most 32% of cells | partition 0%, top 1.50% (395 cells) | partition 0% | `scripts/target_vt.py` |
+| static IR drop | 3% per rail | partition 0.384% VDD, 0.359% VSS; top 1.265%, 1.230%; sum 1.649% VDD, 1.589% VSS | sum 1.650%, 1.589% | `scripts/target_ir.py` |
+| power on the workload | | top with partitions 84.7 mW | 84.8 mW | S8 sign-off |
+| function checks | bench, coverage, mutants, gate simulation | partition 100% lines and branches, mutants 29/30 and 19/20 (survivors proved equivalent, `make formal`); top 99.82% and 99.52%, 30/30 and 19/20; gate simulation 24/24 | the same, with the afterpulse case | sign-off |
+| scan shift simulation | every chain shifts | partition 12 chains of 377 and 378 flops; top 12 chains of 1,857 to 1,862 flops | top 12 chains of 1,830 to 1,862 flops | `scripts/scan_shift_sim.py` |
 | four-state run | no unknown control output after reset | pass on the RTL and both final netlists | pass on both final netlists | `scripts/xprop_sim.sh` |
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks (frozen included) | F6, E3 |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks | S5 |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks (frozen included) | F8, E4 |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks | S8 |
 
-## On main after release 1.0
+![routed top level, S8](runs/images/s8_sync_routed.png)
 
-Main has moved on from release 1.0 in four runs, none of them yet run from a
-clean checkout:
+S8 on F8, M3 to M7 shown (`scripts/layout_picture.py` on the release's GDS).
+S7's picture, which differs in its wiring only, is in the S7 record.
 
-- S6 (record `runs/s6_sync_leaf_scan.rst`, final database from commit
-  98d59a0, on F6): the top with its chains stitched by clock leaf after the
-  tree, the hold margin back at 10 ps, a hold ECO that repairs both modes and
-  slew on the extracted wires, and the partition view of V2. SIGNOFF PASS
-  with 29 checks after `--record`.
-- F8 (record `runs/f7_fold_clock_leaves.rst`, built at 09e2865, signed off
-  at c5d50e4): the partition with clock leaves of 16 registers, any leaf of
-  more than 21 split in two, and no dummy loads, which brings its routed
-  utilization into the own band. Its hold ECO now routes only the nets that
-  it changes. SIGNOFF PASS with 28 checks after `--record`.
-- E4 (built at eeeffd7, on F8): the late change as an ECO on F8, with 114
-  cells added, 225 removed, 11 resized, 1 moved and 78 rewired. Routed
-  utilization 47.50%, setup +20.4 ps at SS, hold +9.8 ps at FF. SIGNOFF
-  PASS with 29 checks after `--record`.
-- S7, the top on F8 (record `runs/s7_sync_on_f8.rst`, flow of commit
-  abff652): routed clean with setup +31.9 ps at SS and hold -1.4 ps at FF,
-  then a hold ECO of 19 cells. Routing only the changed nets left 28 markers
-  on them at the top, also after every net was routed again in the same
-  session; the same database routed clean in a session of its own. The
-  top's ECO now routes every signal net again in a session of its own.
-  Final: setup +34.1 ps at SS, hold +3.7 ps at FF and +1.3 ps at SS.
-  SIGNOFF PASS with 29 checks after `--record`, and the same for the top
-  with the changed partition E4 (`make sync-eco-late`). `make -k targets`
-  passes every check; scan shift simulation and the four-state run pass.
+Against release 1.0:
 
-![routed top level, S7](runs/images/s7_sync_routed.png)
-
-S7 on F8, M3 to M7 shown.
-
-| figure | release 1.0 (F6, S5) | main |
+| figure | release 1.0 (F6, S5) | release 1.1 (F8, S8) |
 |---|---|---|
-| partition utilization, routed | 48.38% (missed) | 47.63% (F8, pass) |
-| partition setup at SS, hold at FF | +28.5 ps, +10.3 ps | +20.8 ps, +12.1 ps (F8) |
-| partition clock tree (tree buffers, dummy loads) | 730 BUFx12, 301 inverters | 431 BUFx12, none (F8) |
-| partition clock pins, worst slew at TT | 20.4 ps | 33.9 ps (F8; sign-off allows 60) |
-| partition hold buffers | 704 | 791 (F8) |
-| partition power on the workload | 16.14 mW | 15.74 mW (F8) |
-| top hold buffers | 3,676 | 1,081 (S7) |
-| top setup at SS, hold at FF | +31.8 ps, +7.7 ps | +34.1 ps, +3.7 ps (S7; hold +1.3 ps at SS) |
-| top power on the workload | 86.5 mW | 84.7 mW (S7) |
-| `make targets-view` | fails at SS (30 fs) | passes (S7 on F8) |
-| flat timing, SS and FF, both modes | pass, setup +30.6 ps, hold +7.7 ps | pass, setup +22.8 ps, hold +0.3 ps at SS and +4.2 ps at FF (S7 on F8) |
-| clock offset, partitions against top | +7.2 ps at SS, +1.5 ps at FF | +3.9 ps at SS, -1.5 ps at FF (S7 on F8) |
-| static IR drop, both levels summed | 1.683% VDD, 1.621% VSS | 1.649% VDD, 1.589% VSS (S7 on F8) |
+| partition utilization, routed | 48.38% (missed) | 47.63% (pass) |
+| partition setup at SS, hold at FF | +28.5 ps, +10.3 ps | +20.8 ps, +12.1 ps |
+| partition clock tree (tree buffers, dummy loads) | 730 BUFx12, 301 inverters | 431 BUFx12, none |
+| partition clock pins, worst slew at TT | 20.4 ps | 33.9 ps (sign-off allows 60) |
+| partition hold buffers | 704 | 791 |
+| partition power on the workload | 16.14 mW | 15.73 mW |
+| top hold buffers | 3,676 | 1,072 |
+| top setup at SS, hold at FF | +31.8 ps, +7.7 ps | +34.8 ps, +1.3 ps (hold +6.0 ps at SS) |
+| top power on the workload | 86.5 mW | 84.7 mW |
+| `make targets-view` | fails at SS (30 fs) | passes |
+| flat timing, SS and FF, both modes | pass, setup +30.6 ps, hold +7.7 ps | pass, setup +22.8 ps, hold +3.2 ps at SS and +1.3 ps at FF |
+| clock offset, partitions against top | +7.2 ps at SS, +1.5 ps at FF | +2.7 ps at SS, -2.6 ps at FF |
+| static IR drop, both levels summed | 1.683% VDD, 1.621% VSS | 1.649% VDD, 1.589% VSS |
 
+Between the releases main ran S6 (the top's chains stitched by clock leaf
+after its tree, a hold ECO in both modes with a slew repair on extracted
+wires; record `runs/s6_sync_leaf_scan.rst`), F8 (clock leaves of 16
+registers and no dummy loads, which brings the partition's routed
+utilization into the own band; record `runs/f7_fold_clock_leaves.rst`), E4
+(the late change on F8) and S7 (the top on F8, whose hold ECO routes every
+signal net again in a session of its own; record `runs/s7_sync_on_f8.rst`).
 F7, the first try at a smaller tree, used leaves of 32 registers and routed
 at 47.50%, but a leaf in a dense region held 45 registers and sign-off's
 clocks check failed at 77 ps on its far clock pin at TT (limit 60). F8 keeps
@@ -146,14 +127,20 @@ Closed:
   loaded driver without parasitics, and is seen to fail on a SPEF with one
   port net left out (`make targets-flat-corrupt`, record
   `runs/flat_joined.rst`).
+- Release 1.1: `make signoff` from a clean checkout gives SIGNOFF PASS at
+  both levels, closed and changed, and every own check passes (record
+  `runs/release_1_1.rst`). It closes release 1.0's two misses, the
+  partition's routed utilization and the view at SS.
 - The late change: patch, afterpulse case (the frozen RTL fails it, as
-  intended), layout ECO on F6 with 53 of 123 gates on spares, sign-off of both
-  levels, and the changed instances (115 added, 221 removed, 11 resized, 1
-  moved, 80 rewired; `runs/excerpts/e3_changed_instances.txt`).
+  intended), layout ECO on F8 (E4) with 53 of 123 gates on spares, sign-off
+  of both levels, and the changed instances (114 added, 225 removed, 11
+  resized, 1 moved, 78 rewired; `runs/excerpts/e4_changed_instances.txt`;
+  E3 on F6 in `runs/excerpts/e3_changed_instances.txt`).
 - CI (`.ci/run`, which calls `make ci`) passed with an empty HOME in 876 s at
   8 threads on abff652; later commits change run records and documents.
-- The top on F8 (S7) is signed off, and so is the top with the changed
-  partition E4 (record `runs/s7_sync_on_f8.rst`).
+- The top on F8 is signed off as S7 on main and as S8 in release 1.1, and
+  so is each with the changed partition E4 (records `runs/s7_sync_on_f8.rst`
+  and `runs/release_1_1.rst`).
 - The hold ECO routes only the nets that it changes. Extraction had dropped
   the router's patches in the same session, so every kept wire broke the
   minimum area rule again (336,357 markers); it now runs in a session of its
@@ -168,25 +155,24 @@ Closed:
   sign-off installation (`make views-bad` shows the check failing).
 
 Open:
-- In release 1.0 the routed partition reads 48.38% (changed 48.25%)
-  against the own band of 44 to 48%. On main F8 reads 47.63% and E4 47.50%.
-- In release 1.0 `make targets-view` fails at SS: the view's setup
-  slack at `scan_in[0]` and `scan_in[1]` reads 22 and 30 fs above the flat
-  partition's (limit 20 fs), on paths with 970 ps of slack. The view of V2
-  on main fixes it (largest optimism 10.6 fs, record
-  `runs/view_accuracy.rst`).
 - Mutant 95 at the top is proved equivalent from the zero state in mode
   `func` only: a start from any state followed by the specification's reset,
   and shift mode, are not covered. Sign-off still lists it as a survivor
   (19 of 20 control mutants caught, against a bar of 70%).
 - The late window ties a phase with the one before it when the first guard
   slot carries no afterpulse counts (DR17). That is the change as specified.
-- S6, F8, E4 and S7 are not in a release and have not run from a clean
-  checkout, so there is no release 1.1 yet. S6's setup at SS was +14.5 ps
-  against S5's +31.8 ps, because a flop's output also drives a long scan
-  hop; S7 reads +34.1 ps, and its worst path was not read.
-- Flat hold at SS on S7 and F8 is +0.3 ps, on the top input `in_data[49]`
-  to `u_input.port_data[49]_reg/D`; it was not repaired further.
+- The top's tree stage does not repeat exactly. Its mirroring step
+  (`optimize_mirroring`) put one cell, `_28188_`, in another orientation in
+  one of four runs on the same database, so release 1.1's top (S8) is wired
+  otherwise than S7 (record `runs/release_1_1.rst`). Why was not traced; the
+  partition's stages repeat byte for byte.
+- Hold at FF on S8 is +1.3 ps in sign-off and in flat timing. The worst
+  paths are three register-to-register paths at +1.3 ps, among them the scan
+  hop from `u_corr_a.input_order[0]_reg` to
+  `u_pipeline.g_aligner[0].u_aligner.current[0]_reg/SI` between clock leaves
+  46 ps apart. The top's ECO repairs hold to a 3 ps margin on the wires
+  before it routes every net again, and the final wires leave these paths
+  below that margin. They were not repaired further.
 - Hold at the top fell 12.5 ps from global route to extraction in S6. The
   loss is in the clock: on the worst paths the launch leaf arrives 7 to 10
   ps earlier and the capture leaf 1 to 4 ps later once extracted
@@ -194,15 +180,11 @@ Open:
   The hold ECO on extracted wires covers it; the estimate is not corrected.
 - The hold ECO routes only the changed nets in the partition, but its
   router still visits the whole level in each pass, so it saves only about
-  a third of its time. At the top (S7) routing only the changed nets left
-  28 markers on them, which no routing in the same session removed; the
-  top's ECO therefore routes every signal net again in a session of its
-  own (about 30 minutes at 8 threads). The router's state behind the 28
-  markers was not traced.
-- `make signoff` rebuilt the hold ECO stage of the top on every run when
-  the stage added nothing, because the copied database kept its old date
-  (fixed on main in fc9defc, not on the release branch; the stage then adds
-  nothing again and costs about 5 minutes).
+  a third of its time. At the top routing only the changed nets left 28
+  markers on them beside kept wires; they went when the kept nets that they
+  name were routed again too, but the top's ECO routes every signal net
+  again in a session of its own (45 minutes at 8 threads). Why the router
+  leaves them was not traced.
 
 ## Tools
 
