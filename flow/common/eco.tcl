@@ -51,14 +51,15 @@ proc finish_eco {block reports markers} {
 }
 
 # ROUTING EVERY NET AGAIN
-# At the top (run S7), routing only the changed nets left 28 markers on them to the last pass. Routing
-# every signal net again in the same session, on the same guides or after a new global route, left the
-# same 28 markers at the same places, while the same database with every signal wire removed routed clean
-# in a session of its own (0 markers in the 7th pass). State that the router keeps from its first run in
-# a session, such as its pin access, is the likely cause; it was not traced further. So where the level
-# asks for it, or where routing the changed nets leaves markers, the repair step writes the database with
-# every signal wire removed, and this step routes it in a session of its own. Otherwise the repair step
-# has written the output, and this step does nothing.
+# At the top (run S7), routing only the changed nets left 28 markers on them to the last pass, in the
+# same session and in a session of its own alike. Routing every signal net again in the same session, on
+# the same guides or after a new global route, left the same 28 markers at the same places, while the
+# same database with every signal wire removed routed clean in a session of its own (0 markers in the 7th
+# pass). They also went when the 17 kept nets that they name lost their wires too, in a session of its
+# own; why the router leaves them beside kept wires was not traced. So where the level asks for it, or
+# where routing the changed nets leaves markers, the repair step writes the database with every signal
+# wire removed, and this step routes it in a session of its own. Otherwise the repair step has written
+# the output, and this step does nothing.
 if {$::env(ECO_STEP) eq "reroute"} {
     if {![file exists $reroute_db]} {
         exit

@@ -110,6 +110,25 @@ at 47.50%, but a leaf in a dense region held 45 registers and sign-off's
 clocks check failed at 77 ps on its far clock pin at TT (limit 60). F8 keeps
 leaves of 16 and splits the 18 largest.
 
+## On main after release 1.1
+
+Main has changed one comment since the release. The S7 record (in the
+release) reads S7's worst setup path (+34.1 ps, inside the marker fold's
+peak search) and adds three scratch tries on the top's hold ECO: the 28
+markers that routing only the changed nets left at the top come with the
+kept wires, in one session or in a session of its own, and went once the 17
+kept nets that they name and the net behind DRT-1231 lost their wires too
+(216, 6 and 0 markers). The stage still routes every signal net again at the
+top: the two rounds took 2.4 h of processor time, besides a first stop on
+DRT-1231, against 4.6 h for routing every net (record
+`runs/s7_sync_on_f8.rst`).
+
+- The stage's comment in `flow/common/eco.tcl` now says so, in place of the
+  router's state from its first run in a session, which the tries
+  contradict. No command changed. `make fold-final fold-views` after the
+  change gave F8's database and views byte for byte; the top's ECO was not
+  run again for it.
+
 ## What is closed and what is open
 
 Closed:
