@@ -441,8 +441,21 @@ for {set index 0} {$index < $scan_chains} {incr index} {
     lappend old_nets [$input getNet]
     $input disconnect
 }
-foreach net [lsort -unique $old_nets] {
-    remove_dangling $net
+
+# Dangling nets go in order of name. Their handles sort by address, which changes from run to run, and the
+# order of removal decides which freed ids the repair buffers get, and with them the cell order of every
+# later step. Each net is looked up again, since it may have gone with the buffers of an earlier one.
+set old_names {}
+foreach net $old_nets {
+    if {$net ne "NULL"} {
+        lappend old_names [$net getName]
+    }
+}
+foreach name [lsort -unique $old_names] {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+        remove_dangling $net
+    }
 }
 
 # Clock leaves and their mean arrival at the slow corner
@@ -558,7 +571,62 @@ global_connect
 
 # DETAILED PLACEMENT
 detailed_placement
-optimize_mirroring
+
+# MIRRORING
+# optimize_mirroring takes the nets from a hash table keyed by address and sorts them by HPWL, so nets of
+# equal HPWL come in an order that changes from run to run, and each mirror moves the boxes that later cells
+# see. The same pass runs here with the nets in order of HPWL and then of id. A cell on the edge of a net's
+# box is mirrored about y unless the HPWL of its nets grows.
+proc net_hpwl {net} {
+    set box [$net getTermBBox]
+    return [expr {[$box dx] + [$box dy]}]
+}
+
+proc cell_hpwl {inst} {
+    set sum 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [dict exists $::mirror_nets [$net getId]]} {
+            incr sum [net_hpwl $net]
+        }
+    }
+    return $sum
+}
+
+set mirror_nets {}
+set ranked {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [llength [$net getITerms]] > 100} continue
+    dict set mirror_nets [$net getId] 1
+    lappend ranked [list $net [net_hpwl $net]]
+}
+set candidates {}
+set seen {}
+foreach item [lsort -integer -decreasing -index 1 $ranked] {
+    set net [lindex $item 0]
+    set box [$net getTermBBox]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![[$inst getMaster] isCore] || [$inst isFixed] || [dict exists $seen [$inst getId]]} continue
+        lassign [$iterm getAvgXY] found x y
+        if {$found && ($x == [$box xMin] || $x == [$box xMax] || $y == [$box yMin] || $y == [$box yMax])} {
+            dict set seen [$inst getId] 1
+            lappend candidates $inst
+        }
+    }
+}
+set mirrored 0
+foreach inst $candidates {
+    set before [cell_hpwl $inst]
+    set orient [$inst getOrient]
+    $inst setLocationOrient [dict get {R0 MY MY R0 MX R180 R180 MX R90 MXR90 MXR90 R90 R270 MYR90 MYR90 R270} $orient]
+    if {[cell_hpwl $inst] > $before} {
+        $inst setLocationOrient $orient
+    } else {
+        incr mirrored
+    }
+}
+puts "$mirrored of [llength $candidates] cells mirrored"
 check_placement -verbose
 
 # REPORTS
