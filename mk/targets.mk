@@ -24,7 +24,7 @@ TARGETS_FINAL_INPUTS := $(TARGETS_FOLD_ODB) $(TARGETS_SYNC_ODB) \
 	$(foreach corner,$(TARGETS_CORNERS),$(TARGETS_FOLD_SO)/parasitics/$(corner).spef $(TARGETS_SYNC_SO)/parasitics/$(corner).spef)
 
 .PHONY: targets targets-inputs targets-utilization targets-vt targets-outline targets-ir targets-flat targets-view
-.PHONY: targets-placed targets-flat-placed targets-flat-corrupt
+.PHONY: targets-placed targets-flat-placed targets-flat-corrupt flat-excerpts
 
 # FINAL DATABASES AND SIGN-OFF OUTPUTS
 # Every check runs on its own, so 'make -k targets' prints all figures even after a miss.
@@ -74,20 +74,38 @@ TARGETS_CORRUPT_NET ?= scan_thread[54]
 
 targets-flat: $(addprefix targets-flat-,$(TARGETS_RUNS))
 
+# Excerpts for the run records, named by the design. The changed design is timed on the changed
+# partition's sign-off outputs.
+FLAT_RUN ?=
+FLAT_DESIGN ?= $(if $(filter %_eco,$(TARGETS_FOLD_SO)),changed,closed)
+FLAT_COMMIT = $(shell git -C $(ROOT) rev-parse --short HEAD 2>/dev/null)$(if \
+	$(shell git -C $(ROOT) --no-optional-locks status --porcelain --untracked-files=no 2>/dev/null), with uncommitted changes)
+FLAT_EXCERPTS = $(TARGETS_DIR)/excerpts
+FLAT_EXCERPT_FILE = $(FLAT_EXCERPTS)/flat_$(FLAT_DESIGN)_$(1)_$(2).txt
+
 $(TARGETS_DIR)/flat_%.spef: targets-inputs
 	$(TARGETS_LOG) $(PYTHON) scripts/target_flat_spef.py --top $(TARGETS_SYNC_SO)/parasitics/$*.spef \
 		--partition $(TARGETS_FOLD_SO)/parasitics/$*.spef --out $@ 2>&1 | tee $(TARGETS_DIR)/flat_$*_spef.log
 
-# Arguments: corner, mode, joined SPEF.
+# Arguments: corner, mode, joined SPEF, excerpt (none if empty).
 TARGETS_FLAT = FLAT_CORNER=$(1) FLAT_MODE=$(2) FLAT_TOP_OUT=$(TARGETS_SYNC_SO) FLAT_FOLD_OUT=$(TARGETS_FOLD_SO) \
 	FLAT_PARASITICS=joined FLAT_SPEF=$(3) FLAT_LIBERTY_DIR=$(TARGETS_DIR)/liberty THREADS=$(TARGETS_THREADS) \
+	FLAT_EXCERPT=$(4) FLAT_DESIGN=$(FLAT_DESIGN) FLAT_RUN='$(FLAT_RUN)' FLAT_COMMIT='$(FLAT_COMMIT)' FLAT_TARGET=$@ \
 	$(TARGETS_STA) scripts/flat_timing.tcl
 
 targets-flat-SS-%: $(TARGETS_DIR)/flat_SS.spef
-	$(TARGETS_LOG) $(call TARGETS_FLAT,SS,$*,$<) 2>&1 | tee $(TARGETS_DIR)/flat_SS-$*.log
+	$(TARGETS_LOG) rm -f $(call FLAT_EXCERPT_FILE,SS,$*); \
+	$(call TARGETS_FLAT,SS,$*,$<,$(call FLAT_EXCERPT_FILE,SS,$*)) 2>&1 | tee $(TARGETS_DIR)/flat_SS-$*.log
 
 targets-flat-FF-%: $(TARGETS_DIR)/flat_FF.spef
-	$(TARGETS_LOG) $(call TARGETS_FLAT,FF,$*,$<) 2>&1 | tee $(TARGETS_DIR)/flat_FF-$*.log
+	$(TARGETS_LOG) rm -f $(call FLAT_EXCERPT_FILE,FF,$*); \
+	$(call TARGETS_FLAT,FF,$*,$<,$(call FLAT_EXCERPT_FILE,FF,$*)) 2>&1 | tee $(TARGETS_DIR)/flat_FF-$*.log
+
+# The excerpts in runs/ are committed, so they are copied there only on request, one design at a time.
+flat-excerpts:
+	for run in $(subst -,_,$(TARGETS_RUNS)); do \
+		cp $(FLAT_EXCERPTS)/flat_$(FLAT_DESIGN)_$$run.txt runs/excerpts/ || exit 1; \
+	done
 
 # The annotation check must fail when one net through a partition port is left out of the joined SPEF.
 targets-flat-corrupt: targets-inputs

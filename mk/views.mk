@@ -6,7 +6,7 @@ VIEWS_DIR := $(BUILD)/views
 VIEWS_WORK := $(VIEWS_DIR)/work
 VIEWS_SCRIPTS := scripts/handoff_views.sh scripts/handoff_read_alone.sh scripts/handoff_sdc.tcl \
 	scripts/handoff_check.tcl scripts/handoff_slacks.tcl flow/common/views.tcl flow/common/open.tcl \
-	flow/common/libraries.tcl
+	flow/common/libraries.tcl scripts/liberty_gates.tcl
 VIEWS_FOLD_SESSION := flow/ppm_fold/config.tcl constraints/ppm_fold_func.sdc constraints/ppm_fold_shift.sdc
 VIEWS_SYNC_SESSION := flow/ppm_sync/config.tcl flow/ppm_sync/back_end.tcl constraints/ppm_sync_func.sdc \
 	constraints/ppm_sync_shift.sdc

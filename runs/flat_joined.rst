@@ -182,7 +182,10 @@ own, as in its sign-off: setup +29.2 ps at SS from ``input_data[54]_reg`` to
 ``u_fold_sram.u_peak_a.word_best[5]_reg`` to
 ``u_fold_sram.buffer_word[327]_reg/SI``. The partitions' registers are
 clocked 14.8 ps (FF) and 16.9 ps (SS) ahead of the top's on average. The
-excerpts are ``excerpts/flat_{SS,FF}_{func,shift}.txt``.
+excerpts of these runs are no longer kept. The flat timing target now writes
+one for each mode and corner, with the worst paths in full and the clock
+arrivals, named by design, run and commit
+(``excerpts/flat_{closed,changed}_{SS,FF}_{func,shift}.txt``).
 
 Not checked
 -----------

@@ -198,7 +198,7 @@ Records:
   hold ECO after routing.
 * ``s4_sync_signoff.rst``: the first sign-off of the routed top (GDS merge, slew, hold), flat
   timing and the derated partition view, and the final top.
-* ``excerpts/``: short excerpts of the sign-off reports of F4 and S4.
+* ``excerpts/``: short excerpts of sign-off reports and flat timing runs, each naming its run.
 * ``flat_joined.rst``: flat timing on one SPEF joined at the partition ports, the coupling
   capacitance fault of the first joiner and the second read that left port nets bare.
 * ``s7_sync_on_f8.rst`` (run S7): the top on F8, the tries on its hold ECO (routing only the changed

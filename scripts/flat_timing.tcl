@@ -4,13 +4,17 @@ proc option {name default} {
 }
 
 set faults {}
+set summary {}
 proc fault {text} {
     lappend ::faults $text
+    lappend ::summary "FAIL $text"
     puts "FAIL $text"
 }
 
 proc figure {name value {verdict ""}} {
-    puts [string trim "FIGURE $name $value $verdict"]
+    set line [string trim "FIGURE $name $value $verdict"]
+    lappend ::summary $line
+    puts $line
 }
 
 # SETTINGS
@@ -49,15 +53,16 @@ foreach file $inputs {
         exit 1
     }
 }
-puts "flat timing of ppm_sync, mode $mode, corner $corner"
-puts "netlists $top_netlist and $fold_netlist"
+set opening [list "netlists $top_netlist and $fold_netlist"]
 switch $parasitics {
-    joined { puts "parasitics $flat_spef, both levels joined at the partition ports" }
-    none { puts "no parasitics, estimate: wires carry no load" }
+    joined { lappend opening "parasitics $flat_spef, both levels joined at the partition ports" }
+    none { lappend opening "no parasitics, estimate: wires carry no load" }
 }
 if {$clocks eq "ideal"} {
-    puts "ideal clocks, estimate: no clock tree"
+    lappend opening "ideal clocks, estimate: no clock tree"
 }
+puts "flat timing of ppm_sync, mode $mode, corner $corner"
+puts [join $opening "\n"]
 
 # LIBERTY
 # Every threshold flavour is read, because repair may use SLVT and the port driver of the SDC is RVT.
@@ -69,25 +74,10 @@ set platform $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 set libraries [concat [stdcell_libs [dict get {SS slow FF fast} $corner]] \
     [list $platform/fakeram_256x64.lib $platform/fakeram7_256x256.lib]]
 
-# With scan_en held high, the condition on the ICG cells' first falling arc makes OpenSTA drop their
-# unconditional arc, so the gated registers see no rising clock edge in mode shift. The condition is
-# removed in a copy of the sequential libraries.
+source scripts/liberty_gates.tcl
 set mended [option FLAT_LIBERTY_DIR build/targets/liberty]
-file mkdir $mended
 foreach lib $libraries {
-    if {[file extension $lib] eq ".lib" && [string match *_SEQ_* [file tail $lib]]} {
-        set stream [open $lib]
-        set text [read $stream]
-        close $stream
-        set count [regsub -all {(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text]
-        if {$count} {
-            set lib $mended/[file tail $lib]
-            set stream [open $lib w]
-            puts -nonewline $stream $text
-            close $stream
-        }
-    }
-    read_liberty $lib
+    read_liberty [gate_liberty $lib $mended]
 }
 
 # NETLISTS
@@ -170,7 +160,8 @@ if {$clocks eq "propagated"} {
         }
         close $stream
         if {!$replayed} { fault "no port budget line found in $sdc" }
-        puts "port budgets: $replayed lines of $sdc set again from [get_full_name $reference]"
+        lappend summary "port budgets: $replayed lines of $sdc set again from [get_full_name $reference]"
+        puts [lindex $summary end]
     }
 }
 
@@ -318,7 +309,16 @@ foreach {check side} {setup max hold min} {
     set verdict [expr {$worst < 0 ? "FAIL" : "PASS"}]
     figure ${check}_wns_ps [format %.1f $worst] $verdict
     figure ${check}_tns_ps [format %.1f $total]
-    report_checks -path_delay $side -group_path_count [expr {$worst < 0 ? 3 : 1}] -digits 1 -fields {slew cap fanout}
+    set expanded {-format full_clock_expanded -digits 1 -fields {slew cap fanout}}
+    with_output_to_variable worst_path($check) [list report_checks -path_delay $side {*}$expanded]
+    if {![string match "*slack (*" $worst_path($check)]} {
+        fault "no worst $check path reported"
+    }
+    if {$worst < 0} {
+        report_checks -path_delay $side -group_path_count 3 {*}$expanded
+    } else {
+        puts -nonewline $worst_path($check)
+    }
 
     # Failing endpoints by the level that launches and the level that captures.
     set kinds {}
@@ -332,7 +332,8 @@ foreach {check side} {setup max hold min} {
     }
     figure ${check}_miss_endpoints $misses
     dict for {kind count} $kinds {
-        puts "$check misses, $kind: $count endpoints"
+        lappend summary "$check misses, $kind: $count endpoints"
+        puts [lindex $summary end]
     }
     if {$worst < 0} { fault "$check slack [format %.1f $worst] ps" }
 }
@@ -359,13 +360,53 @@ if {[info exists mean(top)] && [info exists mean(fold)]} {
     figure clock_offset_fold_top_ps [format %.1f [expr {$mean(fold) - $mean(top)}]]
     figure clock_skew_top_fold_ps [format %.1f [expr {max($high(top) - $low(fold), $high(fold) - $low(top))}]]
 }
+set skew_report ""
 if {$clocks eq "propagated"} {
-    report_clock_skew -setup -digits 1
-    report_clock_skew -hold -digits 1
+    with_output_to_variable skew_report {
+        report_clock_skew -setup -digits 1
+        report_clock_skew -hold -digits 1
+    }
+    puts -nonewline $skew_report
+    if {![string match "*setup skew*hold skew*" $skew_report]} { fault "report_clock_skew gave no skew" }
 }
 
 if {[llength $faults]} {
-    puts "FAIL flat timing, mode $mode, corner $corner: [llength $faults] faults"
-    exit 1
+    lappend summary "FAIL flat timing, mode $mode, corner $corner: [llength $faults] faults"
+} else {
+    lappend summary "PASS flat timing, mode $mode, corner $corner"
 }
-puts "PASS flat timing, mode $mode, corner $corner"
+puts [lindex $summary end]
+
+# EXCERPT
+set excerpt [option FLAT_EXCERPT ""]
+if {$excerpt ne ""} {
+    set design [option FLAT_DESIGN ""]
+    set run [option FLAT_RUN ""]
+    set commit [option FLAT_COMMIT ""]
+    set target [option FLAT_TARGET ""]
+    set arrival {^(FIGURE (clock|port_reference)_|port budgets)}
+    file mkdir [file dirname $excerpt]
+    set stream [open $excerpt w]
+    puts $stream "flat timing of ppm_sync[expr {$design ne "" ? ", $design design" : ""}], mode $mode, corner $corner"
+    puts $stream "[expr {$run ne "" ? "run $run" : "run not named"}], [expr {$commit ne "" ? "commit $commit" : "commit not known"}]"
+    puts $stream "written by scripts/flat_timing.tcl[expr {$target ne "" ? " through make $target" : ""}]"
+    puts $stream [join $opening "\n"]
+
+    puts $stream "\nSUMMARY"
+    puts $stream [join [lsearch -all -inline -not -regexp $summary $arrival] "\n"]
+    foreach {check title} {setup "WORST SETUP PATH" hold "WORST HOLD PATH"} {
+        puts $stream "\n$title"
+        if {[info exists worst_path($check)]} {
+            puts $stream [string trim $worst_path($check) "\n"]
+        } else {
+            puts $stream "no $check path was timed"
+        }
+    }
+
+    puts $stream "\nCLOCK ARRIVAL"
+    puts $stream [join [lsearch -all -inline -regexp $summary $arrival] "\n"]
+    if {$skew_report ne ""} { puts $stream [string trim $skew_report "\n"] }
+    close $stream
+    puts "excerpt $excerpt"
+}
+exit [expr {[llength $faults] > 0}]

@@ -20,10 +20,11 @@ foreach file [list $views/$design.v $views/$design.spef $sdc $::env(REFERENCE)] 
 }
 
 # DESIGN
-# Hand-off netlist, SPEF and SDC with the kit's Liberty and the partition's hand-off view, in a plain
-# OpenSTA session.
+# Hand-off netlist, SPEF and SDC with the kit's Liberty, read as sign-off reads it, and the partition's
+# hand-off view, in a plain OpenSTA session.
+source scripts/liberty_gates.tcl
 foreach lib [concat [stdcell_libs $corner] [dict get $macro_libs $corner]] {
-    read_liberty $lib
+    read_liberty [gate_liberty $lib $::env(OUT)/liberty]
 }
 read_verilog $views/$design.v
 link_design $design

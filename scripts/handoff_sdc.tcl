@@ -1,3 +1,10 @@
+# The sequential libraries are read as sign-off reads them, so that in mode shift the budgets count from
+# the same reference register.
+source scripts/liberty_gates.tcl
+rename read_liberty read_kit_liberty
+proc read_liberty {args} {
+    read_kit_liberty {*}[lrange $args 0 end-1] [gate_liberty [lindex $args end] $::env(LIBERTY_DIR)]
+}
 source flow/common/open.tcl
 source scripts/handoff_slacks.tcl
 set corner [lindex $corners 0]

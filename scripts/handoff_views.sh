@@ -58,7 +58,7 @@ fi
 for mode in func shift; do
     for corner in slow typical fast; do
         tag=$(echo "$corner" | sed 's/slow/SS/; s/typical/TT/; s/fast/FF/')
-        CORNERS=$corner MODE=$mode OUTPUT=$out/${DESIGN}_${mode}_$tag.sdc SLACKS=$work/${mode}_$tag.slacks \
+        CORNERS=$corner MODE=$mode LIBERTY_DIR=$work/liberty OUTPUT=$out/${DESIGN}_${mode}_$tag.sdc SLACKS=$work/${mode}_$tag.slacks \
             openroad -no_init -no_splash -threads 1 -exit scripts/handoff_sdc.tcl > "$work/sdc_${mode}_$tag.log" 2>&1 \
             || { tail -n 20 "$work/sdc_${mode}_$tag.log"; fail "SDC of $mode at $tag"; }
         grep "^budgets " "$work/sdc_${mode}_$tag.log" | tee -a "$work/budgets.txt"
