@@ -7,7 +7,8 @@ fix that is now in the specification, and the bench run or check that shows
 it. Bench runs are named as the bench runs them (plusargs ``+case=NAME``).
 Findings DR12 to DR16 were found later, against the same plan, and are handled
 in the same way. DR17 was found when the late change (the guard window that
-skips its first slot) was worked through before its ECO.
+skips its first slot) was worked through before its ECO. DR18 was found when
+the top's side of every partition port was measured after closure.
 
 .. list-table::
    :header-rows: 1
@@ -152,3 +153,16 @@ skips its first slot) was worked through before its ECO.
        at the cost of F frames.
      - case=afterpulse on the changed and the frozen RTL, and every case
        replayed under the new window (run L1)
+   * - DR18
+     - First budgets, 450 ps and 0 after the partition's reference register
+       for every port. The top's capturing registers sit up to 57 ps (SS)
+       later in the clock than that reference allows for, so a partition
+       output held only 0 ps past it misses hold at the top, and
+       ``scan_in`` of ``u_fold0`` arrives 459 ps after it at SS (runs S7 and
+       S8). The top's hold ECO had to add delay behind the partition
+       outputs, and no check compared the top with the budgets.
+     - moderate
+     - Budgets per port group, measured on the routed top in all four
+       placements at SS and FF in both modes, with 25 ps on -max and 15 ps
+       on -min. The partition is closed against them.
+     - ``make targets-budgets`` on the released design

@@ -28,7 +28,7 @@ TARGETS_FINAL_INPUTS := $(TARGETS_FOLD_ODB) $(TARGETS_SYNC_ODB) \
 
 # FINAL DATABASES AND SIGN-OFF OUTPUTS
 # Every check runs on its own, so 'make -k targets' prints all figures even after a miss.
-targets: targets-utilization targets-vt targets-outline targets-ir targets-flat targets-view
+targets: targets-utilization targets-vt targets-outline targets-ir targets-flat targets-view targets-budgets
 
 targets-inputs:
 	@missing=0; for file in $(TARGETS_FINAL_INPUTS); do \
