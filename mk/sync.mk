@@ -161,8 +161,9 @@ $(SYNC)/5_route.odb: $(SYNC)/drt.hash
 	grep "detailed route:" $(SYNC)/logs/5_2_route.log
 
 # HOLD ECO
-# Extraction, then hold repair on the routed database with extracted wires, then every signal net routed
-# again in a session of its own (flow/ppm_sync/eco.tcl says why).
+# Extraction, then hold repair on the routed database with extracted wires, then the changed nets routed
+# in rounds of their own, and every signal net routed again only where the rounds leave markers
+# (flow/common/eco.tcl says why).
 SYNC_ECO_INPUTS := $(SYNC)/5_route.odb $(SYNC_SESSION) flow/common/eco.tcl flow/ppm_sync/eco.tcl
 
 $(SYNC)/eco.hash: $(SYNC_ECO_INPUTS) FORCE_SYNC
@@ -173,9 +174,18 @@ $(SYNC)/5_3_eco.odb: $(SYNC)/eco.hash
 	  OUTPUT=$@ $(SYNC_OPENROAD) flow/common/eco.tcl,5_3_eco_extract)
 	$(call sync_step,$(SYNC_STAGE_ENV) ECO_CONFIG=flow/ppm_sync/eco.tcl ECO_STEP=repair INPUT=$(SYNC)/5_route.odb \
 	  OUTPUT=$@ $(SYNC_OPENROAD) flow/common/eco.tcl,5_3_eco)
+	@# One session a round, as many as eco_route_rounds; a step with no round left does nothing.
+	$(call sync_step,$(SYNC_STAGE_ENV) ECO_CONFIG=flow/ppm_sync/eco.tcl ECO_STEP=route INPUT=$(SYNC)/5_route.odb \
+	  OUTPUT=$@ $(SYNC_OPENROAD) flow/common/eco.tcl,5_3_eco_route1)
+	$(call sync_step,$(SYNC_STAGE_ENV) ECO_CONFIG=flow/ppm_sync/eco.tcl ECO_STEP=route INPUT=$(SYNC)/5_route.odb \
+	  OUTPUT=$@ $(SYNC_OPENROAD) flow/common/eco.tcl,5_3_eco_route2)
+	$(call sync_step,$(SYNC_STAGE_ENV) ECO_CONFIG=flow/ppm_sync/eco.tcl ECO_STEP=route INPUT=$(SYNC)/5_route.odb \
+	  OUTPUT=$@ $(SYNC_OPENROAD) flow/common/eco.tcl,5_3_eco_route3)
+	$(call sync_step,$(SYNC_STAGE_ENV) ECO_CONFIG=flow/ppm_sync/eco.tcl ECO_STEP=route INPUT=$(SYNC)/5_route.odb \
+	  OUTPUT=$@ $(SYNC_OPENROAD) flow/common/eco.tcl,5_3_eco_route4)
 	$(call sync_step,$(SYNC_STAGE_ENV) ECO_CONFIG=flow/ppm_sync/eco.tcl ECO_STEP=reroute INPUT=$(SYNC)/5_route.odb \
 	  OUTPUT=$@ $(SYNC_OPENROAD) flow/common/eco.tcl,5_3_eco_reroute)
-	grep -hE "^routed:|hold ECO" $(SYNC)/logs/5_3_eco.log $(SYNC)/logs/5_3_eco_reroute.log
+	grep -hE "^routed:|hold ECO" $(SYNC)/logs/5_3_eco.log $(SYNC)/logs/5_3_eco_route?.log $(SYNC)/logs/5_3_eco_reroute.log
 	@# With nothing to add, the stage copies the routed database and its date, which made every make run it again.
 	@touch $@
 

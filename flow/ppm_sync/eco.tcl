@@ -1,6 +1,7 @@
 # HOLD ECO
 # Paths from the partitions are already held to a derated view in the SDC, and the top's own paths time
-# the same alone as flat, so only a small margin is kept. Any repair here costs a full detailed route.
+# the same alone as flat, so only a small margin is kept. Any repair here costs at least one more
+# detailed route of the level.
 set eco_hold_margin 3                     ;# ps
 set eco_hold_modes {func shift}
 
@@ -8,6 +9,10 @@ set eco_hold_modes {func shift}
 # 321.6 ps of slew at SS after extraction, against the 320 ps limit (run S6).
 set eco_slew_margin 10                    ;# %
 
-# Every signal net is routed again after the repair, in a session of its own. Routing only the changed
-# nets left 28 markers on them that the router did not remove (run S7).
-set eco_route all
+# The changed nets are routed in rounds, each in a session of its own, and the kept nets that a round's
+# markers name, or the net behind a DRT-1231 stop, are routed again with them in the next. After the
+# last round every signal net is routed again. A round stops after 8 passes. The top's changed nets were
+# clean in the 5th and every net routed again in the 7th, while the markers that stayed beside kept
+# wires were all there by the 4th (28 from then to the 64th, run S7).
+set eco_route_rounds 4
+set eco_round_iterations 8                ;# passes
