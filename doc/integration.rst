@@ -165,13 +165,57 @@ line of the committed SDC is kept. Each hand-off SDC names its reference
 register, sets a propagated clock and holds at its own corner only.
 
 An input's ``-max`` is the budget plus the reference's late arrival, and its
-``-min`` is the early arrival. An output's ``-max`` is the budget less the
-late arrival, and its ``-min`` is the early arrival negated. The budgets
-themselves are 450 ps for the partition's inputs and outputs, and 365 ps for
-the top's inputs and 455 ps for its outputs, with 0 as the minimum
-everywhere. The tables give the reference's early and late clock arrival and
-the numbers written for the ports, in ps, from runs F8, E4 and S8 (``make -j2
-views`` in the clean checkout of release 1.1).
+``-min`` is the budget plus the early arrival. An output's ``-max`` is the
+budget less the late arrival, and its ``-min`` is the budget less the early
+arrival. The top's budgets are 365 ps for its inputs and 455 ps for its
+outputs, with 0 as the minimum. The partition's budgets are set per port
+group from the top's side of each port (below). The hand-off SDCs are read
+with the kit's sequential libraries as sign-off reads them, without the
+condition on the clock gates' falling arc, so that in mode ``shift`` the
+gated registers keep their clock. An integrator timing mode ``shift`` with
+the kit's libraries as shipped will see the gated registers unclocked.
+
+Partition budgets
+~~~~~~~~~~~~~~~~~
+
+The top's side of every partition port is measured on the routed top with
+the sign-off extraction, in each of the four placements at SS and FF in both
+modes, against the partition's reference register (``make targets-budgets``).
+For an input it is the arrival at the partition pin, and for an output the
+output delay that the top's capturing registers ask for, both counted from
+the reference, late for ``-max`` and early for ``-min``. The budgets are the
+worst figures of S7 and S8 with 25 ps added on ``-max`` and 15 ps taken off
+``-min``, rounded outward to 5 ps. ``scan_en`` is constant in both modes and
+keeps the first budgets.
+
+The table gives each group's budgets and its worst figure with the placement, in ps, on S7 with
+F8's views (``make targets-budgets``, run B1), as printed by ``scripts/port_budgets_table.py --rst``.
+S8 lies within 5.3 ps of it on every group.
+
+==============  ==========  ==========  =============  =============  =============  =============
+port group      budget max  budget min  SS max         SS min         FF max         FF min       
+==============  ==========  ==========  =============  =============  =============  =============
+cfg_frame_syms  380         70          351.4 u_fold0  152.3 u_fold2  223.1 u_fold0  87.1 u_fold2 
+cfg_order       445         155         416.7 u_fold0  274.3 u_fold2  278.0 u_fold0  171.2 u_fold2
+cfg_restart     245         55          217.1 u_fold0  157.1 u_fold2  118.7 u_fold1  74.9 u_fold2 
+cfg_window      400         45          370.8 u_fold1  102.9 u_fold3  209.5 u_fold1  61.8 u_fold3 
+rep_data        260         -65         232.4 u_fold1  -49.9 u_fold2  136.4 u_fold1  -34.9 u_fold2
+rep_valid       265         -20         238.8 u_fold0  8.3 u_fold3    132.8 u_fold0  -3.5 u_fold3 
+rst_n           425         125         396.3 u_fold0  260.7 u_fold3  235.1 u_fold0  143.2 u_fold3
+scan_en         450         0           untimed        untimed        untimed        untimed      
+scan_in         485         10          459.2 u_fold0  44.1 u_fold0   423.9 u_fold0  28.1 u_fold0 
+scan_out        340         -75         311.8 u_fold1  -57.0 u_fold3  192.2 u_fold1  -34.6 u_fold3
+slot_base       405         15          375.8 u_fold0  58.1 u_fold2   237.9 u_fold0  32.9 u_fold2 
+slot_data       475         20          448.4 u_fold0  72.6 u_fold1   273.2 u_fold0  35.0 u_fold1 
+slot_valid      320         105         293.9 u_fold1  211.3 u_fold3  177.8 u_fold1  122.1 u_fold3
+slot_wrap       260         20          230.5 u_fold1  66.7 u_fold3   134.2 u_fold1  37.1 u_fold2 
+==============  ==========  ==========  =============  =============  =============  =============
+
+The hand-off tables below still come from release 1.1, whose partition
+budgets were 450 ps and 0 for every port. The tables give the reference's
+early and late clock arrival and the numbers written for the ports, in ps,
+from runs F8, E4 and S8 (``make -j2 views`` in the clean checkout of
+release 1.1).
 
 Closed partition (``ppm_fold``):
 

@@ -183,6 +183,33 @@ the die for the top.
      - 0
      - 0
      - die 326.430 x 217.620 um
+   * - F9
+     - ppm_fold
+     - against the port budgets of B1: routed, hold ECO (every net routed again), sign-off
+     - +28.9
+     - 0
+     - +2.7 (FF)
+     - 0
+     - 0
+     - 47.46% routed
+   * - E5
+     - ppm_fold, late change
+     - ECO on F9: routing stopped at 264 markers (failed)
+     - not run
+     - not run
+     - not run
+     - not run
+     - 264
+     - not run
+   * - S9
+     - ppm_sync
+     - on F9: routed, hold ECO in rounds (not finished at the record)
+     - +32.0 (routed, before the ECO)
+     - 0
+     - +1.9 (FF, before the ECO)
+     - 0
+     - 0
+     - die 326.430 x 217.620 um
 
 Records:
 
@@ -231,3 +258,10 @@ Records:
 * ``excerpts/clean_86a594a.txt``: ``make -k signoff`` on a clean checkout of 86a594a, and
   ``excerpts/clean_release_1.0.txt`` the late-change part in the same checkout at 8ed2cf2, the
   release 1.0 commit.
+* ``port_budgets.rst`` (run B1): the top's side of every partition port in the four placements, the
+  budgets set from it per port group, and their check.
+* ``sync_repeat.rst`` (run R1): the two address orders that made the top's tree stage part between
+  builds, and four identical rebuilds through global route.
+* ``f9_fold_budgets.rst`` (runs F9, E5): the partition closed against the new budgets and signed off,
+  and the late change on it, whose route stopped at 264 markers.
+* ``s9_sync_on_f9.rst`` (run S9): the top on F9, through its first hold ECO rounds.

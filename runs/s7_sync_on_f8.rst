@@ -210,12 +210,51 @@ minutes, against 4.6 h (44.5 minutes at 8 threads) for routing every net
 again in S7. The stage is unchanged; its kept wires would be the gain.
 Log lines are in ``excerpts/s7_eco_own_session.txt``.
 
+Hold ECO in rounds
+------------------
+
+After release 1.1 the stage got rounds of one route a session, with the
+kept nets that a round's markers or a DRT-1231 stop name routed again in the
+next round, and routing every net only as the fallback (commit 259bbe6). On
+S7's routed database at 8 threads, from the same repair (17 hold and 2
+slew buffers, 34 changed nets):
+
+=====  ====================  ======================  ==================================  ======
+round  nets routed           markers by pass         end                                 wall
+=====  ====================  ======================  ==================================  ======
+1      34 changed            first pass unfinished   DRT-1231 at ``best_phase[30]_reg``  814 s
+2      34 and ``net3804``    455, 375                DRT-1231 at ``u_corr_b``            1698 s
+                                                     ``.input_data[59]_reg/SI``
+3      34 and 2              456, 375, 375, 2, 0     clean                               2014 s
+=====  ====================  ======================  ==================================  ======
+
+No round named a kept net through its markers: with the two nets behind
+the DRT-1231 stops routed again, the changed nets came out clean. So the
+28 and 716 markers of the tries above did not come with the kept wires.
+In each of those tries the first route had stopped on DRT-1231 and the
+second ran in the same session, and a second ``detailed_route`` in one
+session goes on from the router's own copy of the design: in the first
+ECO, attempt 2 began with the 341 markers at which attempt 1 had stopped.
+The reading above is corrected by this run. A run at 4 threads gave the
+same database byte for byte.
+
+The stage took 78 minutes in all on a loaded machine, against about 50 for
+routing every net again, because each DRT-1231 stop costs a session of its
+own. Hold at FF after extraction reads +1.8 ps, under the 3 ps repair
+margin, at ``u_output.status_data[17]_reg/D``, ``status_data[50]_reg/SI``
+(+1.9 ps) and ``u_fold_sram.input_last_reg/D`` (+2.2 ps). They read +3.0,
++3.5 and +3.1 ps before the repair, which left them alone, and their capture
+clock arrives 0.9 to 1.6 ps later after routing; the leaf stage of
+``status_data[17]`` is 1.8 ps slower. Coupling to the new wires beside the
+kept leaf wires is the likely cause, but it was not traced. The rip-up path
+was exercised only on the 28-marker report of the second try, where it named
+the same 17 kept nets, and a report with one bad line stopped the step
+("marker 2 cannot be read").
+
 Not done
 --------
 
 * S7 and its changed top have not run from a clean checkout.
-* At the top the ECO does not route only the changed nets (see above). The
-  28 markers come with the kept wires, in one session or in a session of
-  its own, and went once the kept nets that they name lost their wires too;
-  the stage does not do that yet, and why the router leaves them was not
-  traced.
+* The first hold ECO of S7 routed every net again. The stage in rounds
+  (above) routes only the changed nets and the two behind DRT-1231, but it
+  was not the stage that made S7's final database.

@@ -224,7 +224,7 @@ foreach partition $partitions {
 }
 
 # TABLE
-set table $out/ports_${corner}_$mode.tsv
+set table $out/ports_${corner}_$mode[expr {[option BUDGET_OVERRIDE ""] eq "" ? "" : "_override"}].tsv
 set stream [open $table w]
 puts $stream [join {partition port direction top_max_ps top_min_ps budget_max_ps budget_min_ps verdict} \t]
 foreach row $rows {

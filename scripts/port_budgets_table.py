@@ -30,8 +30,7 @@ for path in args.tables:
                 continue
             key = (corner, side)
             worst = entry[side].get(key)
-            better = float(value) > worst[0] if side == "max" and worst else worst and float(value) < worst[0]
-            if worst is None or better:
+            if worst is None or (float(value) > worst[0] if side == "max" else float(value) < worst[0]):
                 entry[side][key] = (float(value), row["partition"], mode)
 
 # TABLE

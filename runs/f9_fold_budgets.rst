@@ -1,0 +1,68 @@
+F9: the partition closed against its port budgets
+=================================================
+
+``make fold-views`` at 6 threads from commit 7e78eb4's content (the budgets
+of run B1 in both partition SDCs), in a build of its own, from 20:14 to
+22:49 UTC on 2026-12-27. Synthesis and the floorplan came out as F8's
+(``1_synth.v``, ``2_floorplan.odb``); global placement is timing driven and
+parted from there.
+
+===============================  ===========  ===========
+figure                           F8           F9
+===============================  ===========  ===========
+setup at SS, global route        +8.0 ps      +6.2 ps
+hold at FF, global route         +15.0 ps     +15.1 ps
+markers, detailed route          0            0
+setup, routed and extracted      +20.6 ps     +27.8 ps
+hold, routed and extracted       +6.2 ps      -10.6 ps
+cells added by the hold ECO      4            24
+setup at SS, sign-off            +20.8 ps     +28.9 ps
+hold at FF, sign-off             +12.1 ps     +2.7 ps
+hold at SS, sign-off             +34.5 ps     +32.5 ps
+routed utilization (own check)   47.63%       47.46%
+power on the workload            15.73 mW     15.72 mW
+===============================  ===========  ===========
+
+The hold misses after routing are the outputs, whose minimums are now -65
+and -75 ps, and the ECO buffered them. Routing the 48 changed nets stopped
+once on DRT-1231 (``g_group[0].u_group.g_bin[2].hit_reg/SI``), was run again
+in the same session and ended with 177 markers, so the stage routed every
+signal net again in a session of its own (0 markers). Sign-off first ran
+before the partition's GDS was written and failed ``drc`` and ``lvs`` on
+the missing file; with the GDS it gave::
+
+    SIGNOFF PASS ppm_fold: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+with the record check (17 items) within ``runs/signoff.csv``. FF hold is
+9.4 ps lower than F8's, on the output paths that the new minimums hold
+longer.
+
+The ECO stage was changed while F9 was built (commit 259bbe6), with the
+partition's path kept. F8's ECO, run again with the new stage, gave its
+``5_3_eco.odb`` byte for byte. A rerun of F9's ECO with it was started and
+stopped after 45 minutes to free the machine for the top, so F9 has not
+been made with the committed stage.
+
+E5: the late change on F9
+-------------------------
+
+``make eco-cases fold-eco-late fold-eco-late-views`` at 4 threads. The
+patched database routed its touched nets in two attempts, the first ending
+on DRT-1231 and the second, in the same session, at 264 markers from its
+fifth pass to its 64th::
+
+    late change detailed route: 264 markers after 2 attempts
+    Error: route.tcl, 44 264 routing markers remain after the late change
+
+Of the 264 markers, 193 are metal spacing and 170 name VDD or VSS; the
+nets most often named are clock nets of the groups' trees
+(``clknet_0_g_group[1].u_group.group_clk`` and others) and three signal
+nets. That is the pattern that the top's first ECO of S7 showed, where a
+second ``detailed_route`` in one session went on from the router's state
+of the first. A second make of the same targets was started by mistake
+while the first routed, and stopped after 2.5 minutes before it wrote any
+database, but it overwrote the first attempt's log. E4 on F8 had routed in
+one attempt to 0 markers.
+
+E5 is therefore not built. The late change's route needs the same cure as
+the top's ECO, one route a session, and that was not done in this session.

@@ -112,27 +112,76 @@ leaves of 16 and splits the 18 largest.
 
 ## On main after release 1.1
 
-Main has changed one comment since the release. The S7 record (in the
-release) reads S7's worst setup path (+34.1 ps, inside the marker fold's
-peak search) and adds three scratch tries on the top's hold ECO: the 28
-markers that routing only the changed nets left at the top come with the
-kept wires, in one session or in a session of its own, and went once the 17
-kept nets that they name and the net behind DRT-1231 lost their wires too
-(216, 6 and 0 markers). The stage still routes every signal net again at the
-top: the two rounds took 2.4 h of processor time, besides a first stop on
-DRT-1231, against 4.6 h for routing every net (record
-`runs/s7_sync_on_f8.rst`).
+Release 1.1 is the latest release. Main has moved on from it in the
+partition's port budgets, the top's tree stage and the top's hold ECO, and
+the partition has been closed again against the new budgets as F9. The top
+on F9 (S9) and the late change on F9 (E5) are built from the same commit;
+their state is below. Release 1.2 is not declared, and no figure here comes
+from a clean checkout.
 
-- The stage's comment in `flow/common/eco.tcl` now says so, in place of the
-  router's state from its first run in a session, which the tries
-  contradict. No command changed. `make fold-final fold-views` after the
-  change gave F8's database and views byte for byte; the top's ECO was not
-  run again for it.
+- Port budgets (record `runs/port_budgets.rst`, design review DR18): the
+  top's side of every partition port was measured on S7 and S8 in all four
+  placements at SS and FF in both modes. Against the first budgets (450 ps
+  and 0 for every port) the outputs were up to 57.3 ps under their minimum
+  and `scan_in[2]` of `u_fold0` 9.2 ps over its maximum. Each port group now
+  has its own budget, the worst figure with 25 ps on `-max` and 15 ps on
+  `-min`, in both partition SDCs and in the partition's sign-off
+  configurations. `make targets-budgets` checks every pin of the four
+  instances against them, and `make targets-budgets-tight` shows it failing
+  on a budget 1 ps under the figure.
+- F9, the partition against the new budgets (commit 7e78eb4 and the ECO
+  stage of 259bbe6, whose partition path is unchanged): SIGNOFF PASS, 28
+  checks, record check within `runs/signoff.csv`; setup +28.9 ps at SS, hold
+  +2.7 ps at FF and +32.5 ps at SS, 47.46% routed utilization, 15.72 mW. F8
+  missed the new output minimums at FF by up to 22.0 ps.
+- The top's tree stage repeats (record `runs/sync_repeat.rst`, run R1): the
+  scan reorder removed its dangling nets in the order of their handles, and
+  `optimize_mirroring` took nets of equal length in hash order, both set by
+  memory addresses. Both orders are now fixed, and four runs from one input
+  gave the same `4_cts` and `5_1_grt` by checksum. `make checksums` lists
+  the md5 of every stage database.
+- The top's hold ECO routes the changed nets in rounds of one route a
+  session, adds the kept nets that a round's markers or a DRT-1231 stop
+  name, and routes every net only as the fallback. On S7 it routed 34
+  changed and 2 kept nets clean in three rounds, in 78 minutes against about
+  50 for the full route, and left FF hold at +1.8 ps, under its 3 ps repair
+  margin (record `runs/s7_sync_on_f8.rst`, section Hold ECO in rounds). The
+  same runs showed that the 28 and 716 markers of the earlier tries came
+  from a second route in one session, not from the kept wires.
+- Flat timing writes excerpts with the worst paths in full and the clock
+  arrivals, named by design, run and commit; those of S7 with F8 and with E4
+  are in `runs/excerpts/flat_closed_*.txt` and `flat_changed_*.txt`. The
+  stale excerpts of F4 and S4 are gone.
+- The hand-off SDCs of mode `shift` counted from another reference register
+  than sign-off (`read_address[0]_reg`, 291.5 ps mean at SS in release 1.1,
+  against sign-off's `u_search.history[1][9]_reg` at 274.4 ps), because the
+  hand-off session read the kit's clock gates as shipped. It now reads them
+  as sign-off does. `make views` has not been run since.
+
+S9 and E5 in this build:
+
+- S9, the top on F9 (record `runs/s9_sync_on_f9.rst`), repeated S7's
+  figures through routing: global route setup +25.4 ps and hold +10.0 ps,
+  0 markers, then setup +32.0 ps and hold +1.9 ps at FF on extracted
+  wires. Its hold ECO needed 1 hold buffer and 3 slew buffers (S7: 17 and
+  2), since F9 now holds its outputs to the new minimums. Its first two
+  rounds each stopped on DRT-1231 at a net that the ECO had not touched,
+  25 minutes a round, and the stage had not finished at this landing. S9
+  is not signed off, and the budget check has not run on it.
+- E5, the late change on F9 (record `runs/f9_fold_budgets.rst`), failed:
+  its route stopped on DRT-1231, ran again in the same session and kept
+  264 markers from its fifth pass to its 64th, the pattern that a second
+  route in one session gave at the top. The late change's route still runs
+  its second attempt in the same session.
+
+Until S9 and E5 are signed off, the closed and changed top of record is
+release 1.1's (S8 on F8 with E4), which was closed against the first
+budgets.
 
 ## What is closed and what is open
 
 Closed:
-- Specification, interface note, design review table (DR1 to DR17, each with
+- Specification, interface note, design review table (DR1 to DR18, each with
   the case or run that covers it), bit-exact model with both guard windows,
   thirteen bench cases and a partition bench; RTL freeze.
 - Hold buffers by class: the partition's chains are stitched again by clock
@@ -169,6 +218,11 @@ Closed:
   feed keeps those rules for every input of the top (`sync_feed:rules`, with
   the fold's done pulse proved in `sync_feed:done`; record
   `runs/mutant_survivors.rst`).
+- The partition's port budgets are set per port group from the top's side
+  of each port in all four placements, and a committed check holds every
+  pin to them (record `runs/port_budgets.rst`).
+- The top's tree stage and global route repeat byte for byte from one input
+  (record `runs/sync_repeat.rst`).
 - `make views` builds the four hand-off sets, with SDCs whose port budgets are
   written as numbers for each corner and which read in `sta` without the
   sign-off installation (`make views-bad` shows the check failing).
@@ -180,11 +234,6 @@ Open:
   (19 of 20 control mutants caught, against a bar of 70%).
 - The late window ties a phase with the one before it when the first guard
   slot carries no afterpulse counts (DR17). That is the change as specified.
-- The top's tree stage does not repeat exactly. Its mirroring step
-  (`optimize_mirroring`) put one cell, `_28188_`, in another orientation in
-  one of four runs on the same database, so release 1.1's top (S8) is wired
-  otherwise than S7 (record `runs/release_1_1.rst`). Why was not traced; the
-  partition's stages repeat byte for byte.
 - Hold at FF on S8 is +1.3 ps in sign-off and in flat timing. The worst
   paths are three register-to-register paths at +1.3 ps, among them the scan
   hop from `u_corr_a.input_order[0]_reg` to
@@ -199,11 +248,27 @@ Open:
   The hold ECO on extracted wires covers it; the estimate is not corrected.
 - The hold ECO routes only the changed nets in the partition, but its
   router still visits the whole level in each pass, so it saves only about
-  a third of its time. At the top routing only the changed nets left 28
-  markers on them beside kept wires; they went when the kept nets that they
-  name were routed again too, but the top's ECO routes every signal net
-  again in a session of its own (45 minutes at 8 threads). Why the router
-  leaves them was not traced.
+  a third of its time. At the top the rounds route only the changed nets
+  and those that the router's stops name, but each DRT-1231 stop costs a
+  session, and on S7 the stage took longer than routing every net. Hold at
+  FF after it was +1.8 ps there, under the stage's own 3 ps margin: the
+  capture leaf of the worst paths came out 0.9 to 1.6 ps slower after the
+  route, which was not traced.
+- The partition's tree stage and the placement repair of both levels still
+  call `optimize_mirroring`, which orders nets of equal length by address.
+  Every rebuild of the partition and of the top's placement so far gave the
+  same databases, but the hazard of run R1 is there.
+- F9's hold ECO was made with the stage of release 1.1. The committed
+  stage leaves the partition's path as it was (F8's ECO run again gave its
+  database byte for byte), but F9's ECO has not been run again with it.
+- The hand-off views and the integration note's hand-off tables are those
+  of release 1.1 (F8, S8 and the first budgets); `make views` has not been
+  run on F9.
+- S9's hold ECO, its sign-off and the changed top on F9 are not done, and
+  the late change's route on F9 (E5) fails at 264 markers. Its route must
+  run each attempt in a session of its own, as the top's ECO now does.
+- Release 1.2 is not declared: the clean checkout, the record check against
+  its own databases and `signoff run --release` are still to run.
 
 ## Tools
 
@@ -225,7 +290,10 @@ Nothing else is installed.
 | `make targets-placed` | own checks of utilization, threshold flavours and outline |
 | `make fold-final fold-views` | the partition routed, through its hold ECO, its GDS and views |
 | `make sync-final` | the top from synthesis to GDS, reports and bump sources, on the routed partition |
-| `make targets` | own checks on the final levels: utilization, threshold flavours, outline, IR sum, partition view, flat timing |
+| `make targets` | own checks on the final levels: utilization, threshold flavours, outline, IR sum, partition view, flat timing, port budgets |
+| `make targets-budgets`, `make targets-budgets-tight` | the top's side of every partition port against the partition's budgets, and the same check on a budget set too tight, which must fail |
+| `make flat-excerpts` | copy the flat timing excerpts of one design into `runs/excerpts/` |
+| `make checksums` | md5 of every stage database, to compare rebuilds stage by stage |
 | `make formal` | proofs that the surviving mutants change no output: the partition's two, and mutant 95 with the top's feed rules |
 | `make eco-rtl`, `make eco-sim` | the late change's patched RTL and its bench runs |
 | `make fold-eco-late fold-eco-late-views` | the late change as an ECO on the closed partition |
