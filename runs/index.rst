@@ -203,10 +203,10 @@ the die for the top.
      - not run
    * - S9
      - ppm_sync
-     - on F9: routed, hold ECO in rounds (not finished at the record)
-     - +32.0 (routed, before the ECO)
+     - on F9: routed, hold ECO in three rounds (sign-off not finished at the record)
+     - +32.1 (the ECO's extraction)
      - 0
-     - +1.9 (FF, before the ECO)
+     - +3.8 (FF, the ECO's extraction)
      - 0
      - 0
      - die 326.430 x 217.620 um
@@ -264,4 +264,4 @@ Records:
   builds, and four identical rebuilds through global route.
 * ``f9_fold_budgets.rst`` (runs F9, E5): the partition closed against the new budgets and signed off,
   and the late change on it, whose route stopped at 264 markers.
-* ``s9_sync_on_f9.rst`` (run S9): the top on F9, through its first hold ECO rounds.
+* ``s9_sync_on_f9.rst`` (run S9): the top on F9, its hold ECO in three rounds.

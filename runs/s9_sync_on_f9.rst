@@ -1,10 +1,10 @@
-S9: the top on F9 (not finished)
-================================
+S9: the top on F9
+=================
 
 ``make sync-final`` at 8 threads on F9's views, from the content of commit
 259bbe6 (the repeatable tree stage of run R1 and the hold ECO in rounds),
-started at 22:51 UTC on 2026-12-27. The run was still in its hold ECO when
-this record was written, so S9 has no sign-off.
+started at 22:51 UTC on 2026-12-27. Its hold ECO ended at 01:12 UTC, and
+sign-off had not finished when this record was written.
 
 ===============================  ==========  ==========
 figure                           S7 (on F8)  S9 (on F9)
@@ -46,19 +46,31 @@ round  nets routed                  markers by pass  end                        
 1      8 changed                    463, 353         DRT-1231 at                             1527 s
                                                      ``u_fold_sram.buffer_word[426]_reg/SI``
                                                      and ``buffer_word[277]_reg/SI``
-2      8 and ``_02820_``,           463, 353         DRT-1231 at ``beat_data[124]_reg/SE``   about
-       ``_02966_``                                                                           1500 s
+2      8 and ``_02820_``,           463, 353         DRT-1231 at ``beat_data[124]_reg/SE``   1492 s
+       ``_02966_``
+3      8 and 3 kept                 469, 353, 353,   clean                                   1807 s
+                                    10, 0
 =====  ===========================  ===============  ======================================  ======
 
-Each round so far stopped on a pin without an access point on a net that
-the ECO did not touch, a different pin each time, and each stop costs a
+The first two rounds each stopped on a pin without an access point on a net
+that the ECO did not touch, a different pin each time, and each stop cost a
 session of 25 minutes, since the router visits the whole level in its first
-passes. The stage allows four rounds before it routes every net again.
+passes. The third routed the 8 changed nets and the 3 nets behind the stops
+clean, with no kept net named by a marker. The stage's own extraction after
+it reads::
+
+    hold ECO, routed: mode func at slow, setup 32.1 ps, hold 6.9 ps
+    hold ECO, routed: mode func at fast, setup 225.5 ps, hold 3.8 ps
+    hold ECO, routed: mode shift at slow, setup 9118.9 ps, hold 16.6 ps
+    hold ECO, routed: mode shift at fast, setup 9308.6 ps, hold 7.2 ps
+
+so FF hold ends above the 3 ps repair margin. The stage took about 80 minutes,
+against about 50 for routing every net again.
 
 Not done
 --------
 
-- The hold ECO, the final database, sign-off, the own checks and the
-  budget check on S9 had not finished when this record was written.
+- Sign-off, the own checks and the budget check on S9 had not finished when
+  this record was written.
 - The late change on F9 (E5) failed to route (record
   ``f9_fold_budgets.rst``), so there is no changed top on F9.

@@ -166,8 +166,10 @@ S9 and E5 in this build:
   wires. Its hold ECO needed 1 hold buffer and 3 slew buffers (S7: 17 and
   2), since F9 now holds its outputs to the new minimums. Its first two
   rounds each stopped on DRT-1231 at a net that the ECO had not touched,
-  25 minutes a round, and the stage had not finished at this landing. S9
-  is not signed off, and the budget check has not run on it.
+  25 minutes a round, and the third routed the 8 changed and 3 kept nets
+  clean. The stage's extraction then read setup +32.1 ps at SS and hold
+  +3.8 ps at FF, above its 3 ps margin. S9 is not signed off, and the
+  budget check has not run on it.
 - E5, the late change on F9 (record `runs/f9_fold_budgets.rst`), failed:
   its route stopped on DRT-1231, ran again in the same session and kept
   264 markers from its fifth pass to its 64th, the pattern that a second
@@ -264,7 +266,7 @@ Open:
 - The hand-off views and the integration note's hand-off tables are those
   of release 1.1 (F8, S8 and the first budgets); `make views` has not been
   run on F9.
-- S9's hold ECO, its sign-off and the changed top on F9 are not done, and
+- S9's sign-off and the changed top on F9 are not done, and
   the late change's route on F9 (E5) fails at 264 markers. Its route must
   run each attempt in a session of its own, as the top's ECO now does.
 - Release 1.2 is not declared: the clean checkout, the record check against
