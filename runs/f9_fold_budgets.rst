@@ -64,5 +64,15 @@ while the first routed, and stopped after 2.5 minutes before it wrote any
 database, but it overwrote the first attempt's log. E4 on F8 had routed in
 one attempt to 0 markers.
 
-E5 is therefore not built. The late change's route needs the same cure as
-the top's ECO, one route a session, and that was not done in this session.
+A scratch run then tested the cure: the patched database loaded in a fresh
+session, the wires of ``_00200_`` (the net behind the first attempt's
+DRT-1231) removed, and one ``detailed_route`` with the stage's settings at
+4 threads. It routed clean in 37 minutes::
+
+    markers by pass: 1190, 319, 276, 3, 1, 1, 0
+    fresh session: 0 markers
+
+So the 264 markers came from the second route in one session, as at the
+top. E5 is not built: the late change's route must run each attempt in a
+session of its own, and that change to ``flow/ppm_fold_eco/route.tcl`` was
+not made in this session.

@@ -173,8 +173,10 @@ S9 and E5 in this build:
 - E5, the late change on F9 (record `runs/f9_fold_budgets.rst`), failed:
   its route stopped on DRT-1231, ran again in the same session and kept
   264 markers from its fifth pass to its 64th, the pattern that a second
-  route in one session gave at the top. The late change's route still runs
-  its second attempt in the same session.
+  route in one session gave at the top. The same second attempt in a fresh
+  session, as a scratch run, routed clean in seven passes (1,190 to 0
+  markers). The late change's route still runs its second attempt in the
+  same session.
 
 Until S9 and E5 are signed off, the closed and changed top of record is
 release 1.1's (S8 on F8 with E4), which was closed against the first
