@@ -67,10 +67,33 @@ it reads::
 so FF hold ends above the 3 ps repair margin. The stage took about 80 minutes,
 against about 50 for routing every net again.
 
+Port budgets on S9
+------------------
+
+``scripts/port_budgets.tcl`` on S9 with its sign-off extraction, run by
+hand at 3 threads while sign-off was still running its last groups. At FF
+every pin lies within its budget in both modes. At SS five pins are over
+their -max budget in both modes::
+
+    FAIL u_fold0/rst_n input: top max 473.1, min 404.6 ps against budget max 425.0000, min 125.0000 ps
+    FAIL u_fold0/slot_data[7] input: top max 511.3, min 443.3 ps against budget max 475.0000, min 20.0000 ps
+    FAIL u_fold2/rst_n input: top max 499.5, min 421.3 ps against budget max 425.0000, min 125.0000 ps
+    FAIL port budgets, mode func, corner SS: 5 partition pins outside their budgets
+
+(``u_fold1`` as ``u_fold0``.) On S7 the same groups read 396.3 and 448.4 ps.
+The top closes its timing against the partition's views, which carry the
+partition's own slack behind each pin and not its budget, so a rebuild of
+the top may spend up to that slack on its side of a port, and here it spent
+75 ps on ``rst_n`` and 63 ps on ``slot_data[7]``. The 25 ps margin does not
+cover that. Widening the budgets after each top build would chase the
+top. The cure is for the top to be held to the budgets themselves, for
+example by views whose input and output checks are written from the
+budgets. That was not done in this session.
+
 Not done
 --------
 
-- Sign-off, the own checks and the budget check on S9 had not finished when
-  this record was written.
+- Sign-off and the own checks on S9 had not finished when this record was
+  written, and the budget check fails at SS (above).
 - The late change on F9 (E5) failed to route (record
   ``f9_fold_budgets.rst``), so there is no changed top on F9.

@@ -168,8 +168,13 @@ S9 and E5 in this build:
   rounds each stopped on DRT-1231 at a net that the ECO had not touched,
   25 minutes a round, and the third routed the 8 changed and 3 kept nets
   clean. The stage's extraction then read setup +32.1 ps at SS and hold
-  +3.8 ps at FF, above its 3 ps margin. S9 is not signed off, and the
-  budget check has not run on it.
+  +3.8 ps at FF, above its 3 ps margin. S9 is not signed off. The budget
+  check on S9 fails at SS: `rst_n` reads 499.5 ps against its 425 ps
+  budget (`u_fold2`) and `slot_data[7]` 511.3 ps against 475 ps. The top
+  closes against the partition's views, which carry the partition's slack
+  behind each pin and not its budget, so a rebuild of the top spent up to
+  75 ps more on its side of these ports than S7 had. The top must be held
+  to the budgets themselves; that is not done.
 - E5, the late change on F9 (record `runs/f9_fold_budgets.rst`), failed:
   its route stopped on DRT-1231, ran again in the same session and kept
   264 markers from its fifth pass to its 64th, the pattern that a second
@@ -268,6 +273,9 @@ Open:
 - The hand-off views and the integration note's hand-off tables are those
   of release 1.1 (F8, S8 and the first budgets); `make views` has not been
   run on F9.
+- The top is not held to the partition budgets in its own closure, and S9
+  misses two of them at SS by up to 74.5 ps (`rst_n`) and 36.3 ps
+  (`slot_data[7]`), although its timing against the views closes.
 - S9's sign-off and the changed top on F9 are not done, and
   the late change's route on F9 (E5) fails at 264 markers. Its route must
   run each attempt in a session of its own, as the top's ECO now does.
