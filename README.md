@@ -228,8 +228,9 @@ Closed:
   the fold's done pulse proved in `sync_feed:done`; record
   `runs/mutant_survivors.rst`).
 - The partition's port budgets are set per port group from the top's side
-  of each port in all four placements, and a committed check holds every
-  pin to them (record `runs/port_budgets.rst`).
+  of each port in all four placements, and a committed check compares every
+  pin with them; it passes on S7 and fails on S9 at SS (records
+  `runs/port_budgets.rst` and `runs/s9_sync_on_f9.rst`).
 - The top's tree stage and global route repeat byte for byte from one input
   (record `runs/sync_repeat.rst`).
 - `make views` builds the four hand-off sets, with SDCs whose port budgets are
