@@ -203,10 +203,10 @@ the die for the top.
      - not run
    * - S9
      - ppm_sync
-     - on F9: routed, hold ECO in three rounds (sign-off not finished at the record)
-     - +32.1 (the ECO's extraction)
+     - on F9: routed, hold ECO in three rounds, sign-off (budget check fails at SS)
+     - +31.6
      - 0
-     - +3.8 (FF, the ECO's extraction)
+     - +4.0 (FF)
      - 0
      - 0
      - die 326.430 x 217.620 um

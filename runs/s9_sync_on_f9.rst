@@ -3,8 +3,16 @@ S9: the top on F9
 
 ``make sync-final`` at 8 threads on F9's views, from the content of commit
 259bbe6 (the repeatable tree stage of run R1 and the hold ECO in rounds),
-started at 22:51 UTC on 2026-12-27. Its hold ECO ended at 01:12 UTC, and
-sign-off had not finished when this record was written.
+started at 22:51 UTC on 2026-12-27. Its hold ECO ended at 01:12 UTC and
+``make sync-final`` at 01:15. ``signoff run signoff/ppm_sync.toml -j 8``
+then gave::
+
+    SIGNOFF PASS ppm_sync: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+with setup +31.6 ps at SS, hold +4.0 ps at FF and +13.6 ps at SS, 26,148
+placed cells and 84.7 mW, and the record check (17 items) within
+``runs/signoff.csv``. The lock check is not applicable in the build's
+separate checkout; ``signoff lock`` on main gave LOCK PASS.
 
 ===============================  ==========  ==========
 figure                           S7 (on F8)  S9 (on F9)
@@ -93,7 +101,7 @@ budgets. That was not done in this session.
 Not done
 --------
 
-- Sign-off and the own checks on S9 had not finished when this record was
-  written, and the budget check fails at SS (above).
+- The own checks (flat timing, IR sum, scan shift, four-state run) were not
+  run on S9, and the budget check fails at SS (above).
 - The late change on F9 (E5) failed to route (record
   ``f9_fold_budgets.rst``), so there is no changed top on F9.

@@ -168,7 +168,10 @@ S9 and E5 in this build:
   rounds each stopped on DRT-1231 at a net that the ECO had not touched,
   25 minutes a round, and the third routed the 8 changed and 3 kept nets
   clean. The stage's extraction then read setup +32.1 ps at SS and hold
-  +3.8 ps at FF, above its 3 ps margin. S9 is not signed off. The budget
+  +3.8 ps at FF, above its 3 ps margin. Sign-off of S9 gave SIGNOFF PASS
+  (29 checks, record check within `runs/signoff.csv`): setup +31.6 ps at SS,
+  hold +4.0 ps at FF and +13.6 ps at SS, 84.7 mW. The own checks and the
+  changed top were not run on it. The budget
   check on S9 fails at SS: `rst_n` reads 499.5 ps against its 425 ps
   budget (`u_fold2`) and `slot_data[7]` 511.3 ps against 475 ps. The top
   closes against the partition's views, which carry the partition's slack
@@ -277,7 +280,8 @@ Open:
 - The top is not held to the partition budgets in its own closure, and S9
   misses two of them at SS by up to 74.5 ps (`rst_n`) and 36.3 ps
   (`slot_data[7]`), although its timing against the views closes.
-- S9's sign-off and the changed top on F9 are not done, and
+- S9's own checks (flat timing, IR sum, scan shift, four-state run) and the
+  changed top on F9 are not done, and
   the late change's route on F9 (E5) fails at 264 markers. Its route must
   run each attempt in a session of its own, as the top's ECO now does.
 - Release 1.2 is not declared: the clean checkout, the record check against
