@@ -50,9 +50,19 @@ $(ECO_LAYOUT_DIR)/7_1_patched.odb: $(ECO_LAYOUT_DIR)/patch.json scripts/eco_appl
 		2>&1 | tee $(ECO_LAYOUT_LOGS)/7_1_patched.log
 
 # DETAILED ROUTING
-$(ECO_LAYOUT_DIR)/7_2_route.odb: $(ECO_LAYOUT_DIR)/7_1_patched.odb flow/ppm_fold_eco/route.tcl $(ECO_LAYOUT_FLOW)
-	$(ECO_LAYOUT_ENV) CORNERS=slow INPUT=$< OUTPUT=$@ $(ECO_LAYOUT_OPENROAD) flow/ppm_fold_eco/route.tcl \
-		2>&1 | tee $(ECO_LAYOUT_LOGS)/7_2_route.log
+# Each attempt is a session of its own from the patched database. An attempt that the router stops on
+# a pin without access point exits with status 2 and names the nets whose wires the next one removes.
+$(ECO_LAYOUT_DIR)/7_2_route.odb: $(ECO_LAYOUT_DIR)/7_1_patched.odb flow/ppm_fold_eco/route.tcl $(ECO_LAYOUT_FLOW) \
+		flow/ppm_fold_eco/config.tcl
+	rm -f $(ECO_LAYOUT_DIR)/reports/7_2_route_removed.txt $(ECO_LAYOUT_LOGS)/7_2_route*.log
+	attempt=1; while :; do \
+		$(ECO_LAYOUT_ENV) CORNERS=slow ATTEMPT=$$attempt INPUT=$< OUTPUT=$@ $(ECO_LAYOUT_OPENROAD) \
+			flow/ppm_fold_eco/route.tcl > $(ECO_LAYOUT_LOGS)/7_2_route_$$attempt.log 2>&1; status=$$?; \
+		tail -n 4 $(ECO_LAYOUT_LOGS)/7_2_route_$$attempt.log; \
+		if [ $$status -eq 0 ]; then break; fi; \
+		if [ $$status -ne 2 ]; then tail -n 20 $(ECO_LAYOUT_LOGS)/7_2_route_$$attempt.log; exit 1; fi; \
+		attempt=$$((attempt + 1)); \
+	done
 
 # FINISH
 # The partition's own finish stage: fill, database, DEF, netlist and SPEF, then the GDS and the timing
@@ -91,5 +101,5 @@ $(ECO_LAYOUT_DIR)/views/routed.stamp: $(ECO_LAYOUT_DIR)/final.odb $(ECO_LAYOUT_D
 			> $(ECO_LAYOUT_LOGS)/7_6_views_$$corner.log 2>&1 \
 			|| { tail -n 20 $(ECO_LAYOUT_LOGS)/7_6_views_$$corner.log; exit 1; }; \
 	done
-	ls -l $(@D)/*.lib $(@D)/*.lef > $@
+	ls -l $(@D)/*.lib $(@D)/*.lef $(@D)/*_reference_*.txt > $@
 	cat $@

@@ -184,5 +184,5 @@ $(FOLD_DIR)/views/routed.stamp: $(FOLD_DIR)/final.odb $(FOLD_DIR)/final.spef $(F
 			> $(FOLD_LOGS)/7_insertion_$$corner.log 2>&1 \
 			|| { tail -n 20 $(FOLD_LOGS)/7_insertion_$$corner.log; exit 1; }; \
 	done
-	ls -l $(@D)/*.lib $(@D)/*.lef $(@D)/*_insertion_*.txt > $@
+	ls -l $(@D)/*.lib $(@D)/*.lef $(@D)/*_insertion_*.txt $(@D)/*_reference_*.txt > $@
 	cat $@

@@ -31,7 +31,8 @@ endef
 # prerequisites, so that a change in them starts the top again from its floorplan.
 FOLD_VIEWS := $(BUILD)/ppm_fold/views
 FOLD_VIEW_FILES := $(FOLD_VIEWS)/ppm_fold.lef $(FOLD_VIEWS)/ppm_fold_SS.lib $(FOLD_VIEWS)/ppm_fold_TT.lib \
-	$(FOLD_VIEWS)/ppm_fold_FF.lib $(FOLD_VIEWS)/ppm_fold_insertion_SS.txt $(FOLD_VIEWS)/ppm_fold_insertion_FF.txt
+	$(FOLD_VIEWS)/ppm_fold_FF.lib $(FOLD_VIEWS)/ppm_fold_insertion_SS.txt $(FOLD_VIEWS)/ppm_fold_insertion_FF.txt \
+	$(FOLD_VIEWS)/ppm_fold_budget_SS.lib $(FOLD_VIEWS)/ppm_fold_budget_TT.lib $(FOLD_VIEWS)/ppm_fold_budget_FF.lib
 FOLD_GDS := $(BUILD)/ppm_fold/final.gds
 
 # SYNTHESIS

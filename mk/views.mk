@@ -49,7 +49,7 @@ $(VIEWS_WORK)/ppm_sync.inputs: FORCE
 	$(call views_inputs,$(VIEWS_SYNC_FILES) $(VIEWS_SYNC_SESSION))
 
 $(VIEWS_WORK)/ppm_sync.stamp: $(VIEWS_WORK)/ppm_sync.inputs $(VIEWS_WORK)/ppm_fold.stamp $(VIEWS_SCRIPTS)
-	DESIGN=ppm_sync FLOW_CONFIG=flow/ppm_sync/config.tcl FOLD_VIEWS=$(VIEWS_DIR)/ppm_fold \
+	DESIGN=ppm_sync FLOW_CONFIG=flow/ppm_sync/config.tcl FOLD_OWN_VIEWS=1 FOLD_VIEWS=$(VIEWS_DIR)/ppm_fold \
 		ODB=$(SYNC)/final.odb SPEF=$(SYNC)/final.spef NETLIST=$(SYNC)/final.v \
 		DEF=$(SYNC)/final.def GDS=$(SYNC)/final.gds \
 		ORDER="$(SYNC)/final.odb:$(FOLD_DIR)/final.odb $(SYNC)/final.gds:$(FOLD_DIR)/final.gds" \
@@ -81,7 +81,7 @@ $(VIEWS_WORK)/ppm_sync_eco.inputs: FORCE
 	$(call views_inputs,$(VIEWS_SYNC_ECO_FILES) $(VIEWS_SYNC_SESSION))
 
 $(VIEWS_WORK)/ppm_sync_eco.stamp: $(VIEWS_WORK)/ppm_sync_eco.inputs $(VIEWS_WORK)/ppm_fold_eco.stamp $(VIEWS_SCRIPTS)
-	DESIGN=ppm_sync FLOW_CONFIG=flow/ppm_sync/config.tcl FOLD_VIEWS=$(VIEWS_DIR)/ppm_fold_eco \
+	DESIGN=ppm_sync FLOW_CONFIG=flow/ppm_sync/config.tcl FOLD_OWN_VIEWS=1 FOLD_VIEWS=$(VIEWS_DIR)/ppm_fold_eco \
 		ODB=$(ECO_TOP_CLOSED)/final.odb SPEF=$(ECO_TOP_CLOSED)/final.spef NETLIST=$(ECO_TOP_CLOSED)/final.v \
 		DEF=$(ECO_TOP_CLOSED)/final.def GDS=$(ECO_TOP_DIR)/final.gds \
 		ORDER="$(ECO_TOP_DIR)/final.gds:$(ECO_LAYOUT_DIR)/final.gds $(ECO_TOP_DIR)/final.gds:$(ECO_TOP_CLOSED)/6_top.gds" \

@@ -147,6 +147,30 @@ foreach key {reference late early period setup_uncertainty hold_uncertainty} {
 }
 foreach {key value} $reference { set $key $value }
 
+# At the top the reference register is clocked from the partition's clock pin, with no port driver and with
+# the top's slew. The partition's view session measures its arrival so and writes it beside the view; the
+# reference step's arrival, taken with the partition's port driver, is printed beside it.
+set view_reference_file $fold_views/ppm_fold_reference_$corner.txt
+if {![file readable $view_reference_file]} { fail "missing input $view_reference_file" }
+set stream [open $view_reference_file]
+set view_reference {}
+foreach line [split [read $stream] \n] {
+    if {$line eq ""} continue
+    if {![regexp {^(reference|late|early|clock_slew) (\S+)$} $line -> key value]} {
+        fail "unparsed line of $view_reference_file: $line"
+    }
+    dict set view_reference $key $value
+}
+close $stream
+foreach key {reference late early clock_slew} {
+    if {![dict exists $view_reference $key]} { fail "$view_reference_file gives no $key" }
+}
+puts [format "reference with the port driver: %s late %.1f early %.1f ps; at the top: %s late %.1f early %.1f ps at %.0f ps of clock slew" \
+    $reference $late $early [dict get $view_reference reference] [dict get $view_reference late] \
+    [dict get $view_reference early] [dict get $view_reference clock_slew]]
+set late [dict get $view_reference late]
+set early [dict get $view_reference early]
+
 # A budget given as NAME:SIDE=VALUE replaces the SDC's, to show that the check fails on a tight budget.
 foreach item [option BUDGET_OVERRIDE ""] {
     if {![regexp {^(\S+):(max|min)=(\S+)$} $item -> pattern side value] || ![string is double -strict $value]} {

@@ -11,16 +11,62 @@ file mkdir $views
 read_db $::env(RESULTS)/final.odb
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 read_spef -corner $corner $::env(RESULTS)/final.spef
-set ::clock_tree_built 1
-set ::sdc_no_driving_cell 1
-read_constraints [dict get $sdc_files func]
-set_propagated_clock [all_clocks]
-
 # The top's tree reaches the partition's clock pin with 32, 24 and 19 ps of slew at SS, TT and FF, and each
 # ps of it adds about 0.2 ps inside the partition. The view is timed with that slew, because with an ideal
 # clock the top reads hold at the partition's inputs about 4 ps short at FF.
 set clock_slew [dict get {slow 32 typical 24 fast 19} $corner]   ;# ps
 set_input_transition $clock_slew [get_ports $clock_port]
+set ::clock_tree_built 1
+set ::sdc_no_driving_cell 1
+read_constraints [dict get $sdc_files func]
+set_propagated_clock [all_clocks]
+
+# BUDGETS
+# The partition's port budgets count from the clock arrival at the register that its SDC takes as reference,
+# late for -max and early for -min, and are read back from the constraints as OpenSTA holds them. At the top
+# that register is clocked from the partition's clock pin through the partition's own tree, with no port
+# driver and with the top's slew, so its arrival is taken here in the view's conditions and written beside
+# the view for the budget check. The partition's own sign-off counts the port driver in as well: on F9 its
+# reference reads 293.7 ps late at SS against 278.8 ps here, and taken from there it would count the
+# driver twice at the top.
+set chosen [array names ::clock_arrival::chosen $clock_port,*]
+if {[llength $chosen] != 1} { error "the SDC chose [llength $chosen] reference registers for $clock_port" }
+set reference_pin $::clock_arrival::chosen([lindex $chosen 0])
+set reference_late [get_property $reference_pin arrival_max_rise]
+set reference_early [get_property $reference_pin arrival_min_rise]
+set written $views/${design}_$tag.budgets.sdc
+write_sdc -digits 4 $written
+set stream [open $written]
+set sdc_text [read $stream]
+close $stream
+file delete $written
+foreach {key pattern} {setup_uncertainty {set_clock_uncertainty -setup (\S+)} hold_uncertainty {set_clock_uncertainty -hold (\S+)}} {
+    if {![regexp -line "^$pattern" $sdc_text -> $key]} { error "the constraints give no $key" }
+}
+set budgets {}
+foreach line [split $sdc_text \n] {
+    if {![string match set_input_delay* $line] && ![string match set_output_delay* $line]} continue
+    if {![regexp {^set_(input|output)_delay (\S+) .*-reference_pin \[get_pins \{(\S+)\}\] \[get_ports \{(\S+)\}\]$} \
+              $line -> direction value reference port]} {
+        error "unparsed constraint: $line"
+    }
+    if {$reference ne [get_full_name $reference_pin]} { error "$port counts from $reference, not [get_full_name $reference_pin]" }
+    set sides [lsearch -all -inline -regexp [split $line] {^-(max|min)$}]
+    if {![llength $sides]} { set sides {-max -min} }
+    foreach side $sides {
+        set side [string range $side 1 end]
+        if {[dict exists $budgets $port $side] && [dict get $budgets $port $side] != $value} {
+            error "$port has two -$side budgets"
+        }
+        dict set budgets $port $side $value
+    }
+}
+puts [format "budgets of %d ports from %s: late %.2f ps, early %.2f ps" [dict size $budgets] \
+    [get_full_name $reference_pin] $reference_late $reference_early]
+set stream [open $views/${design}_reference_$tag.txt w]
+puts $stream "reference [get_full_name $reference_pin]"
+puts $stream [format "late %.4f\nearly %.4f\nclock_slew %.1f" $reference_late $reference_early $clock_slew]
+close $stream
 
 # TIMING MODEL
 set model $views/${design}_$tag.model.lib
@@ -204,3 +250,89 @@ puts "view ${design}_$tag: $arcs outputs with early and late arcs, $constraints 
 if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $views/$design.lef
 }
+
+# BUDGET VIEW
+# The top closes against the stricter of each pin's own timing and its budget, so that a rebuild of the top
+# can't spend the slack that the partition has behind a pin. An input's setup check becomes at least the
+# period less the late reference and the -max budget, its hold check at least the early reference and the
+# -min budget, both less the uncertainty that the top adds again. An output's late arrival becomes at least
+# the late reference, the period less the setup uncertainty and the -max budget, and its early arrival at
+# most the early reference and the hold uncertainty less the -min budget. The partition closes against
+# the same budgets, so where it has closed the budget is the stricter. Sign-off and the hand-off read the
+# partition's own view. The top times an input's setup against the early clock at the partition pin with
+# credit for the common path, where the budget check counts from the late clock at the pin, so the view
+# holds the top's inputs tighter than the check by the pin's clock spread past the common path: 16.4 ps
+# at SS and 10.0 ps at FF on S9, on both sides.
+proc bounded {text table bound side} {
+    set pattern [format {(%s\(\w+\) \{\s*index_1\("[^"]*"\);\s*values\(")([^"]*)} $table]
+    if {![regexp $pattern $text -> head values]} { error "no $table table" }
+    set values [join [lmap value [split $values ,] {format %.5f [expr {$side eq "max" ? max($value, $bound) : min($value, $bound)}]}] ,]
+    regsub $pattern $text "\\1$values" text
+    return $text
+}
+
+set budget_liberty ""
+set cursor 0
+set bounded_pins 0
+foreach range [blocks $liberty {pin\("[^"]+"\) \{}] {
+    lassign $range first last
+    set pin [string range $liberty $first $last]
+    regexp {pin\("([^"]+)"\)} $pin -> name
+    append budget_liberty [string range $liberty $cursor [expr {$first - 1}]]
+    set cursor [expr {$last + 1}]
+    if {$name eq $clock_port || ![llength [blocks $pin {timing\(\) \{}]]} {
+        append budget_liberty $pin
+        continue
+    }
+    if {![dict exists $budgets $name max] || ![dict exists $budgets $name min]} { error "$name has no budget" }
+    set late_budget [dict get $budgets $name max]
+    set early_budget [dict get $budgets $name min]
+    set edited $pin
+    foreach group_range [blocks $pin {timing\(\) \{}] {
+        set group [string range $pin {*}$group_range]
+        if {![regexp {timing_type : (\w+);} $group -> type]} continue
+        set replaced $group
+        switch $type {
+            setup_rising {
+                set bound [expr {$period - $reference_late - $late_budget - $setup_uncertainty}]
+                foreach table {rise_constraint fall_constraint} { set replaced [bounded $replaced $table $bound max] }
+            }
+            hold_rising {
+                set bound [expr {$reference_early + $early_budget - $hold_uncertainty}]
+                foreach table {rise_constraint fall_constraint} { set replaced [bounded $replaced $table $bound max] }
+            }
+            rising_edge {
+                if {[string match "*when : \"($scan_enable) + (!$scan_enable)\"*" $group] && \
+                        [string match "$scan_out*" $name]} {
+                    # A scan output feeds the next partition's scan input, whose bound already counts from
+                    # the launching edge. Its -max budget is one of mode shift, at a 10 ns period, and the
+                    # flow times shift at the functional period: the two bounds together would ask for
+                    # 966 ps of a 909 ps cycle. Its late arc keeps the partition's own timing, and the
+                    # budget check holds it in mode shift.
+                    continue
+                } elseif {[string match "*when : \"($scan_enable) + (!$scan_enable)\"*" $group]} {
+                    set bound [expr {$reference_late + $period - $setup_uncertainty - $late_budget}]
+                    set side max
+                } elseif {[string match "*when : \"(!$scan_enable) + ($scan_enable)\"*" $group]} {
+                    set bound [expr {$reference_early + $hold_uncertainty - $early_budget}]
+                    set side min
+                } else {
+                    error "arc of $name is neither the late nor the early copy"
+                }
+                foreach table {cell_rise cell_fall} { set replaced [bounded $replaced $table $bound $side] }
+            }
+            default continue
+        }
+        set edited [string map [list $group $replaced] $edited]
+    }
+    if {$edited ne $pin} { incr bounded_pins }
+    append budget_liberty $edited
+}
+append budget_liberty [string range $liberty $cursor end]
+if {![regsub "^library \\(${design}_$tag\\)" $budget_liberty "library (${design}_budget_$tag)" budget_liberty]} {
+    error "no library header in the view"
+}
+set stream [open $views/${design}_budget_$tag.lib w]
+puts -nonewline $stream $budget_liberty
+close $stream
+puts "view ${design}_budget_$tag: $bounded_pins pins bounded by their budgets"

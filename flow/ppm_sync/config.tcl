@@ -28,10 +28,18 @@ set macro_lefs [list $platform_dir/lef/fakeram7_256x256.lef $fold_views/ppm_fold
 # The port driver of the constraints is an RVT buffer, so its library comes
 # in beside the macros. The RVT cells have no LEF here, so repair never
 # picks them.
+# The flow closes the top against the partition's budget views, which bound
+# each pin's own timing by its port budget, so that the top can't spend the
+# slack that the partition has behind a pin. The hand-off and sign-off read
+# the partition's own views (FOLD_OWN_VIEWS=1).
+set fold_lib ppm_fold_budget
+if {[info exists ::env(FOLD_OWN_VIEWS)] && $::env(FOLD_OWN_VIEWS)} {
+    set fold_lib ppm_fold
+}
 set macro_libs {}
 foreach {corner tag} {slow SS typical TT fast FF} {
     set driver_lib $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_RVT_${tag}_nldm_220122.lib.gz
-    dict set macro_libs $corner [list $sram_lib $fold_views/ppm_fold_$tag.lib $driver_lib]
+    dict set macro_libs $corner [list $sram_lib $fold_views/${fold_lib}_$tag.lib $driver_lib]
 }
 
 # DFFHQx4 has no scan twin, and the platform keeps the rest of this list out of mapping.
