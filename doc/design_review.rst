@@ -164,5 +164,8 @@ the top's side of every partition port was measured after closure.
      - moderate
      - Budgets per port group, measured on the routed top in all four
        placements at SS and FF in both modes, with 25 ps on -max and 15 ps
-       on -min. The partition is closed against them.
+       on -min. The partition is closed against them, and the top against
+       budget views in which each pin is bounded by its budget. The check
+       counts from the reference register as the top clocks it, with no
+       port driver (run B2).
      - ``make targets-budgets`` on the released design

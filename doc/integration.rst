@@ -183,10 +183,32 @@ the sign-off extraction, in each of the four placements at SS and FF in both
 modes, against the partition's reference register (``make targets-budgets``).
 For an input it is the arrival at the partition pin, and for an output the
 output delay that the top's capturing registers ask for, both counted from
-the reference, late for ``-max`` and early for ``-min``. The budgets are the
-worst figures of S7 and S8 with 25 ps added on ``-max`` and 15 ps taken off
-``-min``, rounded outward to 5 ps. ``scan_en`` is constant in both modes and
-keeps the first budgets.
+the reference, late for ``-max`` and early for ``-min``. At the top the
+reference register is clocked from the partition's clock pin, with no port
+driver and with the top's clock slew. The partition's view session measures
+it so and writes it beside the views (``ppm_fold_reference_SS.txt`` and the
+others). On F9 it reads 278.8 ps late at SS, against 293.7 ps in the
+partition's own sign-off, which counts the port driver of the partition's
+SDC in as well. The budgets are the worst figures of S7 and S8 with 25 ps
+added on ``-max`` and 15 ps taken off ``-min``, rounded outward to 5 ps.
+Those figures were measured from the sign-off reference (run B1). Counted
+from the top's reference (run B2), S7's inputs lie 12.1 to 15.8 ps under
+their ``-max`` budgets at SS, and ``rep_data`` 3.7 ps over its ``-min``
+budget at SS. ``scan_en`` is constant in both modes and keeps the first
+budgets.
+
+The top is closed against budget views of the partition
+(``ppm_fold_budget_SS.lib`` and the others), which the view session writes
+beside the partition's own views. In them each input's setup and hold check
+and each output's early arc is bounded by the pin's budget, and so is each
+output's late arc except at ``scan_out``. A scan output feeds the next
+partition's scan input, whose bound already counts from the launching edge,
+and the flow times shift at the functional period. With both bounds the
+path would need 966 ps of a 909 ps cycle. The top's timing of an input
+counts the capture clock early with credit for the common path, where the
+budget check counts from the late clock at the pin, so the budget views
+hold inputs tighter than the check does (16.4 ps at SS and 10.0 ps at FF on
+S9). Sign-off and the hand-off read the partition's own views.
 
 The table gives each group's budgets and its worst figure with the placement, in ps, on S7 with
 F8's views (``make targets-budgets``, run B1), as printed by ``scripts/port_budgets_table.py --rst``.

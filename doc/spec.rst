@@ -618,8 +618,9 @@ output comes from a register, so a port budget is one wire and a few buffers.
 The first budgets were 450 ps after the mean clock arrival for partition
 inputs and 450 ps before the next edge for its outputs, with 0 as the minimum.
 After closure each port group has its own budget, measured on the routed top
-in all four placements at SS and FF in both modes. The integration notes give
-the figures (section Port budgets).
+in all four placements at SS and FF in both modes. The top is closed against
+budget views of the partition, in which each pin's own timing is bounded by
+its budget. The integration notes give the figures (section Port budgets).
 
 Modes and scan
 --------------

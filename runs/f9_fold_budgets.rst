@@ -73,6 +73,45 @@ DRT-1231) removed, and one ``detailed_route`` with the stage's settings at
     fresh session: 0 markers
 
 So the 264 markers came from the second route in one session, as at the
-top. E5 is not built: the late change's route must run each attempt in a
-session of its own, and that change to ``flow/ppm_fold_eco/route.tcl`` was
-not made in this session.
+top.
+
+E5 again, one attempt a session
+-------------------------------
+
+``flow/ppm_fold_eco/route.tcl`` now routes once a session. An attempt that
+stops on DRT-1231 writes the nets behind it to
+``reports/7_2_route_removed.txt`` and exits with status 2, and the make
+rule starts the next attempt from the patched database, which removes those
+nets' wires first. ``make fold-eco-late fold-eco-late-views`` at 4 threads
+with the route and view stages of commit ccc7511 (started 02:00 UTC on
+2026-12-28) gave the lines below. Markers are the router's count at the end
+of each pass::
+
+    attempt 1: Pin g_group\[0\].u_group.g_bin\[2\].hit_reg/SI does not have access point, so the wires of _00200_ are removed in the next attempt
+    attempt 2: wires of 1 kept nets removed: _00200_
+    late change detailed route: 0 markers in attempt 2
+
+=======  ==============  ===========================  ======
+attempt  wires removed   markers by pass              wall
+=======  ==============  ===========================  ======
+1        none            1189, 319, then DRT-1231     1612 s
+2        ``_00200_``     1190, 319, 276, 3, 1, 1, 0   2239 s
+=======  ==============  ===========================  ======
+
+The second attempt repeats the scratch run pass for pass. The views
+followed, and ``signoff run signoff/ppm_fold_eco.toml -j 4`` gave::
+
+    SIGNOFF PASS ppm_fold_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+================================  ==========  ==========
+figure                            E4 (on F8)  E5 (on F9)
+================================  ==========  ==========
+setup at SS                       +20.4 ps    +27.7 ps
+hold at FF                        +9.8 ps     +3.8 ps
+cell area                         4,128.4     4,107.8
+wire length                       177,620 um  177,910 um
+power                             15.74 mW    15.72 mW
+================================  ==========  ==========
+
+The record check (17 items) passed within ``runs/signoff.csv``, whose
+changed-partition rows are still E4's.

@@ -101,9 +101,64 @@ it should::
 Not covered
 -----------
 
-- Common clock path credit between the top's launching register and the
-  partition's reference is not taken, so each figure is pessimistic by the
-  credit of the shared trunk.
+- The figures count from the late clock at the partition pin for ``-max``
+  and the early one for ``-min``. The top's own timing counts the capture
+  clock early with credit for the common path, which is tighter by the pin's
+  clock spread past the common path (16.4 ps at SS and 10.0 ps at FF on S9,
+  run B2).
 - The figures come from the Liberty view of the partition at its pins, and
   the view's pin capacitance stands in for the partition's own port net.
 - ``scan_en`` is not timed in either mode, since both hold it constant.
+
+B2: the reference as the top clocks it
+--------------------------------------
+
+B1 took the reference register's clock arrival from the partition's own
+sign-off session. There the partition's SDC puts its port driver on every
+input, the clock port too, so the arrival holds the driver's delay. At the
+top the partition's clock pin is driven by the top's tree, whose arrival at
+the pin the check adds, so the driver was counted twice. On F9 the
+reference read 293.7 ps late and 254.1 ps early at SS in sign-off, and
+278.8 ps and 241.7 ps from the clock pin with no driver and the top's 32 ps
+of clock slew (FF: 173.7 and 151.2, against 167.7 and 146.5).
+
+The view session of each corner now measures the reference so and writes
+it beside the views (``ppm_fold_reference_SS.txt`` and the others), and the
+check counts from it. The register that ``at_mean_arrival`` picks changes
+with the driver (``bin_values[178]_reg`` in sign-off, ``bin_values[190]_reg``
+here at SS), but both sit at the mean. The reference step still reads the
+budgets and uncertainties from sign-off's session, and the log prints both
+references::
+
+    reference with the port driver: bin_values[178]_reg/CLK late 293.7 early 254.1 ps; at the top: bin_values[190]_reg/CLK late 278.8 early 241.7 ps at 32 ps of clock slew
+
+Inputs now read later against ``-max`` and outputs earlier against
+``-min``. S7 with F8's views still passes in all four runs, but with less
+margin than B1 gave (worst margin per side, in ps):
+
+================  ========  ========  ========  ========
+port group        SS max    SS min    FF max    FF min
+================  ========  ========  ========  ========
+slot_data         12.9      64.1      196.4     19.6
+slot_base         15.5      54.5      161.6     22.5
+slot_valid        12.3      117.8     136.7     21.6
+slot_wrap         15.8      58.2      120.3     21.7
+cfg_order         14.6      130.8     161.6     20.8
+cfg_frame_syms    14.8      93.8      151.5     21.7
+cfg_window        15.5      69.3      185.0     21.4
+cfg_restart       14.2      113.6     120.9     24.4
+rst_n             14.9      147.2     184.4     22.8
+scan_in           12.1      45.6      55.6      22.7
+rep_data          41.3      3.7       129.1     25.5
+rep_valid         40.0      16.8      137.6     12.0
+scan_out          41.9      6.5       153.3     35.8
+================  ========  ========  ========  ========
+
+The budgets were left as they are, since F9 is closed against them. S9
+fails on 13 pins at SS in both modes, against 5 with B1's reference:
+``rst_n`` reads 514.4 ps against 425 (``u_fold2``), ``slot_data`` 526.2
+against 475 (``u_fold0``) and ``slot_valid`` 326.9 against 320. FF passes.
+These runs used the committed ``scripts/port_budgets.tcl`` on copies of the
+S7 and S9 databases and their sign-off outputs, with the reference files
+written by ``flow/common/views.tcl`` for F8 and F9.
+
