@@ -288,6 +288,33 @@ foreach {layer adjustment} $route_adjustments {
 }
 global_route -start_incremental
 
+# Clock slew on extracted wires, where the level asks for it. The registers over the limit on a leaf get a
+# buffer of their own at their centroid.
+if {[info exists eco_clock_slew]} {
+    set far {}
+    foreach pin [all_registers -clock_pins] {
+        if {[get_property $pin slew_max] > $eco_clock_slew} {
+            dict lappend far [get_full_name [get_nets -of_objects $pin]] $pin
+        }
+    }
+    set units [$block getDbUnitsPerMicron]
+    dict for {name pins} $far {
+        set xs {}
+        set ys {}
+        foreach pin $pins {
+            set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
+            lappend xs [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}]
+            lappend ys [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]
+        }
+        set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+        set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+        insert_buffer -buffer_cell $cts_buffer -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins \
+            -location [list $x $y] -buffer_name clkbuf_eco -net_name clknet_eco
+        puts [format "clock slew: %d registers of %s over %.0f ps, buffered at (%.1f, %.1f) um" \
+            [llength $pins] $name $eco_clock_slew $x $y]
+    }
+}
+
 # Electrical repair on extracted wires, where the level asks for it
 if {[info exists eco_slew_margin]} {
     repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin -verbose

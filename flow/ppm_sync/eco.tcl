@@ -9,6 +9,11 @@ set eco_hold_modes {func shift}
 # 321.6 ps of slew at SS after extraction, against the 320 ps limit (run S6).
 set eco_slew_margin 10                    ;# %
 
+# The tree builder hung three leaves of the aligners' gated clock 66 to 104 um from their registers, which
+# read up to 85.8 ps of clock slew at SS after extraction, against 60 ps (run S10). Its estimate at the tree
+# stage had them under the limit.
+set eco_clock_slew $cts_max_slew          ;# ps, register clock pins at SS
+
 # The changed nets are routed in rounds, each in a session of its own, and the kept nets that a round's
 # markers name, or the net behind a DRT-1231 stop, are routed again with them in the next. After the
 # last round every signal net is routed again. A round stops after 8 passes. The top's changed nets were
