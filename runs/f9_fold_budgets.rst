@@ -75,8 +75,8 @@ DRT-1231) removed, and one ``detailed_route`` with the stage's settings at
 So the 264 markers came from the second route in one session, as at the
 top.
 
-E5 again, one attempt a session
--------------------------------
+E6: the late change on F9, one route a session
+----------------------------------------------
 
 ``flow/ppm_fold_eco/route.tcl`` now routes once a session. An attempt that
 stops on DRT-1231 writes the nets behind it to
@@ -104,7 +104,7 @@ followed, and ``signoff run signoff/ppm_fold_eco.toml -j 4`` gave::
     SIGNOFF PASS ppm_fold_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
 
 ================================  ==========  ==========
-figure                            E4 (on F8)  E5 (on F9)
+figure                            E4 (on F8)  E6 (on F9)
 ================================  ==========  ==========
 setup at SS                       +20.4 ps    +27.7 ps
 hold at FF                        +9.8 ps     +3.8 ps

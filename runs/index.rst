@@ -201,6 +201,15 @@ the die for the top.
      - not run
      - 264
      - not run
+   * - E6
+     - ppm_fold, late change
+     - ECO on F9, one route a session: DRT-1231 in the first, clean in the second; sign-off
+     - +27.7
+     - 0
+     - +3.8 (FF)
+     - 0
+     - 0
+     - 4,107.8 um2 of cells
    * - S9
      - ppm_sync
      - on F9: routed, hold ECO in three rounds, sign-off (budget check fails at SS)
@@ -258,10 +267,12 @@ Records:
 * ``excerpts/clean_86a594a.txt``: ``make -k signoff`` on a clean checkout of 86a594a, and
   ``excerpts/clean_release_1.0.txt`` the late-change part in the same checkout at 8ed2cf2, the
   release 1.0 commit.
-* ``port_budgets.rst`` (run B1): the top's side of every partition port in the four placements, the
-  budgets set from it per port group, and their check.
+* ``port_budgets.rst`` (runs B1, B2): the top's side of every partition port in the four placements,
+  the budgets set from it per port group, their check, and the reference register's arrival as the top
+  clocks it, without the partition's port driver (B2).
 * ``sync_repeat.rst`` (run R1): the two address orders that made the top's tree stage part between
   builds, and four identical rebuilds through global route.
-* ``f9_fold_budgets.rst`` (runs F9, E5): the partition closed against the new budgets and signed off,
-  and the late change on it, whose route stopped at 264 markers.
+* ``f9_fold_budgets.rst`` (runs F9, E5, E6): the partition closed against the new budgets and signed
+  off, the late change on it, whose route stopped at 264 markers with two routes in one session (E5),
+  and clean with one route a session (E6).
 * ``s9_sync_on_f9.rst`` (run S9): the top on F9, its hold ECO in three rounds.

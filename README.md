@@ -113,82 +113,57 @@ leaves of 16 and splits the 18 largest.
 ## On main after release 1.1
 
 Release 1.1 is the latest release. Main has moved on from it in the
-partition's port budgets, the top's tree stage and the top's hold ECO, and
-the partition has been closed again against the new budgets as F9. The top
-on F9 (S9) and the late change on F9 (E5) are built from the same commit;
-their state is below. Release 1.2 is not declared, and no figure here comes
-from a clean checkout.
+partition's port budgets, the top's closure against them, the top's tree
+stage and hold ECO, and the late change's route. The figures below come
+from one build tree, not from a clean checkout: F9 from commit 7e78eb4 (its
+ECO with the stage of release 1.1), E6 and S10 from ccc7511, and S11 from
+37351c1. Release 1.2 is not declared.
 
-- Port budgets (record `runs/port_budgets.rst`, design review DR18): the
-  top's side of every partition port was measured on S7 and S8 in all four
-  placements at SS and FF in both modes. Against the first budgets (450 ps
-  and 0 for every port) the outputs were up to 57.3 ps under their minimum
-  and `scan_in[2]` of `u_fold0` 9.2 ps over its maximum. Each port group now
-  has its own budget, the worst figure with 25 ps on `-max` and 15 ps on
-  `-min`, in both partition SDCs and in the partition's sign-off
-  configurations. `make targets-budgets` checks every pin of the four
-  instances against them, and `make targets-budgets-tight` shows it failing
-  on a budget 1 ps under the figure.
-- F9, the partition against the new budgets (commit 7e78eb4 and the ECO
-  stage of 259bbe6, whose partition path is unchanged): SIGNOFF PASS, 28
-  checks, record check within `runs/signoff.csv`; setup +28.9 ps at SS, hold
-  +2.7 ps at FF and +32.5 ps at SS, 47.46% routed utilization, 15.72 mW. F8
-  missed the new output minimums at FF by up to 22.0 ps.
-- The top's tree stage repeats (record `runs/sync_repeat.rst`, run R1): the
-  scan reorder removed its dangling nets in the order of their handles, and
-  `optimize_mirroring` took nets of equal length in hash order, both set by
-  memory addresses. Both orders are now fixed, and four runs from one input
-  gave the same `4_cts` and `5_1_grt` by checksum. `make checksums` lists
-  the md5 of every stage database.
+- Port budgets (record `runs/port_budgets.rst`, runs B1 and B2, design
+  review DR18). Each partition port group has its own budget, set from the
+  top's side of each port on S7 and S8 in all four placements at SS and FF
+  in both modes, with 25 ps on `-max` and 15 ps on `-min`. `make
+  targets-budgets` checks every pin of the four instances, and `make
+  targets-budgets-tight` shows it failing on a budget 1 ps under the
+  figure. The check counts from the partition's reference register as the
+  top clocks it, with no port driver: 278.8 ps late at SS on F9, against
+  293.7 ps in the partition's own sign-off, whose port driver was counted
+  twice before (B2). From that reference S7 still passes, with 12.1 to 15.8
+  ps left on its inputs at SS.
+- F9, the partition against the new budgets: SIGNOFF PASS, 28 checks;
+  setup +28.9 ps at SS, hold +2.7 ps at FF, 47.46% routed, 15.72 mW (record
+  `runs/f9_fold_budgets.rst`).
+- E6, the late change on F9, routed in two sessions (the first stopped on
+  DRT-1231, the second removed that net's wires and routed clean) and gave
+  SIGNOFF PASS for `ppm_fold_eco`, 29 checks: setup +27.7 ps, hold +3.8 ps,
+  15.72 mW. E5, the same change with both routes in one session, had
+  stopped at 264 markers. `flow/ppm_fold_eco/route.tcl` now routes once a
+  session.
+- Budget views: the partition's view session also writes
+  `ppm_fold_budget_*.lib`, in which each pin's own timing is bounded by its
+  budget, and the top's flow closes against them, while sign-off and the
+  hand-off read the partition's own views. S9, closed against the own
+  views, missed 13 budgets at SS (`rst_n` 514.4 ps against 425). S10, the
+  top built again on the budget views (record
+  `runs/s10_sync_budget_views.rst`), passes the budget check in all four
+  runs (`rst_n` 339.4 ps, `slot_data` 384.0 against 475). Its sign-off
+  failed on clock slew: the tree hung three leaves of the aligners' gated
+  clock up to 104 um from their registers, 25 clock pins read up to 80.0
+  ps at TT against 60. Setup was +0.5 ps at SS and hold +1.8 ps at FF. The
+  hold ECO now buffers registers over the clock slew limit at their
+  centroid; S11 is that ECO on S10's routed database.
+- The top's tree stage repeats (record `runs/sync_repeat.rst`, run R1), and
+  `make checksums` lists the md5 of every stage database.
 - The top's hold ECO routes the changed nets in rounds of one route a
-  session, adds the kept nets that a round's markers or a DRT-1231 stop
-  name, and routes every net only as the fallback. On S7 it routed 34
-  changed and 2 kept nets clean in three rounds, in 78 minutes against about
-  50 for the full route, and left FF hold at +1.8 ps, under its 3 ps repair
-  margin (record `runs/s7_sync_on_f8.rst`, section Hold ECO in rounds). The
-  same runs showed that the 28 and 716 markers of the earlier tries came
-  from a second route in one session, not from the kept wires.
+  session, with the kept nets that a round's markers or DRT-1231 stop name;
+  routing every net is the fallback. S9 and S10 each took three rounds.
 - Flat timing writes excerpts with the worst paths in full and the clock
-  arrivals, named by design, run and commit; those of S7 with F8 and with E4
-  are in `runs/excerpts/flat_closed_*.txt` and `flat_changed_*.txt`. The
-  stale excerpts of F4 and S4 are gone.
-- The hand-off SDCs of mode `shift` counted from another reference register
-  than sign-off (`read_address[0]_reg`, 291.5 ps mean at SS in release 1.1,
-  against sign-off's `u_search.history[1][9]_reg` at 274.4 ps), because the
-  hand-off session read the kit's clock gates as shipped. It now reads them
-  as sign-off does. `make views` has not been run since.
-
-S9 and E5 in this build:
-
-- S9, the top on F9 (record `runs/s9_sync_on_f9.rst`), repeated S7's
-  figures through routing: global route setup +25.4 ps and hold +10.0 ps,
-  0 markers, then setup +32.0 ps and hold +1.9 ps at FF on extracted
-  wires. Its hold ECO needed 1 hold buffer and 3 slew buffers (S7: 17 and
-  2), since F9 now holds its outputs to the new minimums. Its first two
-  rounds each stopped on DRT-1231 at a net that the ECO had not touched,
-  25 minutes a round, and the third routed the 8 changed and 3 kept nets
-  clean. The stage's extraction then read setup +32.1 ps at SS and hold
-  +3.8 ps at FF, above its 3 ps margin. Sign-off of S9 gave SIGNOFF PASS
-  (29 checks, record check within `runs/signoff.csv`): setup +31.6 ps at SS,
-  hold +4.0 ps at FF and +13.6 ps at SS, 84.7 mW. The own checks and the
-  changed top were not run on it. The budget
-  check on S9 fails at SS: `rst_n` reads 499.5 ps against its 425 ps
-  budget (`u_fold2`) and `slot_data[7]` 511.3 ps against 475 ps. The top
-  closes against the partition's views, which carry the partition's slack
-  behind each pin and not its budget, so a rebuild of the top spent up to
-  75 ps more on its side of these ports than S7 had. The top must be held
-  to the budgets themselves; that is not done.
-- E5, the late change on F9 (record `runs/f9_fold_budgets.rst`), failed:
-  its route stopped on DRT-1231, ran again in the same session and kept
-  264 markers from its fifth pass to its 64th, the pattern that a second
-  route in one session gave at the top. The same second attempt in a fresh
-  session, as a scratch run, routed clean in seven passes (1,190 to 0
-  markers). The late change's route still runs its second attempt in the
-  same session.
-
-Until S9 and E5 are signed off, the closed and changed top of record is
-release 1.1's (S8 on F8 with E4), which was closed against the first
-budgets.
+  arrivals, named by design, run and commit (`runs/excerpts/flat_*`, of S7
+  with F8 and with E4).
+- The hand-off SDCs of mode `shift` now read the clock gates as sign-off
+  does. The partition's hand-off sets for F9 and E6 pass their check
+  (`make views`, parts `ppm_fold` and `ppm_fold_eco`); the top's are not
+  rebuilt.
 
 ## What is closed and what is open
 
@@ -231,9 +206,13 @@ Closed:
   the fold's done pulse proved in `sync_feed:done`; record
   `runs/mutant_survivors.rst`).
 - The partition's port budgets are set per port group from the top's side
-  of each port in all four placements, and a committed check compares every
-  pin with them; it passes on S7 and fails on S9 at SS (records
-  `runs/port_budgets.rst` and `runs/s9_sync_on_f9.rst`).
+  of each port in all four placements, a committed check compares every pin
+  with them, and the top closes against budget views of the partition; the
+  check passes on S7 and S10 and fails on S9 at SS (records
+  `runs/port_budgets.rst`, `runs/s9_sync_on_f9.rst` and
+  `runs/s10_sync_budget_views.rst`).
+- The late change's route runs one attempt a session, and E6 gives SIGNOFF
+  PASS for `ppm_fold_eco` (record `runs/f9_fold_budgets.rst`).
 - The top's tree stage and global route repeat byte for byte from one input
   (record `runs/sync_repeat.rst`).
 - `make views` builds the four hand-off sets, with SDCs whose port budgets are
@@ -274,16 +253,25 @@ Open:
 - F9's hold ECO was made with the stage of release 1.1. The committed
   stage leaves the partition's path as it was (F8's ECO run again gave its
   database byte for byte), but F9's ECO has not been run again with it.
-- The hand-off views and the integration note's hand-off tables are those
-  of release 1.1 (F8, S8 and the first budgets); `make views` has not been
-  run on F9.
-- The top is not held to the partition budgets in its own closure, and S9
-  misses two of them at SS by up to 74.5 ps (`rst_n`) and 36.3 ps
-  (`slot_data[7]`), although its timing against the views closes.
-- S9's own checks (flat timing, IR sum, scan shift, four-state run) and the
-  changed top on F9 are not done, and
-  the late change's route on F9 (E5) fails at 264 markers. Its route must
-  run each attempt in a session of its own, as the top's ECO now does.
+- The integration note's hand-off tables are those of release 1.1 (F8, S8
+  and the first budgets). The partition's hand-off sets were built on F9 and
+  E6; the top's are not.
+- The top on F9 is not signed off. S10 failed sign-off on clock slew (25
+  clock pins of the aligners' gated clock up to 80.0 ps at TT against 60),
+  and its record check failed on setup (+0.5 ps at SS against S8's recorded
+  34.1 ps, bound 18.2 ps). S11, the ECO with the clock slew repair, is to
+  be signed off, and `runs/signoff.csv` to be recorded from it.
+- The budget views are stricter than the budget check on inputs by the
+  clock spread at the partition pin past the common path (16.4 ps at SS and
+  10.0 ps at FF on S9). S10's flow timing against them ends at setup -2.6 ps
+  at SS and hold -2.6 ps at FF (`cfg_order[1]`), which the check passes with
+  9.1 ps to spare.
+- The budgets were set from figures counted from the sign-off reference.
+  From the top's reference S7's inputs keep 12.1 to 15.8 ps of their 25 ps
+  margin at SS, and `rep_data` 3.7 ps of its 15 ps `-min` margin. The
+  budgets were not set again, since F9 is closed against them.
+- The own checks (flat timing, IR sum, scan shift, four-state run) are not
+  run on the top on F9.
 - Release 1.2 is not declared: the clean checkout, the record check against
   its own databases and `signoff run --release` are still to run.
 
