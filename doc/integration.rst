@@ -233,37 +233,43 @@ slot_valid      320         105         293.9 u_fold1  211.3 u_fold3  177.8 u_fo
 slot_wrap       260         20          230.5 u_fold1  66.7 u_fold3   134.2 u_fold1  37.1 u_fold2 
 ==============  ==========  ==========  =============  =============  =============  =============
 
-The hand-off tables below still come from release 1.1, whose partition
-budgets were 450 ps and 0 for every port. The tables give the reference's
-early and late clock arrival and the numbers written for the ports, in ps,
-from runs F8, E4 and S8 (``make -j2 views`` in the clean checkout of
-release 1.1).
+Each partition hand-off SDC counts its budgets from the reference register
+below, in the partition's own frame, with its port driver. An input's
+``-max`` is its group's budget plus the late arrival and its ``-min`` the
+budget plus the early arrival; an output's ``-max`` is the budget less the
+late arrival and its ``-min`` the budget less the early arrival. The tables
+give the reference for F9 and E6 (``make -j2 views``, parts ``ppm_fold``
+and ``ppm_fold_eco``, in the build of those runs), in ps. Mode ``shift``
+now reads the same register as ``func``.
 
-Closed partition (``ppm_fold``):
+Closed partition (``ppm_fold``, F9):
 
-=========  ======  =======  =======  =========  =========  ==========  ==========
-mode       corner  early    late     input max  input min  output max  output min
-=========  ======  =======  =======  =========  =========  ==========  ==========
-``func``   SS      253.259  295.484  745.484    253.259    154.516     -253.259
-``func``   TT      188.407  217.411  667.411    188.407    232.589     -188.407
-``func``   FF      151.428  174.011  624.011    151.428    275.989     -151.428
-``shift``  SS      272.180  310.883  760.883    272.180    139.117     -272.180
-``shift``  TT      200.231  227.600  677.600    200.231    222.400     -200.231
-``shift``  FF      159.309  181.097  631.097    159.309    268.903     -159.309
-=========  ======  =======  =======  =========  =========  ==========  ==========
+=========  ======  ==========================  =======  =======
+mode       corner  reference register          early    late
+=========  ======  ==========================  =======  =======
+``func``   SS      ``bin_values[178]_reg``     254.090  293.715
+``func``   TT      ``bin_values[2103]_reg``    188.156  217.069
+``func``   FF      ``bin_values[83]_reg``      151.233  173.709
+``shift``  SS      ``bin_values[178]_reg``     254.090  293.715
+``shift``  TT      ``bin_values[2103]_reg``    188.156  217.069
+``shift``  FF      ``bin_values[83]_reg``      151.233  173.709
+=========  ======  ==========================  =======  =======
 
-Changed partition (``ppm_fold_eco``):
+Changed partition (``ppm_fold_eco``, E6):
 
-=========  ======  =======  =======  =========  =========  ==========  ==========
-mode       corner  early    late     input max  input min  output max  output min
-=========  ======  =======  =======  =========  =========  ==========  ==========
-``func``   SS      254.381  294.552  744.552    254.381    155.448     -254.381
-``func``   TT      187.822  218.144  668.144    187.822    231.856     -187.822
-``func``   FF      151.531  174.021  624.021    151.531    275.979     -151.531
-``shift``  SS      272.573  310.713  760.713    272.573    139.287     -272.573
-``shift``  TT      200.299  227.672  677.672    200.299    222.328     -200.299
-``shift``  FF      159.388  181.174  631.174    159.388    268.826     -159.388
-=========  ======  =======  =======  =========  =========  ==========  ==========
+=========  ======  =================================  =======  =======
+mode       corner  reference register                 early    late
+=========  ======  =================================  =======  =======
+``func``   SS      ``u_search.tap_leaving[2]_reg``    253.792  296.313
+``func``   TT      ``bin_values[517]_reg``            188.986  217.885
+``func``   FF      ``bin_values[1489]_reg``           151.852  174.334
+``shift``  SS      ``u_search.tap_leaving[2]_reg``    253.792  296.313
+``shift``  TT      ``bin_values[517]_reg``            188.986  217.885
+``shift``  FF      ``bin_values[1489]_reg``           151.852  174.334
+=========  ======  =================================  =======  =======
+
+The top's hand-off tables below still come from release 1.1 (run S8, ``make
+-j2 views`` in the clean checkout of release 1.1), in ps.
 
 Closed top (``ppm_sync``):
 
