@@ -5,6 +5,9 @@ set sram_clock_pins {fakeram7_256x256 clk}
 # Hops of 75 to 90 um read 78 to 85 ps of clock slew on the routed trunk, so
 # they are kept near the 60 ps limit's reach.
 set clock_hop 60.0                        ;# um, longest trunk wire between two tree buffers
+# A leaf of 19 registers up to 56.4 um from its buffer read 80.5 ps at SS once routed, while the leaves
+# that reached 53.4 um at most stayed under 55 ps (run S10).
+set cts_leaf_reach 50.0                   ;# um, leaf buffer to its farthest register
 set gate_move_distance 15.0               ;# um, gate to the centroid of its registers
 set cts_delay_step 22.0                   ;# ps, one tree buffer at the slow corner
 # The fold SRAM is clocked this much ahead of the registers at the slow

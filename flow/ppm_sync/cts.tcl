@@ -203,6 +203,53 @@ clock_tree_synthesis -clk_nets [join [lmap net [concat $tap_nets $gated_nets] {$
 
 write_db [file rootname $::env(OUTPUT)]_1_tree.odb
 
+# LONG LEAVES
+# The builder places a leaf buffer at its tap, which on a gated tree along the channel can lie far from the
+# registers. A leaf that reaches a register farther than cts_leaf_reach gets a buffer at its registers'
+# centroid, which then drives them all. Nets are taken by name, so the order does not depend on memory.
+set units [$block getDbUnitsPerMicron]
+proc center {inst units} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]
+}
+set leaves {}
+foreach net [$block getNets] {
+    if {[string match clknet_* [$net getName]]} { dict set leaves [$net getName] $net }
+}
+foreach name [lsort [dict keys $leaves]] {
+    set net [dict get $leaves $name]
+    set driver ""
+    set registers {}
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        } elseif {[$master isSequential] && ![$master isBlock]} {
+            lappend registers $iterm
+        }
+    }
+    if {$driver eq "" || ![llength $registers]} continue
+    lassign [center $driver $units] driver_x driver_y
+    set reach 0.0
+    set xs {}
+    set ys {}
+    foreach iterm $registers {
+        lassign [center [$iterm getInst] $units] x y
+        set reach [expr {max($reach, abs($x - $driver_x) + abs($y - $driver_y))}]
+        lappend xs $x
+        lappend ys $y
+    }
+    if {$reach <= $cts_leaf_reach} continue
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    set pins [lmap iterm $registers {get_pins [$iterm getName]}]
+    insert_buffer -buffer_cell $cts_buffer -net [get_nets $name] -load_pins $pins -location [list $x $y] \
+        -buffer_name clkbuf_leaf -net_name clknet_leaf
+    puts [format "long leaf %s: %d registers up to %.1f um away, buffered at (%.1f, %.1f) um" \
+        $name [llength $registers] $reach $x $y]
+}
+detailed_placement
+
 # CONSTRAINTS AFTER THE TREE
 # Port budgets count from the mean clock arrival, which the SDC takes from the built tree.
 set ::clock_tree_built 1
