@@ -219,6 +219,24 @@ the die for the top.
      - 0
      - 0
      - die 326.430 x 217.620 um
+   * - S10
+     - ppm_sync
+     - on F9, closed against the budget views: routed, hold ECO in three rounds, sign-off fails clock slew
+     - +0.5
+     - 0
+     - +1.8 (FF)
+     - 0
+     - 0
+     - die 326.430 x 217.620 um
+   * - S11
+     - ppm_sync
+     - S10's routed database, hold ECO with the clock slew repair: sign-off fails hold at FF
+     - see record
+     - 0
+     - -10.5 (FF)
+     - 0
+     - 0
+     - die 326.430 x 217.620 um
 
 Records:
 
@@ -276,3 +294,6 @@ Records:
   off, the late change on it, whose route stopped at 264 markers with two routes in one session (E5),
   and clean with one route a session (E6).
 * ``s9_sync_on_f9.rst`` (run S9): the top on F9, its hold ECO in three rounds.
+* ``s10_sync_budget_views.rst`` (runs S10, S11): the top closed against the partition's budget views,
+  its budget check, the long clock leaves that failed sign-off's clock slew, and their repair in the
+  hold ECO, which moved the aligners' hold (S11).

@@ -131,3 +131,40 @@ The hold ECO now gives the registers over the limit on each leaf a buffer
 of their own at their centroid (``eco_clock_slew`` in
 ``flow/ppm_sync/eco.tcl``, at the tree's 60 ps at SS), before its hold
 repair. Run S11 is that ECO on S10's routed database.
+
+S11: the clock slew repair in the hold ECO
+------------------------------------------
+
+S11 is S10's routed database with the hold ECO of commit 37351c1, which
+first gives the registers over 60 ps of clock slew at SS on each leaf a
+buffer at their centroid::
+
+    clock slew: 3 registers of clknet_3_3_0_u_pipeline.transit_clk over 60 ps, buffered at (196.1, 105.2) um
+    clock slew: 8 registers of clknet_3_2_0_u_pipeline.transit_clk over 60 ps, buffered at (167.8, 105.8) um
+    clock slew: 19 registers of clknet_3_7_0_u_pipeline.transit_clk over 60 ps, buffered at (292.5, 60.8) um
+    hold ECO: 15 cells added, 30 nets to route
+
+=====  ==========================  ============================  ======
+round  nets routed                 markers by pass               wall
+=====  ==========================  ============================  ======
+1      30 changed                  417, 355, then DRT-1231       1240 s
+2      30 changed, 1 kept          436, 359, then DRT-1231       1419 s
+3      30 changed, 2 kept          451, 360, 345, 2, 1, 1, 0     1572 s
+=====  ==========================  ============================  ======
+
+Sign-off (``signoff run signoff/ppm_sync.toml -j 6 --record``) passed the
+clocks check and failed hold::
+
+    fail hold/func/FF: -0.010481 ns (at least 0), input_data[19]_reg/QN to u_pipeline.g_aligner[0].u_aligner.current[19]_reg/D; 2 of 9141 endpoints miss, by 0.01326 ns in all
+
+The new buffers clock those registers later than before, and the ECO's
+hold repair ran on the extracted wires of the old leaves, in which the new
+nets have no parasitics, so it did not see the change. The flow's own
+report after the route read the same miss (hold -10.5 ps at FF). A clock
+change in the ECO needs a route and an extraction before the hold repair,
+so the repair moved to the tree stage: a leaf that reaches a register more
+than 50 um from its buffer now gets a buffer at its registers' centroid
+there (``cts_leaf_reach`` in ``flow/ppm_sync/back_end.tcl``). On S10's tree
+that rule buffers the three leaves above and one of 53.4 um. The ECO's
+step stays as the last guard. Run S12 is the top built again from the tree
+stage with it.

@@ -116,8 +116,8 @@ Release 1.1 is the latest release. Main has moved on from it in the
 partition's port budgets, the top's closure against them, the top's tree
 stage and hold ECO, and the late change's route. The figures below come
 from one build tree, not from a clean checkout: F9 from commit 7e78eb4 (its
-ECO with the stage of release 1.1), E6 and S10 from ccc7511, and S11 from
-37351c1. Release 1.2 is not declared.
+ECO with the stage of release 1.1), E6 and S10 from ccc7511, S11 from
+37351c1 and S12 from 3b628a1. Release 1.2 is not declared.
 
 - Port budgets (record `runs/port_budgets.rst`, runs B1 and B2, design
   review DR18). Each partition port group has its own budget, set from the
@@ -149,9 +149,15 @@ ECO with the stage of release 1.1), E6 and S10 from ccc7511, and S11 from
   runs (`rst_n` 339.4 ps, `slot_data` 384.0 against 475). Its sign-off
   failed on clock slew: the tree hung three leaves of the aligners' gated
   clock up to 104 um from their registers, 25 clock pins read up to 80.0
-  ps at TT against 60. Setup was +0.5 ps at SS and hold +1.8 ps at FF. The
-  hold ECO now buffers registers over the clock slew limit at their
-  centroid; S11 is that ECO on S10's routed database.
+  ps at TT against 60. Setup was +0.5 ps at SS and hold +1.8 ps at FF.
+  S11, S10's routed database with a hold ECO that first buffers the
+  registers over the clock slew limit at their centroid, passed the clocks
+  check and failed hold at FF by 10.5 ps (`input_data[19]_reg` to an
+  aligner register behind a new buffer), since the ECO's hold repair
+  cannot see a clock change before it is routed and extracted. The tree
+  stage now buffers every leaf that reaches a register more than 50 um from
+  its buffer (commit 3b628a1), and S12, the top built again from the tree
+  stage with it, is running.
 - The top's tree stage repeats (record `runs/sync_repeat.rst`, run R1), and
   `make checksums` lists the md5 of every stage database.
 - The top's hold ECO routes the changed nets in rounds of one route a
@@ -259,8 +265,13 @@ Open:
 - The top on F9 is not signed off. S10 failed sign-off on clock slew (25
   clock pins of the aligners' gated clock up to 80.0 ps at TT against 60),
   and its record check failed on setup (+0.5 ps at SS against S8's recorded
-  34.1 ps, bound 18.2 ps). S11, the ECO with the clock slew repair, is to
-  be signed off, and `runs/signoff.csv` to be recorded from it.
+  34.1 ps, bound 18.2 ps). S11 repaired the clock slew in the ECO and
+  failed hold at FF by 10.5 ps. S12 (the long leaves buffered in the tree
+  stage) is to be signed off, and `runs/signoff.csv` recorded from it;
+  `runs/signoff.csv` still holds release 1.1's top figures.
+- Release 1.2 must then run from a clean checkout (`make -k -j2 signoff`,
+  about five hours), compare its stage checksums with the build of record,
+  and pass `signoff run --release` on all four configurations.
 - The budget views are stricter than the budget check on inputs by the
   clock spread at the partition pin past the common path (16.4 ps at SS and
   10.0 ps at FF on S9). S10's flow timing against them ends at setup -2.6 ps
@@ -270,10 +281,9 @@ Open:
   From the top's reference S7's inputs keep 12.1 to 15.8 ps of their 25 ps
   margin at SS, and `rep_data` 3.7 ps of its 15 ps `-min` margin. The
   budgets were not set again, since F9 is closed against them.
-- The own checks (flat timing, IR sum, scan shift, four-state run) are not
-  run on the top on F9.
-- Release 1.2 is not declared: the clean checkout, the record check against
-  its own databases and `signoff run --release` are still to run.
+- The own checks on the top on F9 ran on S11 only in part (four-state run
+  on the RTL, scan shift of F9 and E6); flat timing, the IR sum and the
+  top's scan shift wait for S12.
 
 ## Tools
 
