@@ -231,7 +231,7 @@ the die for the top.
    * - S11
      - ppm_sync
      - S10's routed database, hold ECO with the clock slew repair: sign-off fails hold at FF
-     - see record
+     - +0.5
      - 0
      - -10.5 (FF)
      - 0

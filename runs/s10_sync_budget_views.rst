@@ -156,6 +156,11 @@ Sign-off (``signoff run signoff/ppm_sync.toml -j 6 --record``) passed the
 clocks check and failed hold::
 
     fail hold/func/FF: -0.010481 ns (at least 0), input_data[19]_reg/QN to u_pipeline.g_aligner[0].u_aligner.current[19]_reg/D; 2 of 9141 endpoints miss, by 0.01326 ns in all
+    SIGNOFF FAIL ppm_sync (not signed off): 27 passed; failed: slack; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+Setup was +0.5 ps at SS and power 85.46 mW, and the budget check passed in
+all four runs. The changed top on S11 was not signed off, and the own checks
+were stopped once S11 had failed.
 
 The new buffers clock those registers later than before, and the ECO's
 hold repair ran on the extracted wires of the old leaves, in which the new
