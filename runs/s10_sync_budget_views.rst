@@ -173,3 +173,21 @@ there (``cts_leaf_reach`` in ``flow/ppm_sync/back_end.tcl``). On S10's tree
 that rule buffers the three leaves above and one of 53.4 um. The ECO's
 step stays as the last guard. Run S12 is the top built again from the tree
 stage with it.
+
+S12: the long leaves buffered in the tree stage
+-----------------------------------------------
+
+``make sync-final`` at 8 threads from commit 3b628a1, from S10's placed and
+scanned database (started 06:42 UTC). The tree stage buffered the same four
+leaves as on S10's tree::
+
+    long leaf clknet_3_2_0_u_pipeline.transit_clk: 8 registers up to 105.8 um away, buffered at (167.8, 105.8) um
+    long leaf clknet_3_3_0_u_pipeline.transit_clk: 6 registers up to 73.3 um away, buffered at (225.1, 103.9) um
+    long leaf clknet_3_6__leaf_clknet_registers_west: 6 registers up to 53.4 um away, buffered at (101.4, 112.4) um
+    long leaf clknet_3_7_0_u_pipeline.transit_clk: 19 registers up to 56.4 um away, buffered at (292.5, 60.8) um
+
+Against the budget views, global route read setup -7.6 ps and hold +10.0 ps
+(S10: -13.6 and +3.2), detailed routing ended at 0 markers, and the routed
+and extracted database read setup +5.5 ps and hold -5.7 ps. The hold ECO's
+clock slew step found no register over 60 ps, and its hold repair added 13
+cells (26 nets to route).
