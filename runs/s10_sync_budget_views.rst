@@ -191,3 +191,16 @@ Against the budget views, global route read setup -7.6 ps and hold +10.0 ps
 and extracted database read setup +5.5 ps and hold -5.7 ps. The hold ECO's
 clock slew step found no register over 60 ps, and its hold repair added 13
 cells (26 nets to route).
+
+The ECO took three rounds again (26 changed nets; DRT-1231 stops naming
+``net3807`` and then ``net3785``; the third round clean at 441, 349, 343,
+4, 0 markers in 1674 s). Its extraction then read, against the budget
+views::
+
+    hold ECO, routed: mode func at slow, setup -1.3 ps, hold 8.6 ps
+    hold ECO, routed: mode func at fast, setup 38.4 ps, hold -1.2 ps
+
+The two hold figures under 0 are ``cfg_order[1]`` into ``u_fold2`` and
+``u_fold3`` against the budget view's bound, which is 10 ps stricter there
+than the budget check. The worst path of the top alone reads +3.9 ps at FF
+(``input_beat_index[3]_reg`` to ``u_pipeline.transit_index[3]_reg``).
