@@ -204,3 +204,11 @@ The two hold figures under 0 are ``cfg_order[1]`` into ``u_fold2`` and
 ``u_fold3`` against the budget view's bound, which is 10 ps stricter there
 than the budget check. The worst path of the top alone reads +3.9 ps at FF
 (``input_beat_index[3]_reg`` to ``u_pipeline.transit_index[3]_reg``).
+
+``signoff run signoff/ppm_sync.toml -j 7 --record`` on S12 had passed
+every check but DRC when this record was written (clocks and slack among
+them): setup +6.1 ps at SS, hold +3.9 ps at FF and +9.8 ps at SS. The
+top's scan shift passed (12 chains, 2,118 shift cycles). The verdict, the
+budget check, the changed top and the other own checks on S12 are not in
+this record. The tree stage's first database repeated S10's by checksum
+(``4_cts_1_tree.odb`` e6535c4c).
