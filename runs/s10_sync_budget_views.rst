@@ -207,8 +207,14 @@ than the budget check. The worst path of the top alone reads +3.9 ps at FF
 
 ``signoff run signoff/ppm_sync.toml -j 7 --record`` on S12 had passed
 every check but DRC when this record was written (clocks and slack among
-them): setup +6.1 ps at SS, hold +3.9 ps at FF and +9.8 ps at SS. The
-top's scan shift passed (12 chains, 2,118 shift cycles). The verdict, the
-budget check, the changed top and the other own checks on S12 are not in
-this record. The tree stage's first database repeated S10's by checksum
+them): setup +6.1 ps at SS, hold +3.9 ps at FF and +9.8 ps at SS. It then
+ended::
+
+    SIGNOFF PASS ppm_sync: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+with 84.96 mW, and wrote its figures to ``runs/signoff.csv`` (the record
+check is not applicable in a run that records). The budget check passed in
+all four runs, the four-state run on the final netlists passed, and the
+top's scan shift passed (12 chains, 2,118 shift cycles). The changed top on
+S12, flat timing and the IR sum were not run. The tree stage's first database repeated S10's by checksum
 (``4_cts_1_tree.odb`` e6535c4c).

@@ -32,18 +32,18 @@ ppm_fold_eco,wire_length_um,177620
 ppm_sync,bench_cycles,8127
 ppm_sync,bench_latency_cycles,6
 ppm_sync,bench_slots_per_cycle,16
-ppm_sync,cell_area_um2,3912.18
+ppm_sync,cell_area_um2,3926.31
 ppm_sync,core_area_um2,68752.1
 ppm_sync,die_area_um2,71037.7
 ppm_sync,excepted_endpoints,0
 ppm_sync,exceptions,2
-ppm_sync,hold_slack_ns,0.001281
+ppm_sync,hold_slack_ns,0.003851
 ppm_sync,period_ns,0.909
-ppm_sync,power_mw,84.745
-ppm_sync,setup_slack_ns,0.034058
+ppm_sync,power_mw,84.9638
+ppm_sync,setup_slack_ns,0.006128
 ppm_sync,synth_cells,24148
 ppm_sync,timed_endpoints,18442
-ppm_sync,wire_length_um,217952
+ppm_sync,wire_length_um,220290
 ppm_sync_eco,bench_cycles,8127
 ppm_sync_eco,bench_latency_cycles,6
 ppm_sync_eco,bench_slots_per_cycle,16

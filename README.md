@@ -157,9 +157,10 @@ ECO with the stage of release 1.1), E6 and S10 from ccc7511, S11 from
   cannot see a clock change before it is routed and extracted. The tree
   stage now buffers every leaf that reaches a register more than 50 um from
   its buffer (commit 3b628a1). S12, the top built again from the tree
-  stage with it, had passed every sign-off check but DRC at this landing
-  (clocks, and slack with setup +6.1 ps at SS and hold +3.9 ps at FF); its
-  verdict, the budget check and the changed top on it are not recorded.
+  stage with it, gives SIGNOFF PASS for `ppm_sync` (28 checks): setup +6.1
+  ps at SS, hold +3.9 ps at FF, 84.96 mW, and passes the budget check in
+  all four runs; `runs/signoff.csv` holds its top figures. The changed top
+  on S12, flat timing and the IR sum were not run.
 - The top's tree stage repeats (record `runs/sync_repeat.rst`, run R1), and
   `make checksums` lists the md5 of every stage database.
 - The top's hold ECO routes the changed nets in rounds of one route a
