@@ -270,8 +270,8 @@ Open:
   and its record check failed on setup (+0.5 ps at SS against S8's recorded
   34.1 ps, bound 18.2 ps). S11 repaired the clock slew in the ECO and
   failed hold at FF by 10.5 ps. S12 (the long leaves buffered in the tree
-  stage) is to be signed off, and `runs/signoff.csv` recorded from it;
-  `runs/signoff.csv` still holds release 1.1's top figures.
+  stage) gives SIGNOFF PASS; the changed top on it is not signed off, and
+  flat timing and the IR sum were not run on it.
 - Release 1.2 must then run from a clean checkout (`make -k -j2 signoff`,
   about five hours), compare its stage checksums with the build of record,
   and pass `signoff run --release` on all four configurations.
