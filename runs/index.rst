@@ -237,6 +237,15 @@ the die for the top.
      - 0
      - 0
      - die 326.430 x 217.620 um
+   * - S12
+     - ppm_sync
+     - on F9, closed against the budget views, long leaves buffered in the tree stage: routed, hold ECO in three rounds, SIGNOFF PASS
+     - +6.1
+     - 0
+     - +3.9 (FF)
+     - 0
+     - 0
+     - die 326.430 x 217.620 um
 
 Records:
 
@@ -294,6 +303,7 @@ Records:
   off, the late change on it, whose route stopped at 264 markers with two routes in one session (E5),
   and clean with one route a session (E6).
 * ``s9_sync_on_f9.rst`` (run S9): the top on F9, its hold ECO in three rounds.
-* ``s10_sync_budget_views.rst`` (runs S10, S11): the top closed against the partition's budget views,
+* ``s10_sync_budget_views.rst`` (runs S10, S11, S12): the top closed against the partition's budget views,
   its budget check, the long clock leaves that failed sign-off's clock slew, and their repair in the
-  hold ECO, which moved the aligners' hold (S11).
+  hold ECO, which moved the aligners' hold (S11), and the top with the long leaves buffered in its
+  tree stage, signed off (S12).
