@@ -47,15 +47,15 @@ ppm_sync,wire_length_um,220290
 ppm_sync_eco,bench_cycles,8127
 ppm_sync_eco,bench_latency_cycles,6
 ppm_sync_eco,bench_slots_per_cycle,16
-ppm_sync_eco,cell_area_um2,3912.18
+ppm_sync_eco,cell_area_um2,3926.31
 ppm_sync_eco,core_area_um2,68752.1
 ppm_sync_eco,die_area_um2,71037.7
 ppm_sync_eco,excepted_endpoints,0
 ppm_sync_eco,exceptions,2
-ppm_sync_eco,hold_slack_ns,0.001281
+ppm_sync_eco,hold_slack_ns,0.003851
 ppm_sync_eco,period_ns,0.909
-ppm_sync_eco,power_mw,84.8092
-ppm_sync_eco,setup_slack_ns,0.034058
+ppm_sync_eco,power_mw,85.0323
+ppm_sync_eco,setup_slack_ns,0.006128
 ppm_sync_eco,synth_cells,24148
 ppm_sync_eco,timed_endpoints,18442
-ppm_sync_eco,wire_length_um,217952
+ppm_sync_eco,wire_length_um,220290
