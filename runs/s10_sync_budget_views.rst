@@ -215,6 +215,34 @@ ended::
 with 84.96 mW, and wrote its figures to ``runs/signoff.csv`` (the record
 check is not applicable in a run that records). The budget check passed in
 all four runs, the four-state run on the final netlists passed, and the
-top's scan shift passed (12 chains, 2,118 shift cycles). The changed top on
-S12, flat timing and the IR sum were not run. The tree stage's first database repeated S10's by checksum
+top's scan shift passed (12 chains, 2,118 shift cycles). The tree stage's first database repeated S10's by checksum
 (``4_cts_1_tree.odb`` e6535c4c).
+
+The changed top on S12 (``make sync-eco-late``, S12's database with E6)
+then ran ``signoff run signoff/ppm_sync_eco.toml -j 4 --record`` (10:21 to
+11:13 UTC on 2026-12-28), which ended::
+
+    SIGNOFF PASS ppm_sync_eco: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+with setup +6.1 ps at SS, hold +3.9 ps at FF and 85.03 mW, and wrote its
+figures to ``runs/signoff.csv``. ``make -k targets`` on the closed design
+(F9 and S12, commit 3b628a1 with that file changed) passed every check:
+
+==================================  ==========================================
+own check                           S12 with F9
+==================================  ==========================================
+partition utilization               45.99% at freeze, 47.46% routed
+threshold flavours                  pass at both levels
+outline                             pass
+static IR drop, levels summed       1.648% VDD (0.384 + 1.264), 1.588% VSS
+                                    (0.359 + 1.229)
+flat setup at SS, ``func``          +6.1 ps
+flat hold at SS, FF                 +10.7 ps, +3.9 ps (both modes)
+clock offset, partitions to top     +0.3 ps at SS, -2.8 ps at FF
+view against the flat partition     safe at SS and FF
+port budgets                        pass, every pin of the four placements,
+                                    SS and FF, both modes
+==================================  ==========================================
+
+The own checks of the changed design on S12 were not run in this build;
+the clean checkout of release 1.2 runs them.
