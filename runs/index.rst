@@ -246,6 +246,33 @@ the die for the top.
      - 0
      - 0
      - die 326.430 x 217.620 um
+   * - F10
+     - ppm_fold
+     - clean checkout of eda05c2 (run C1): the tree stage parts from F9 in buffer order; SIGNOFF PASS
+     - +25.5
+     - 0
+     - +1.7 (FF)
+     - 0
+     - 0
+     - 4,123.7 um2 of cells
+   * - E7
+     - ppm_fold, late change
+     - ECO on F10 (run C1): SIGNOFF PASS
+     - +25.3
+     - 0
+     - +1.9 (FF)
+     - 0
+     - 0
+     - 4,107.8 um2 of cells
+   * - C1
+     - ppm_sync
+     - clean checkout of eda05c2, on F10: stopped by the flow at global route (failed)
+     - -24.3
+     - not read
+     - -7.1 (FF)
+     - 0
+     - not run
+     - die 326.430 x 217.620 um
 
 Records:
 
@@ -307,3 +334,6 @@ Records:
   its budget check, the long clock leaves that failed sign-off's clock slew, and their repair in the
   hold ECO, which moved the aligners' hold (S11), and the top with the long leaves buffered in its
   tree stage, signed off (S12).
+* ``clean_1_2.rst`` (runs C1, F10, E7, R2): the first clean checkout for release 1.2, the stage
+  checksums against F9 and S12, the partition's tree stage making its repair buffers in another order,
+  and the top stopped at global route on the new partition.

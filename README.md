@@ -117,7 +117,9 @@ partition's port budgets, the top's closure against them, the top's tree
 stage and hold ECO, and the late change's route. The figures below come
 from one build tree, not from a clean checkout: F9 from commit 7e78eb4 (its
 ECO with the stage of release 1.1), E6 and S10 from ccc7511, S11 from
-37351c1 and S12 from 3b628a1. Release 1.2 is not declared.
+37351c1 and S12 from 3b628a1. Release 1.2 is not declared: its first clean
+checkout (run C1, below) did not rebuild F9 and stopped the top at global
+route.
 
 - Port budgets (record `runs/port_budgets.rst`, runs B1 and B2, design
   review DR18). Each partition port group has its own budget, set from the
@@ -160,7 +162,24 @@ ECO with the stage of release 1.1), E6 and S10 from ccc7511, S11 from
   stage with it, gives SIGNOFF PASS for `ppm_sync` (28 checks): setup +6.1
   ps at SS, hold +3.9 ps at FF, 84.96 mW, and passes the budget check in
   all four runs; `runs/signoff.csv` holds its top figures. The changed top
-  on S12, flat timing and the IR sum were not run.
+  on S12 (with E6) gives SIGNOFF PASS for `ppm_sync_eco` (28 checks):
+  setup +6.1 ps at SS, hold +3.9 ps at FF, 85.03 mW, recorded in
+  `runs/signoff.csv`. Every own check of the closed design passes on S12
+  with F9: flat setup +6.1 ps at SS, flat hold +10.7 ps at SS and +3.9 ps at
+  FF in both modes, clock offset +0.3 ps at SS and -2.8 ps at FF, IR sum
+  1.648% VDD and 1.588% VSS, the view safe at SS and FF, and the budget
+  check in all four placements (record `runs/s10_sync_budget_views.rst`).
+- Run C1 (record `runs/clean_1_2.rst`), `make -k -j2 signoff` on a clean
+  checkout of eda05c2: the partition's stages repeat F9's through
+  placement, and its tree stage does not. Both tree databases hold the same
+  cells, places and pins, but the thirteen buffers of the stage's setup
+  repair are made in another order and carry other ids, and global route,
+  which visits nets by id, parts from there. The new partition (F10) and
+  its late change (E7) give SIGNOFF PASS (setup +25.5 and +25.3 ps, hold
+  +1.7 and +1.9 ps at FF). The top on F10 was stopped by the flow's guard
+  at global route, setup -24.3 ps and hold -7.1 ps against the budget
+  views, the setup on `u_fold0/scan_in[9]`, so neither top was built or
+  signed off.
 - The top's tree stage repeats (record `runs/sync_repeat.rst`, run R1), and
   `make checksums` lists the md5 of every stage database.
 - The top's hold ECO routes the changed nets in rounds of one route a
@@ -224,6 +243,9 @@ Closed:
   PASS for `ppm_fold_eco` (record `runs/f9_fold_budgets.rst`).
 - The top's tree stage and global route repeat byte for byte from one input
   (record `runs/sync_repeat.rst`).
+- The top on F9 is signed off as S12, closed and changed (SIGNOFF PASS for
+  `ppm_sync` and `ppm_sync_eco`, 28 checks each), in the build of record,
+  and every own check of the closed design passes on it.
 - `make views` builds the four hand-off sets, with SDCs whose port budgets are
   written as numbers for each corner and which read in `sta` without the
   sign-off installation (`make views-bad` shows the check failing).
@@ -255,26 +277,29 @@ Open:
   FF after it was +1.8 ps there, under the stage's own 3 ps margin: the
   capture leaf of the worst paths came out 0.9 to 1.6 ps slower after the
   route, which was not traced.
-- The partition's tree stage and the placement repair of both levels still
-  call `optimize_mirroring`, which orders nets of equal length by address.
-  Every rebuild of the partition and of the top's placement so far gave the
-  same databases, but the hazard of run R1 is there.
+- The partition's tree stage does not repeat (run C1): its setup repair
+  made its thirteen buffers in another order than in F9, with the same
+  places and pins. The tree stage and the placement repair of both levels
+  also call `optimize_mirroring`, which orders nets of equal length by
+  address; the hazard of run R1 is there too.
 - F9's hold ECO was made with the stage of release 1.1. The committed
   stage leaves the partition's path as it was (F8's ECO run again gave its
   database byte for byte), but F9's ECO has not been run again with it.
 - The integration note's hand-off tables are those of release 1.1 (F8, S8
   and the first budgets). The partition's hand-off sets were built on F9 and
   E6; the top's are not.
-- The top on F9 is not signed off. S10 failed sign-off on clock slew (25
-  clock pins of the aligners' gated clock up to 80.0 ps at TT against 60),
-  and its record check failed on setup (+0.5 ps at SS against S8's recorded
-  34.1 ps, bound 18.2 ps). S11 repaired the clock slew in the ECO and
-  failed hold at FF by 10.5 ps. S12 (the long leaves buffered in the tree
-  stage) gives SIGNOFF PASS; the changed top on it is not signed off, and
-  flat timing and the IR sum were not run on it.
-- Release 1.2 must then run from a clean checkout (`make -k -j2 signoff`,
-  about five hours), compare its stage checksums with the build of record,
-  and pass `signoff run --release` on all four configurations.
+- Release 1.2 is not declared. S12 with F9 and E6 is signed off at both
+  levels, closed and changed, in the build of record, but the clean checkout
+  (C1) did not rebuild it: the partition's tree stage makes the buffers of
+  its setup repair in an order that does not follow from its input, and the
+  top on C1's partition stopped at global route at setup -24.3 ps. Next: fix
+  the order at its cause in the partition's tree stage, show the stage and
+  those after it through global route repeating in four runs, close the
+  top's scan input windows at global route, then run the clean checkout
+  again (about four and a half hours) and `signoff run --release` on all four
+  configurations.
+- The own checks of the changed design on S12 (with E6) were not run; the
+  clean checkout runs them.
 - The budget views are stricter than the budget check on inputs by the
   clock spread at the partition pin past the common path (16.4 ps at SS and
   10.0 ps at FF on S9). S10's flow timing against them ends at setup -2.6 ps
@@ -284,9 +309,6 @@ Open:
   From the top's reference S7's inputs keep 12.1 to 15.8 ps of their 25 ps
   margin at SS, and `rep_data` 3.7 ps of its 15 ps `-min` margin. The
   budgets were not set again, since F9 is closed against them.
-- The own checks on the top on F9 ran on S11 only in part (four-state run
-  on the RTL, scan shift of F9 and E6); flat timing, the IR sum and the
-  top's scan shift wait for S12.
 
 ## Tools
 
