@@ -65,11 +65,60 @@ other database ids, as if the buffers were made in another order. Global
 route visits nets in id order, so from there the builds part in their
 wires, and the hold ECO, the views and the top's placement differ.
 
-So the first stage whose output does not follow from its inputs alone is
-the partition's tree stage, in the setup repair that follows the tree, not
-the mirroring step named as the hazard before. Four runs of that stage from
-C1's ``3_place.odb`` at the pinned 6 threads are run R2; their checksums
-are given below when they are in.
+So the first stage that parts is the partition's tree stage, in the setup
+repair that follows the tree, not the mirroring step named as the hazard
+before.
+
+Run R2: four runs of that stage, each in a session of its own, from C1's
+``3_place.odb`` in the clean clone at the pinned 6 threads (14:48 to 14:55
+UTC), gave C1's database each time::
+
+    run1 rc 0 1a624838b8b29f7279452749f96fa195
+    run2 rc 0 1a624838b8b29f7279452749f96fa195
+    run3 rc 0 1a624838b8b29f7279452749f96fa195
+    run4 rc 0 1a624838b8b29f7279452749f96fa195
+
+So the stage repeats in one place from one input, and F9's tree database,
+made from a byte-identical ``3_place.odb`` with the same scripts and thread
+count in another checkout, differs in what the stage depends on besides its
+input. The scripts of the stage (``flow/common/cts.tcl``,
+``scripts/flow_cts.py``, ``flow/ppm_fold/config.tcl``) are the same in
+both. Two more runs of the stage from the same content changed only the
+surroundings:
+
+::
+
+    a (F9's checkout, its own 3_place.odb)             rc 0 fa231e7598809917c78d559e77c931c3
+    b (C1's clone, the input under a longer path)      rc 0 fa231e7598809917c78d559e77c931c3
+
+Both give F9's database. The result follows the length of the input's path,
+which moves the heap, and so the order of anything sorted by address. The
+stage has such an order: before it stitches the chains again it removes the
+dangling scan nets and their buffers in the order of their handles
+(``lsort -unique`` on the SWIG pointers), and the freed ids go to the buffers
+that the setup repair makes next. This is the first of the two causes that
+run R1 found and fixed at the top (commit 3a2d68e); the partition's tree
+stage in ``flow/common/cts.tcl`` kept it.
+
+Run R3: the stage with the dangling nets removed by name, as the top's stage
+does, each net looked up again by name since it may have gone with an
+earlier one's buffers. Three sessions from the same ``3_place.odb`` content,
+from the main checkout at 6 threads, with the input and results under paths
+of different length and with HOME set to ``/root`` or to an empty folder:
+
+::
+
+    main_short        rc 0 962fa272c8375814e021c7aab6b7f03f
+    main_long         rc 0 962fa272c8375814e021c7aab6b7f03f
+    main_short_again  rc 0 962fa272c8375814e021c7aab6b7f03f
+
+The surroundings that moved the unchanged stage between F9's and F10's
+databases no longer move it. The database is neither F9's nor F10's, so the
+next build of the partition is a new one (and with it the top). The stages
+after the tree through global route were not repeated in this session, and
+the partition's tree stage still calls ``optimize_mirroring``, whose order of
+nets of equal length is another address order (the top's stage replaced it
+in run R1).
 
 The top stopped at global route
 -------------------------------
@@ -95,7 +144,7 @@ Not done
 * Release 1.2 is not declared. The clean checkout gave neither the
   partition nor the top of the build of record, and the top did not reach
   detailed routing.
-* The partition's tree stage is to be made to repeat at its cause (the
-  order in which its setup repair makes buffers), and the top's repair at
-  global route to close the scan input windows of ``u_fold0`` on the new
-  partition, before the next clean checkout.
+* The partition is to be built again with the committed tree stage, its
+  stages through global route shown repeating in four runs, and the top on
+  it closed at global route (``u_fold0`` scan inputs) before the next clean
+  checkout.

@@ -334,6 +334,6 @@ Records:
   its budget check, the long clock leaves that failed sign-off's clock slew, and their repair in the
   hold ECO, which moved the aligners' hold (S11), and the top with the long leaves buffered in its
   tree stage, signed off (S12).
-* ``clean_1_2.rst`` (runs C1, F10, E7, R2): the first clean checkout for release 1.2, the stage
+* ``clean_1_2.rst`` (runs C1, F10, E7, R2, R3): the first clean checkout for release 1.2, the stage
   checksums against F9 and S12, the partition's tree stage making its repair buffers in another order,
   and the top stopped at global route on the new partition.

@@ -218,8 +218,21 @@ for {set index 0} {$index < $scan_chains} {incr index} {
     lappend old_nets [$input getNet]
     $input disconnect
 }
-foreach net [lsort -unique $old_nets] {
-    remove_dangling $net
+# Dangling nets go in order of name. Their handles sort by address, which moves with the session's
+# surroundings (the checkout's path, HOME), and the order of removal decides which freed ids the repair
+# buffers get, and with them the net order of global route. Each net is looked up again, since it may have
+# gone with the buffers of an earlier one.
+set old_names {}
+foreach net $old_nets {
+    if {$net ne "NULL"} {
+        lappend old_names [$net getName]
+    }
+}
+foreach name [lsort -unique $old_names] {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+        remove_dangling $net
+    }
 }
 
 # Clock leaves and their mean arrival at the slow corner

@@ -277,11 +277,16 @@ Open:
   FF after it was +1.8 ps there, under the stage's own 3 ps margin: the
   capture leaf of the worst paths came out 0.9 to 1.6 ps slower after the
   route, which was not traced.
-- The partition's tree stage does not repeat (run C1): its setup repair
-  made its thirteen buffers in another order than in F9, with the same
-  places and pins. The tree stage and the placement repair of both levels
-  also call `optimize_mirroring`, which orders nets of equal length by
-  address; the hazard of run R1 is there too.
+- The partition's tree stage did not repeat between checkouts (run C1):
+  it removed the dangling scan nets in the order of their handles, which
+  follows the heap, and the heap moved with the length of the input's path
+  (run R2: C1's input under a longer path gives F9's database). The stage
+  now removes them by name, as the top's does, and gives one database from
+  paths of different length and either HOME (run R3). That database is
+  neither F9's nor F10's: the partition and the top are to be built again
+  with it. The partition's tree stage and the placement repair of both
+  levels still call `optimize_mirroring`, whose order of nets of equal
+  length is another address order.
 - F9's hold ECO was made with the stage of release 1.1. The committed
   stage leaves the partition's path as it was (F8's ECO run again gave its
   database byte for byte), but F9's ECO has not been run again with it.
@@ -292,12 +297,13 @@ Open:
   levels, closed and changed, in the build of record, but the clean checkout
   (C1) did not rebuild it: the partition's tree stage makes the buffers of
   its setup repair in an order that does not follow from its input, and the
-  top on C1's partition stopped at global route at setup -24.3 ps. Next: fix
-  the order at its cause in the partition's tree stage, show the stage and
-  those after it through global route repeating in four runs, close the
-  top's scan input windows at global route, then run the clean checkout
-  again (about four and a half hours) and `signoff run --release` on all four
-  configurations.
+  top on C1's partition stopped at global route at setup -24.3 ps. The
+  order is now fixed at its cause in the partition's tree stage (run R3),
+  so main's flow no longer builds F9 or S12. Next: build the partition and
+  the top with it, show the stages through global route repeating in four
+  runs, close the top's `u_fold0` scan inputs at global route, then run the
+  clean checkout again (about four and a half hours) and `signoff run
+  --release` on all four configurations.
 - The own checks of the changed design on S12 (with E6) were not run; the
   clean checkout runs them.
 - The budget views are stricter than the budget check on inputs by the
