@@ -233,6 +233,30 @@ slot_valid      320         105         293.9 u_fold1  211.3 u_fold3  177.8 u_fo
 slot_wrap       260         20          230.5 u_fold1  66.7 u_fold3   134.2 u_fold1  37.1 u_fold2 
 ==============  ==========  ==========  =============  =============  =============  =============
 
+The same check on S12, the top on F9 closed against the budget views, counted
+from the reference as the top clocks it (``make targets-budgets`` in the build
+of S12, commit 3b628a1), finds every pin of the four placements within its
+budgets at SS and FF in both modes. The worst figures, in ps:
+
+==============  ==========  ==========  =============  =============  =============  =============
+port group      budget max  budget min  SS max         SS min         FF max         FF min       
+==============  ==========  ==========  =============  =============  =============  =============
+cfg_frame_syms  380         70          336.3 u_fold0  162.6 u_fold3  194.0 u_fold1  89.0 u_fold3 
+cfg_order       445         155         378.2 u_fold0  255.4 u_fold2  260.5 u_fold0  164.0 u_fold2
+cfg_restart     245         55          160.7 u_fold2  127.4 u_fold0  90.1 u_fold1   70.1 u_fold3 
+cfg_window      400         45          345.2 u_fold0  157.9 u_fold3  184.0 u_fold0  81.5 u_fold3 
+rep_data        260         -65         203.3 u_fold1  -48.9 u_fold1  118.7 u_fold1  -32.3 u_fold1
+rep_valid       265         -20         183.7 u_fold1  33.8 u_fold2   106.1 u_fold1  7.6 u_fold2  
+rst_n           425         125         352.6 u_fold1  285.8 u_fold2  221.2 u_fold1  169.8 u_fold2
+scan_en         450         0           untimed        untimed        untimed        untimed      
+scan_in         485         10          447.9 u_fold0  47.0 u_fold0   424.2 u_fold0  37.2 u_fold0 
+scan_out        340         -75         264.4 u_fold1  -53.1 u_fold3  164.9 u_fold1  -43.0 u_fold3
+slot_base       405         15          361.3 u_fold0  65.2 u_fold2   246.9 u_fold0  34.1 u_fold2 
+slot_data       475         20          378.7 u_fold1  84.1 u_fold1   224.5 u_fold1  40.6 u_fold0 
+slot_valid      320         105         251.3 u_fold1  218.4 u_fold2  177.8 u_fold1  132.4 u_fold2
+slot_wrap       260         20          214.8 u_fold1  73.7 u_fold3   137.4 u_fold1  38.8 u_fold3 
+==============  ==========  ==========  =============  =============  =============  =============
+
 Each partition hand-off SDC counts its budgets from the reference register
 below, in the partition's own frame, with its port driver. An input's
 ``-max`` is its group's budget plus the late arrival and its ``-min`` the
