@@ -168,4 +168,6 @@ the top's side of every partition port was measured after closure.
        budget views in which each pin is bounded by its budget. The check
        counts from the reference register as the top clocks it, with no
        port driver (run B2).
-     - ``make targets-budgets`` on the released design
+     - ``make targets-budgets``: passes on S12 with F9 in all four
+       placements at SS and FF in both modes; not yet run on a released
+       design (release 1.2 is not declared)
