@@ -292,20 +292,23 @@ mode       corner  reference register                 early    late
 ``shift``  FF      ``bin_values[1489]_reg``           151.852  174.334
 =========  ======  =================================  =======  =======
 
-The top's hand-off tables below still come from release 1.1 (run S8, ``make
--j2 views`` in the clean checkout of release 1.1), in ps.
+The top's hand-off tables below come from S12 (``make -j2 views`` in the
+build of S12, commit 3b628a1 with ``runs/signoff.csv`` changed, 14:40 to
+15:19 UTC on 2026-12-28), in ps. Mode ``shift`` reads the same reference
+register as ``func``: ``u_fold_sram.fresh_word[125]_reg`` at SS,
+``u_fold_sram.buffer_word[483]_reg`` at TT and ``check_value[6]_reg`` at FF.
 
 Closed top (``ppm_sync``):
 
 =========  ======  =======  =======  =========  =========  ==========  ==========
 mode       corner  early    late     input max  input min  output max  output min
 =========  ======  =======  =======  =========  =========  ==========  ==========
-``func``   SS      505.359  573.932  938.932    505.359    -118.932    -505.359
-``func``   TT      380.645  433.989  798.989    380.645    21.011      -380.645
-``func``   FF      310.790  353.504  718.504    310.790    101.496     -310.790
-``shift``  SS      504.740  572.905  937.905    504.740    -117.905    -504.740
-``shift``  TT      381.321  432.380  797.380    381.321    22.620      -381.321
-``shift``  FF      311.070  352.325  717.325    311.070    102.675     -311.070
+``func``   SS      506.009  579.826  944.826    506.009    -124.826    -506.009
+``func``   TT      382.986  435.563  800.563    382.986    19.437      -382.986
+``func``   FF      312.449  354.159  719.159    312.449    100.841     -312.449
+``shift``  SS      506.009  579.826  944.826    506.009    -124.826    -506.009
+``shift``  TT      382.986  435.563  800.563    382.986    19.437      -382.986
+``shift``  FF      312.449  354.159  719.159    312.449    100.841     -312.449
 =========  ======  =======  =======  =========  =========  ==========  ==========
 
 The changed top has the same figures as the closed top, because it is the
@@ -317,7 +320,8 @@ Liberty in a mount namespace in which ``/opt/signoff`` is empty. The worst
 setup and hold slack of the design and of every data port must agree within
 0.1 ps with the committed SDC on the layout. In the build of release 1.1 all
 24 SDCs agreed within 0.002 ps, on 274 slacks for each partition SDC and 322
-for each top SDC. ``make views-bad`` shows the check failing on the committed SDCs and
+for each top SDC; in the build of S12 the 12 top SDCs agreed within 0.002 ps
+on 322 slacks each. ``make views-bad`` shows the check failing on the committed SDCs and
 on input budgets moved by 0.2 ps.
 
 Partition timing view

@@ -189,9 +189,8 @@ route.
   arrivals, named by design, run and commit (`runs/excerpts/flat_*`, of S7
   with F8 and with E4).
 - The hand-off SDCs of mode `shift` now read the clock gates as sign-off
-  does. The partition's hand-off sets for F9 and E6 pass their check
-  (`make views`, parts `ppm_fold` and `ppm_fold_eco`); the top's are not
-  rebuilt.
+  does. The hand-off sets for F9, E6 and S12 pass their check (`make
+  views`; the 12 top SDCs agree within 0.002 ps on 322 slacks each).
 
 ## What is closed and what is open
 
@@ -290,9 +289,10 @@ Open:
 - F9's hold ECO was made with the stage of release 1.1. The committed
   stage leaves the partition's path as it was (F8's ECO run again gave its
   database byte for byte), but F9's ECO has not been run again with it.
-- The integration note's hand-off tables are those of release 1.1 (F8, S8
-  and the first budgets). The partition's hand-off sets were built on F9 and
-  E6; the top's are not.
+- The hand-off sets are built on F9, E6 and S12 in the build of record
+  (`make views`, every SDC check passing), not from a clean checkout; the
+  integration note gives their references and the budget check's worst
+  figures on S12.
 - Release 1.2 is not declared. S12 with F9 and E6 is signed off at both
   levels, closed and changed, in the build of record, but the clean checkout
   (C1) did not rebuild it: the partition's tree stage makes the buffers of
