@@ -305,8 +305,8 @@ Open:
   runs, close the top's `u_fold0` scan inputs at global route, then run the
   clean checkout again (about four and a half hours) and `signoff run
   --release` on all four configurations.
-- The own checks of the changed design on S12 (with E6) were not run; the
-  clean checkout runs them.
+- The own checks of the changed design on S12 (with E6) were not run, and
+  C1 stopped before them; the next clean checkout runs them.
 - The budget views are stricter than the budget check on inputs by the
   clock spread at the partition pin past the common path (16.4 ps at SS and
   10.0 ps at FF on S9). S10's flow timing against them ends at setup -2.6 ps
