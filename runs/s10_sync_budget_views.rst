@@ -244,5 +244,11 @@ port budgets                        pass, every pin of the four placements,
                                     SS and FF, both modes
 ==================================  ==========================================
 
-The own checks of the changed design on S12 were not run in this build;
-the clean checkout of release 1.2 runs them.
+The flat timing targets were then run again with the run named
+(``FLAT_RUN=S12``, ``FLAT_COMMIT=3b628a1``), for the closed design and, with
+the changed partition's sign-off outputs, for the changed design; both pass
+in both modes at SS and FF, and their excerpts are
+``excerpts/flat_closed_*`` and ``excerpts/flat_changed_*``. The changed
+design reads setup +6.1 ps at SS, hold +10.7 ps at SS and +3.9 ps at FF,
+and a clock offset of +1.3 ps at SS and -2.2 ps at FF. The other own checks
+of the changed design on S12 were not run in this build.

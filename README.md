@@ -186,8 +186,13 @@ route.
   session, with the kept nets that a round's markers or DRT-1231 stop name;
   routing every net is the fallback. S9 and S10 each took three rounds.
 - Flat timing writes excerpts with the worst paths in full and the clock
-  arrivals, named by design, run and commit (`runs/excerpts/flat_*`, of S7
-  with F8 and with E4).
+  arrivals, named by design, run and commit. `runs/excerpts/flat_*` now hold
+  S12 with F9 (closed) and with E6 (changed), both modes at SS and FF, made
+  in the build of S12 with `FLAT_RUN` set and `FLAT_COMMIT=3b628a1` (that
+  checkout differed from 3b628a1 only in `runs/signoff.csv`, which flat
+  timing does not read). The changed design: setup +6.1 ps at SS, hold
+  +10.7 ps at SS and +3.9 ps at FF, clock offset +1.3 ps at SS and -2.2 ps
+  at FF.
 - The hand-off SDCs of mode `shift` now read the clock gates as sign-off
   does. The hand-off sets for F9, E6 and S12 pass their check (`make
   views`; the 12 top SDCs agree within 0.002 ps on 322 slacks each).
