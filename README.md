@@ -179,7 +179,10 @@ route.
   +1.7 and +1.9 ps at FF). The top on F10 was stopped by the flow's guard
   at global route, setup -24.3 ps and hold -7.1 ps against the budget
   views, the setup on `u_fold0/scan_in[9]`, so neither top was built or
-  signed off.
+  signed off. The ids followed the order in which the stage removed
+  dangling scan nets, by handle, which moved with the input's path (run
+  R2); since commit 0793506 it removes them by name (run R3), so main's
+  flow no longer builds F9 or S12, whose figures stand as built.
 - The top's tree stage repeats (record `runs/sync_repeat.rst`, run R1), and
   `make checksums` lists the md5 of every stage database.
 - The top's hold ECO routes the changed nets in rounds of one route a
