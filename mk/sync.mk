@@ -130,7 +130,8 @@ $(SYNC)/3_scan.odb: $(SYNC)/scan.hash
 
 # CLOCK TREE
 # Trunk and taps, trees below the taps, balance against the partitions' insertion delay, then timing repair.
-SYNC_CTS_INPUTS := $(SYNC)/3_scan.odb $(SYNC_SESSION) flow/ppm_sync/cts.tcl flow/common/mirror.tcl
+SYNC_CTS_INPUTS := $(SYNC)/3_scan.odb $(SYNC_SESSION) flow/ppm_sync/cts.tcl flow/ppm_sync/feedthrough.tcl \
+	flow/common/mirror.tcl
 
 $(SYNC)/cts.hash: $(SYNC_CTS_INPUTS) FORCE_SYNC
 	$(call sync_stamp,$(SYNC_CTS_INPUTS) $(FOLD_VIEW_FILES))

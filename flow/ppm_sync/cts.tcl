@@ -620,6 +620,13 @@ for {set index 0} {$index < $scan_chains} {incr index} {
     puts "chain $index: [llength $order] flops on [dict size $groups] clock leaves"
 }
 
+# The port budgets count from the register nearest the mean clock arrival, which the SDC chose on the tree
+# before balancing. The balance moved the top's registers by up to a few tree buffers, and later stages
+# read the SDC on the balanced tree: in run T4 the stale reference put the scan inputs 22 ps early against
+# the global route stage's. The SDC is read again here, so that repair sees the reference that later stages see.
+read_constraints [dict get $sdc_files $flow_mode]
+set_propagated_clock [all_clocks]
+
 # The estimates go stale with the new connections, and repair_timing stops on them (EST-0104). The long
 # hops to and from the partition and the port are buffered by repair_design after global routing, because
 # here it crashed after the edits (signal 11 in findFlatDbNet).
@@ -649,6 +656,11 @@ set_case_analysis 0 [get_ports $scan_enable]
 global_connect
 
 # DETAILED PLACEMENT
+detailed_placement
+
+# FEED-THROUGHS
+source flow/ppm_sync/feedthrough.tcl
+balance_feedthroughs $block $reports/4_cts_feedthroughs.txt
 detailed_placement
 
 # MIRRORING

@@ -88,7 +88,8 @@ puts "clock slew: [dict size $leaves] leaf drivers swapped, $over register and c
 
 # The worst path's cells are swapped one at a time, the one with the longest stage first, while the worst
 # setup slack is under the margin. A swap that takes the hold slack at the cell's output under the hold
-# margin, or lower where it already was, is undone.
+# margin, or lower where it already was, is undone. Cells marked dont_touch (the balanced feed-throughs of
+# the tree stage) are left as they are.
 set tried {}
 set limit 200
 for {set step 0} {$step < $limit} {incr step} {
@@ -101,7 +102,7 @@ for {set step 0} {$step < $limit} {incr step} {
         set arrival [get_property $point arrival]
         if {$previous ne "" && [get_property $pin direction] eq "output"} {
             set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-            if {![dict exists $tried [$inst getName]] && [faster [$inst getMaster]] ne ""} {
+            if {![dict exists $tried [$inst getName]] && ![$inst isDoNotTouch] && [faster [$inst getMaster]] ne ""} {
                 lappend stages [list [expr {$arrival - $previous}] $inst [get_full_name $pin]]
             }
         }

@@ -1,0 +1,213 @@
+# FEED-THROUGHS
+# A top input port that reaches partition pins through buffers alone (the scan inputs into u_fold0) is
+# timed at both ends by budgets: the top's input delay after the top's mean register arrival, and the
+# partition's hold and setup at its pin. At SS the window between the two is about 20 to 25 ps wide on
+# each scan input (run T3), narrower than the top's setup margin and hold margin together, so the
+# resizer's setup repair made the port buffers fast (BUFx6f in SLVT) and its hold repair then found no
+# move: hold at u_fold0/scan_in[0] stayed at -4.5 ps at SS through 100 hold buffers (RSZ-0064).
+#
+# This step takes out the buffers that earlier hold repair put ahead of the buffer that drives the partition
+# pins, gives that driver the buffer cell that leaves the most slack on the worse side, setup or hold, at
+# either corner, adds delay cells ahead of it where hold is still short, and marks the chain's cells and
+# nets dont_touch, so that later repair does not take the balance apart. On placement estimates the long
+# wire to the partition reads about 20 ps faster than on its global route (run T4, scan_in[0] with BUFx3
+# in SLVT: setup +16.5 ps and hold +6.4 ps at SS from placement, -5.2 ps and +23.9 ps from global route),
+# so the candidates are timed on a global route of the tree stage's placement. Ports and candidates go in
+# a fixed order; a tie goes to the first candidate.
+
+# Chains from a top input port through single-load buffers to a net whose loads are all partition pins,
+# in order of port name: {port {cells from the port on} {partition pins}}.
+proc feedthrough_chains {block} {
+    set found {}
+    foreach bterm [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getBTerms]] {
+        if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} continue
+        set net [$bterm getNet]
+        set cells {}
+        while {1} {
+            set loads [lmap iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} continue
+                set iterm
+            }]
+            set blocks [lmap iterm $loads {
+                if {![[[$iterm getInst] getMaster] isBlock]} continue
+                $iterm getName
+            }]
+            if {[llength $loads] && [llength $blocks] == [llength $loads]} {
+                if {[llength $cells]} { lappend found [list [$bterm getName] $cells [lsort $blocks]] }
+                break
+            }
+            if {[llength $loads] != 1} break
+            set inst [[lindex $loads 0] getInst]
+            if {![string match BUF* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} break
+            lappend cells $inst
+            set net [[$inst getFirstOutput] getNet]
+            if {$net eq "NULL"} break
+        }
+    }
+    return $found
+}
+
+# Worst setup and hold slack at the given pins, at each corner, in ps.
+proc feedthrough_slacks {pins} {
+    global corners
+    set slacks {}
+    foreach corner $corners {
+        foreach side {max min} {
+            set worst ""
+            foreach pin $pins {
+                set path [lindex [find_timing_paths -to [get_pins $pin] -path_delay $side -scenes $corner] 0]
+                if {$path eq ""} { error "no $side path to $pin at $corner" }
+                set slack [get_property $path slack]
+                if {$worst eq "" || $slack < $worst} { set worst $slack }
+            }
+            dict set slacks $corner,$side $worst
+        }
+    }
+    return $slacks
+}
+
+# The candidate cell for the driver that leaves the most slack on the worse side: {score master slacks}, or
+# "" where every candidate takes the slew at the pins over the limit. The candidates are ranked on the
+# timer's own update after each swap, which read within 2 ps of a full estimate on T4's scan_in[0]; the
+# best is then timed on a full estimate, whose figures are returned. The driver is left as the best.
+proc feedthrough_best {driver pins} {
+    global feedthrough_buffers feedthrough_max_slew
+    set best ""
+    set ::feedthrough_slews {}
+    foreach cell $feedthrough_buffers {
+        set master [[ord::get_db] findMaster $cell]
+        if {$master eq "NULL"} { error "no cell $cell" }
+        $driver swapMaster $master
+        set slew 0.0
+        foreach pin $pins {
+            set slew [expr {max($slew, [get_property [get_pins $pin] slew_max])}]
+        }
+        lappend ::feedthrough_slews [format "%s %.1f" $cell $slew]
+        if {$slew > $feedthrough_max_slew} continue
+        set score [tcl::mathfunc::min {*}[dict values [feedthrough_slacks $pins]]]
+        if {$best eq "" || $score > [lindex $best 0]} {
+            set best [list $score $master]
+        }
+    }
+    if {$best eq ""} { return "" }
+    $driver swapMaster [lindex $best 1]
+    estimate_parasitics -global_routing
+    set slacks [feedthrough_slacks $pins]
+    return [list [tcl::mathfunc::min {*}[dict values $slacks]] [lindex $best 1] $slacks]
+}
+
+# Takes every buffer of the chain but the driver out, joining the driver to the port's net.
+proc feedthrough_strip {block port cells} {
+    set driver [lindex $cells end]
+    set input [$driver findITerm A]
+    $input disconnect
+    foreach inst [lrange $cells 0 end-1] {
+        set net [[$inst getFirstOutput] getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+    }
+    $input connect [[$block findBTerm $port] getNet]
+}
+
+# A delay cell between the driver and the net before it, placed on the driver; returns the new cell.
+proc feedthrough_insert {block driver index} {
+    global feedthrough_delay_cell
+    set input [$driver findITerm A]
+    set net [$input getNet]
+    set name "[$driver getName]_delay$index"
+    set cell [odb::dbInst_create $block [[ord::get_db] findMaster $feedthrough_delay_cell] $name]
+    set new [odb::dbNet_create $block "${name}_net"]
+    $input disconnect
+    $input connect $new
+    [$cell findITerm A] connect $net
+    [$cell findITerm Y] connect $new
+    $cell setLocation {*}[$driver getLocation]
+    $cell setPlacementStatus PLACED
+    return $cell
+}
+
+# Takes a delay cell out again, joining the driver to the net before it.
+proc feedthrough_remove {driver cell} {
+    set net [[$cell findITerm A] getNet]
+    set new [[$cell findITerm Y] getNet]
+    set input [$driver findITerm A]
+    $input disconnect
+    odb::dbInst_destroy $cell
+    odb::dbNet_destroy $new
+    $input connect $net
+}
+
+proc balance_feedthroughs {block report} {
+    global route_adjustments feedthrough_target feedthrough_delay_cells feedthrough_max_slew
+    set chains [feedthrough_chains $block]
+    if {![llength $chains]} {
+        error "no port reaches a partition through buffers alone"
+    }
+    foreach {layer adjustment} $route_adjustments {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+    global_route
+    estimate_parasitics -global_routing
+    set channel [open $report w]
+    puts $channel "# Feed-through ports: the buffer that drives the partition pins, its cell before and after, the buffers"
+    puts $channel "# taken out of the chain and the delay cells put ahead of the driver, and the worst setup and hold slack"
+    puts $channel "# in ps at SS and at FF, before and after, on a global route of the tree stage's placement"
+    puts $channel "# (flow/ppm_sync/feedthrough.tcl)."
+    set marked {}
+    foreach chain $chains {
+        lassign $chain port cells pins
+        set driver [lindex $cells end]
+        set first [$driver getMaster]
+        set before [feedthrough_slacks $pins]
+        # Hold repair before this step may have put buffers ahead of the driver on placement estimates.
+        # They are taken out, and the delay is set again here.
+        set removed [expr {[llength $cells] - 1}]
+        feedthrough_strip $block $port $cells
+        set cells [list $driver]
+        set best [feedthrough_best $driver $pins]
+        if {$best eq ""} {
+            close $channel
+            error "no buffer cell keeps the slew at $pins under $feedthrough_max_slew ps (cell, ps: [join $::feedthrough_slews {, }])"
+        }
+        # Where hold is the worse side and the best cell leaves less than the target, a delay cell goes ahead
+        # of the driver, which adds delay without slowing the edge at the partition pin (a weaker driver
+        # raises the partition's hold time there). It stays only where it raises the worse side.
+        set added 0
+        while {[lindex $best 0] < $feedthrough_target && $added < $feedthrough_delay_cells} {
+            set slacks [lindex $best 2]
+            if {min([dict get $slacks slow,min], [dict get $slacks fast,min]) >
+                min([dict get $slacks slow,max], [dict get $slacks fast,max])} break
+            set cell [feedthrough_insert $block $driver $added]
+            set trial [feedthrough_best $driver $pins]
+            if {$trial eq "" || [lindex $trial 0] <= [lindex $best 0]} {
+                feedthrough_remove $driver $cell
+                $driver swapMaster [lindex $best 1]
+                estimate_parasitics -global_routing
+                break
+            }
+            set best $trial
+            lappend cells $cell
+            incr added
+        }
+        lassign $best score master slacks
+        lappend marked {*}$cells
+        set line [format "%-12s %-10s %s -> %s, %d taken out, %d delay cells" $port [$driver getName] \
+            [$first getName] [$master getName] $removed $added]
+        foreach figures [list $before $slacks] {
+            foreach key {slow,max slow,min fast,max fast,min} {
+                append line [format " %6.1f" [dict get $figures $key]]
+            }
+        }
+        puts $channel $line
+        puts "feed-through $line"
+    }
+    close $channel
+    # global_connect skips dont_touch cells, so the new cells are connected to the supplies first.
+    global_connect
+    foreach inst $marked {
+        $inst setDoNotTouch 1
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"} { [$iterm getNet] setDoNotTouch 1 }
+        }
+    }
+}
