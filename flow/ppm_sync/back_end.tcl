@@ -27,13 +27,13 @@ set hold_margin 10                        ;# ps
 
 # FEED-THROUGHS
 # Cells from which the tree stage picks each scan input's port buffer (flow/ppm_sync/feedthrough.tcl),
-# in the order in which a tie goes to the first. Their nets are dont_touch after the step, so repair_design
-# does not mend their slew later: extraction read long nets' slew 16% over the estimates, and 200 ps stays
+# in the order in which a tie goes to the first. Their nets are dont_touch until the ECO, so repair_design
+# does not mend their slew at global route: extraction read long nets' slew 16% over the estimates, and 200 ps stays
 # under the 320 ps limit of the cells' tables with that. The partition's hold time at a scan input rises
 # with the slew there, which the step's figures include.
 set feedthrough_buffers {}
 foreach flavour {L SL} {
-    foreach size {2 3 4 4f 5 6f 8} {
+    foreach size {3 4 6f} {
         lappend feedthrough_buffers BUFx${size}_ASAP7_75t_$flavour
     }
 }
@@ -42,6 +42,7 @@ set feedthrough_max_slew 200              ;# ps, at the partition pins on the gl
 set feedthrough_target 8.0                ;# ps
 set feedthrough_delay_cell BUFx2_ASAP7_75t_L
 set feedthrough_delay_cells 2             ;# at most, per port
+set feedthrough_passes 3                  ;# at most
 
 # GLOBAL ROUTING
 set route_adjustments {M2 0.5 M3 0.35 M4 0.2 M5 0.15 M6 0.15 M7 0.15}

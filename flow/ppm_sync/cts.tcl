@@ -658,15 +658,17 @@ global_connect
 # DETAILED PLACEMENT
 detailed_placement
 
-# FEED-THROUGHS
-source flow/ppm_sync/feedthrough.tcl
-balance_feedthroughs $block $reports/4_cts_feedthroughs.txt
-detailed_placement
 
 # MIRRORING
 # In place of optimize_mirroring, whose order follows addresses (flow/common/mirror.tcl).
 source flow/common/mirror.tcl
 mirror_cells $block
+check_placement -verbose
+
+# FEED-THROUGHS
+# Last, on the placement that global routing starts from (flow/ppm_sync/feedthrough.tcl).
+source flow/ppm_sync/feedthrough.tcl
+balance_feedthroughs $block $reports/4_cts_feedthroughs.txt
 check_placement -verbose
 
 # REPORTS

@@ -18,6 +18,21 @@ foreach corner $corners {
 }
 set before [sta::time_sta_ui [sta::worst_slack_cmd max]]
 
+# The tree stage marked the scan feed-throughs into u_fold0 dont_touch, to keep their balance through the
+# global route stage's repair (flow/ppm_sync/feedthrough.tcl). On extracted wires their timing is final, so
+# they are released here for this step and the hold ECO.
+set released 0
+foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch] && [string match BUF* [[$inst getMaster] getName]]} {
+        $inst setDoNotTouch 0
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"} { [$iterm getNet] setDoNotTouch 0 }
+        }
+        incr released
+    }
+}
+puts "released $released dont_touch buffers of the scan feed-throughs"
+
 # Outline and pin boxes of a master, to compare the masters before and after a swap.
 proc master_shape {master} {
     set shape [list [$master getWidth] [$master getHeight]]
@@ -88,8 +103,7 @@ puts "clock slew: [dict size $leaves] leaf drivers swapped, $over register and c
 
 # The worst path's cells are swapped one at a time, the one with the longest stage first, while the worst
 # setup slack is under the margin. A swap that takes the hold slack at the cell's output under the hold
-# margin, or lower where it already was, is undone. Cells marked dont_touch (the balanced feed-throughs of
-# the tree stage) are left as they are.
+# margin, or lower where it already was, is undone. Cells still marked dont_touch are left as they are.
 set tried {}
 set limit 200
 for {set step 0} {$step < $limit} {incr step} {

@@ -9,11 +9,16 @@
 # This step takes out the buffers that earlier hold repair put ahead of the buffer that drives the partition
 # pins, gives that driver the buffer cell that leaves the most slack on the worse side, setup or hold, at
 # either corner, adds delay cells ahead of it where hold is still short, and marks the chain's cells and
-# nets dont_touch, so that later repair does not take the balance apart. On placement estimates the long
-# wire to the partition reads about 20 ps faster than on its global route (run T4, scan_in[0] with BUFx3
+# nets dont_touch, so that the global route stage's repair does not take the balance apart; the ECO on
+# extracted wires releases them. The long wire's delay follows the global router's layers and detours:
+# on placement estimates it read about 20 ps faster than on its global route (run T4, scan_in[0] with BUFx3
 # in SLVT: setup +16.5 ps and hold +6.4 ps at SS from placement, -5.2 ps and +23.9 ps from global route),
-# so the candidates are timed on a global route of the tree stage's placement. Ports and candidates go in
-# a fixed order; a tie goes to the first candidate.
+# and the route moves with the placement: a balance made before the mirroring pass read up to 32 ps worse
+# at the global route stage, and one made after it, whose cells then changed width, still 28 ps on one
+# input (T4). So the step runs last in the tree stage, in passes, each on a fresh global route of the
+# placement left by the one before, until a pass moves no cell, which leaves the placement, and so the
+# route, that the global route stage starts from. Ports and candidates go in a fixed order; a tie goes
+# to the first candidate.
 
 # Chains from a top input port through single-load buffers to a net whose loads are all partition pins,
 # in order of port name: {port {cells from the port on} {partition pins}}.
@@ -67,9 +72,10 @@ proc feedthrough_slacks {pins} {
 }
 
 # The candidate cell for the driver that leaves the most slack on the worse side: {score master slacks}, or
-# "" where every candidate takes the slew at the pins over the limit. The candidates are ranked on the
-# timer's own update after each swap, which read within 2 ps of a full estimate on T4's scan_in[0]; the
-# best is then timed on a full estimate, whose figures are returned. The driver is left as the best.
+# "" where every candidate takes the slew at the pins over the limit. Each candidate is timed on a full
+# estimate from the global route: after a swap alone the timer estimated the driver's long net as if
+# placed, about 20 ps fast, and chose a BUFx2 that read setup +1.6 ps once estimated in full (run T4).
+# The driver is left as the best.
 proc feedthrough_best {driver pins} {
     global feedthrough_buffers feedthrough_max_slew
     set best ""
@@ -78,22 +84,24 @@ proc feedthrough_best {driver pins} {
         set master [[ord::get_db] findMaster $cell]
         if {$master eq "NULL"} { error "no cell $cell" }
         $driver swapMaster $master
+        estimate_parasitics -global_routing
         set slew 0.0
         foreach pin $pins {
             set slew [expr {max($slew, [get_property [get_pins $pin] slew_max])}]
         }
         lappend ::feedthrough_slews [format "%s %.1f" $cell $slew]
         if {$slew > $feedthrough_max_slew} continue
-        set score [tcl::mathfunc::min {*}[dict values [feedthrough_slacks $pins]]]
+        set slacks [feedthrough_slacks $pins]
+        set score [tcl::mathfunc::min {*}[dict values $slacks]]
         if {$best eq "" || $score > [lindex $best 0]} {
-            set best [list $score $master]
+            set best [list $score $master $slacks]
         }
     }
-    if {$best eq ""} { return "" }
-    $driver swapMaster [lindex $best 1]
-    estimate_parasitics -global_routing
-    set slacks [feedthrough_slacks $pins]
-    return [list [tcl::mathfunc::min {*}[dict values $slacks]] [lindex $best 1] $slacks]
+    if {$best ne ""} {
+        $driver swapMaster [lindex $best 1]
+        estimate_parasitics -global_routing
+    }
+    return $best
 }
 
 # Takes every buffer of the chain but the driver out, joining the driver to the port's net.
@@ -138,69 +146,81 @@ proc feedthrough_remove {driver cell} {
 }
 
 proc balance_feedthroughs {block report} {
-    global route_adjustments feedthrough_target feedthrough_delay_cells feedthrough_max_slew
-    set chains [feedthrough_chains $block]
-    if {![llength $chains]} {
-        error "no port reaches a partition through buffers alone"
-    }
+    global route_adjustments feedthrough_target feedthrough_delay_cells feedthrough_max_slew feedthrough_passes
+    set channel [open $report w]
+    puts $channel "# Feed-through ports by pass: the buffer that drives the partition pins, its cell before and after, the"
+    puts $channel "# buffers taken out ahead of it and the delay cells put there, and the worst setup and hold slack in ps at"
+    puts $channel "# SS and at FF, before and after, on a global route of the placement that the pass starts from"
+    puts $channel "# (flow/ppm_sync/feedthrough.tcl)."
     foreach {layer adjustment} $route_adjustments {
         set_global_routing_layer_adjustment $layer $adjustment
     }
-    global_route
-    estimate_parasitics -global_routing
-    set channel [open $report w]
-    puts $channel "# Feed-through ports: the buffer that drives the partition pins, its cell before and after, the buffers"
-    puts $channel "# taken out of the chain and the delay cells put ahead of the driver, and the worst setup and hold slack"
-    puts $channel "# in ps at SS and at FF, before and after, on a global route of the tree stage's placement"
-    puts $channel "# (flow/ppm_sync/feedthrough.tcl)."
     set marked {}
-    foreach chain $chains {
-        lassign $chain port cells pins
-        set driver [lindex $cells end]
-        set first [$driver getMaster]
-        set before [feedthrough_slacks $pins]
-        # Hold repair before this step may have put buffers ahead of the driver on placement estimates.
-        # They are taken out, and the delay is set again here.
-        set removed [expr {[llength $cells] - 1}]
-        feedthrough_strip $block $port $cells
-        set cells [list $driver]
-        set best [feedthrough_best $driver $pins]
-        if {$best eq ""} {
+    for {set pass 1} {$pass <= $feedthrough_passes} {incr pass} {
+        set chains [feedthrough_chains $block]
+        if {![llength $chains]} {
             close $channel
-            error "no buffer cell keeps the slew at $pins under $feedthrough_max_slew ps (cell, ps: [join $::feedthrough_slews {, }])"
+            error "no port reaches a partition through buffers alone"
         }
-        # Where hold is the worse side and the best cell leaves less than the target, a delay cell goes ahead
-        # of the driver, which adds delay without slowing the edge at the partition pin (a weaker driver
-        # raises the partition's hold time there). It stays only where it raises the worse side.
-        set added 0
-        while {[lindex $best 0] < $feedthrough_target && $added < $feedthrough_delay_cells} {
-            set slacks [lindex $best 2]
-            if {min([dict get $slacks slow,min], [dict get $slacks fast,min]) >
-                min([dict get $slacks slow,max], [dict get $slacks fast,max])} break
-            set cell [feedthrough_insert $block $driver $added]
-            set trial [feedthrough_best $driver $pins]
-            if {$trial eq "" || [lindex $trial 0] <= [lindex $best 0]} {
-                feedthrough_remove $driver $cell
-                $driver swapMaster [lindex $best 1]
-                estimate_parasitics -global_routing
-                break
+        global_route
+        estimate_parasitics -global_routing
+        set moved 0
+        set marked {}
+        foreach chain $chains {
+            lassign $chain port cells pins
+            set driver [lindex $cells end]
+            set first [$driver getMaster]
+            set before [feedthrough_slacks $pins]
+            # In the first pass, the buffers that hold repair put ahead of the driver are taken out.
+            set removed 0
+            if {$pass == 1} {
+                set removed [expr {[llength $cells] - 1}]
+                feedthrough_strip $block $port $cells
+                set cells [list $driver]
             }
-            set best $trial
-            lappend cells $cell
-            incr added
-        }
-        lassign $best score master slacks
-        lappend marked {*}$cells
-        set line [format "%-12s %-10s %s -> %s, %d taken out, %d delay cells" $port [$driver getName] \
-            [$first getName] [$master getName] $removed $added]
-        foreach figures [list $before $slacks] {
-            foreach key {slow,max slow,min fast,max fast,min} {
-                append line [format " %6.1f" [dict get $figures $key]]
+            set best [feedthrough_best $driver $pins]
+            if {$best eq ""} {
+                close $channel
+                error "no buffer cell keeps the slew at $pins under $feedthrough_max_slew ps (cell, ps: [join $::feedthrough_slews {, }])"
             }
+            # Where hold is the worse side and the best cell leaves less than the target, a delay cell goes
+            # ahead of the driver, which adds delay without slowing the edge at the partition pin (a weaker
+            # driver raises the partition's hold time there). It stays only where it raises the worse side.
+            set added 0
+            while {[lindex $best 0] < $feedthrough_target && $added < $feedthrough_delay_cells} {
+                set slacks [lindex $best 2]
+                if {min([dict get $slacks slow,min], [dict get $slacks fast,min]) >
+                    min([dict get $slacks slow,max], [dict get $slacks fast,max])} break
+                set cell [feedthrough_insert $block $driver $pass$added]
+                set trial [feedthrough_best $driver $pins]
+                if {$trial eq "" || [lindex $trial 0] <= [lindex $best 0]} {
+                    feedthrough_remove $driver $cell
+                    $driver swapMaster [lindex $best 1]
+                    estimate_parasitics -global_routing
+                    break
+                }
+                set best $trial
+                lappend cells $cell
+                incr added
+            }
+            lassign $best score master slacks
+            lappend marked {*}$cells
+            if {$removed || $added || [$master getWidth] != [$first getWidth]} { incr moved }
+            set line [format "pass %d %-12s %-10s %s -> %s, %d taken out, %d delay cells" $pass $port \
+                [$driver getName] [$first getName] [$master getName] $removed $added]
+            foreach figures [list $before $slacks] {
+                foreach key {slow,max slow,min fast,max fast,min} {
+                    append line [format " %6.1f" [dict get $figures $key]]
+                }
+            }
+            puts $channel $line
+            puts "feed-through $line"
         }
-        puts $channel $line
-        puts "feed-through $line"
+        # A pass that moved no cell leaves the placement, and so the global route, that it was timed on.
+        if {!$moved} break
+        detailed_placement
     }
+    puts $channel "passes: [expr {min($pass, $feedthrough_passes)}], chains whose cells moved in the last: $moved"
     close $channel
     # global_connect skips dont_touch cells, so the new cells are connected to the supplies first.
     global_connect
