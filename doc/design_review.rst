@@ -185,8 +185,19 @@ when a clean checkout stopped the top at global route.
        ``u_fold0``'s scan input (run T1). It closed timing, but it changes
        the connection that the RTL makes (``u_fold0.scan_in`` is the port),
        and sign-off's equivalence, RTL and structure checks failed on it
-       (run C2); it was taken out. The fix has to keep the port's
-       connection: buffers along the channel sized for the window, or the
-       partition's scan input pins moved towards the west edge.
+       (run C2); it was taken out. The tree stage now balances each scan
+       input's chain, keeping the port's connection: the hold buffers ahead
+       of the port buffer come out, the port buffer gets the cell that
+       leaves the most slack on the worse side, a delay cell goes ahead of
+       it where hold is short, in passes on a fresh global route until a
+       pass moves no cell; the chain is dont_touch until the ECO on
+       extracted wires (``flow/ppm_sync/feedthrough.tcl``). S13 passed
+       global route with it (setup -4.7 ps, hold +10.0 ps), but its hold
+       ECO in mode shift buffered the chains against func setup (-63.8 ps),
+       and once routed the inputs had moved by up to 14 ps against a window
+       of 12 to 16 ps between func setup and shift hold. The step now takes
+       both modes and the ECO keeps the chains; a balance after routing with
+       sizes and delay cells, or the partition's scan pins moved west, is
+       still to do.
      - run C2 (the failing sign-off); the top's global route on C2's
-       partition without the heads (run T3)
+       partition without the heads (run T3); runs T4 and S13

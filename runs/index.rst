@@ -338,6 +338,24 @@ the die for the top.
      - 0
      - not run
      - die 326.430 x 217.620 um
+   * - T4
+     - ppm_sync
+     - C2's scanned placement, the scan feed-throughs balanced in the tree stage in passes (try h): global route
+     - -4.7
+     - not read
+     - +10.0
+     - 0
+     - not run
+     - die 326.430 x 217.620 um
+   * - S13
+     - ppm_sync
+     - on F11 in C2's clone at 7013c19, T4-h's databases through global route; stopped after the first hold ECO pass, whose mode-shift repair buffered the scan inputs (setup -63.8 ps on extracted wires)
+     - -63.8
+     - not read
+     - -3.4 (func, before the ECO)
+     - 0
+     - 0
+     - die 326.430 x 217.620 um
 
 Records:
 
@@ -409,3 +427,6 @@ Records:
 * ``clean_1_2_c2.rst`` (runs C2, F11, E8, T3): the second clean checkout for release 1.2, in parts with the
   clone moved forward between them, both partition sign-offs passing, the top's sign-off failing on the
   chain heads, and the top without them stopped at global route.
+* ``s13_sync_feedthrough.rst`` (runs T4, S13): the scan feed-throughs into ``u_fold0`` balanced in the
+  top's tree stage (DR19), the SDC read again after the tree's balance, and the top built again on F11 in
+  C2's clone.

@@ -43,6 +43,7 @@ set feedthrough_target 8.0                ;# ps
 set feedthrough_delay_cell BUFx2_ASAP7_75t_L
 set feedthrough_delay_cells 2             ;# at most, per port
 set feedthrough_passes 3                  ;# at most
+set feedthrough_modes {func shift}        ;# each chain's worst over these modes
 
 # GLOBAL ROUTING
 set route_adjustments {M2 0.5 M3 0.35 M4 0.2 M5 0.15 M6 0.15 M7 0.15}

@@ -18,21 +18,6 @@ foreach corner $corners {
 }
 set before [sta::time_sta_ui [sta::worst_slack_cmd max]]
 
-# The tree stage marked the scan feed-throughs into u_fold0 dont_touch, to keep their balance through the
-# global route stage's repair (flow/ppm_sync/feedthrough.tcl). On extracted wires their timing is final, so
-# they are released here for this step and the hold ECO.
-set released 0
-foreach inst [$block getInsts] {
-    if {[$inst isDoNotTouch] && [string match BUF* [[$inst getMaster] getName]]} {
-        $inst setDoNotTouch 0
-        foreach iterm [$inst getITerms] {
-            if {[$iterm getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"} { [$iterm getNet] setDoNotTouch 0 }
-        }
-        incr released
-    }
-}
-puts "released $released dont_touch buffers of the scan feed-throughs"
-
 # Outline and pin boxes of a master, to compare the masters before and after a swap.
 proc master_shape {master} {
     set shape [list [$master getWidth] [$master getHeight]]
@@ -101,9 +86,74 @@ foreach pin [clock_sinks] {
 }
 puts "clock slew: [dict size $leaves] leaf drivers swapped, $over register and clock gate pins still over $eco_clock_slew ps"
 
+# SCAN FEED-THROUGHS
+# The tree stage balanced the scan inputs into u_fold0 and marked their chains dont_touch
+# (flow/ppm_sync/feedthrough.tcl). On extracted wires their timing is final, so each chain's cells get the
+# threshold flavours, LVT or SLVT, one outline, that leave the most slack on the worse side at SS and FF
+# in either mode. They stay dont_touch through the hold ECO, whose repair in mode shift does not see
+# setup in mode func: in S13 it put 13 hold buffers on the scan inputs in mode shift and took func setup
+# at SS to -63.8 ps.
+source flow/ppm_sync/feedthrough.tcl
+proc flavours {master} {
+    if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} [$master getName] -> stem flavour]} {
+        return [list $master]
+    }
+    set found {}
+    foreach flavour {L SL} {
+        set candidate [[ord::get_db] findMaster $stem$flavour]
+        if {$candidate ne "NULL" && ![get_property [lindex [get_lib_cells */$stem$flavour] 0] dont_use]} {
+            lappend found $candidate
+        }
+    }
+    return $found
+}
+set chains [feedthrough_chains $block]
+if {![llength $chains]} {
+    error "no port reaches a partition through buffers alone"
+}
+set offsets [feedthrough_offsets $chains]
+foreach chain $chains {
+    lassign $chain port cells pins
+    set offset [dict get $offsets $port]
+    set chain_before [feedthrough_slacks $pins $offset]
+    set choices [list {}]
+    foreach inst $cells {
+        set next {}
+        foreach choice $choices {
+            foreach master [flavours [$inst getMaster]] {
+                lappend next [concat $choice [list $master]]
+            }
+        }
+        set choices $next
+    }
+    foreach inst $cells { $inst setDoNotTouch 0 }
+    set best ""
+    foreach choice $choices {
+        foreach inst $cells master $choice { $inst swapMaster $master }
+        set slacks [feedthrough_slacks $pins $offset]
+        set score [tcl::mathfunc::min {*}[dict values $slacks]]
+        if {$best eq "" || $score > [lindex $best 0]} {
+            set best [list $score $choice $slacks]
+        }
+    }
+    lassign $best score choice slacks
+    foreach inst $cells master $choice {
+        $inst swapMaster $master
+        $inst setDoNotTouch 1
+    }
+    set line [format "feed-through %-12s %s" $port [join [lmap master $choice {$master getName}] " "]]
+    foreach figures [list $chain_before $slacks] {
+        foreach key {slow,max slow,min fast,max fast,min} {
+            append line [format " %6.1f" [dict get $figures $key]]
+        }
+    }
+    puts $line
+}
+
 # The worst path's cells are swapped one at a time, the one with the longest stage first, while the worst
 # setup slack is under the margin. A swap that takes the hold slack at the cell's output under the hold
-# margin, or lower where it already was, is undone. Cells still marked dont_touch are left as they are.
+# margin, or lower where it already was, is undone. Cells marked dont_touch (the scan feed-throughs) are
+# left as they are.
 set tried {}
 set limit 200
 for {set step 0} {$step < $limit} {incr step} {

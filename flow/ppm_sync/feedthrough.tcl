@@ -43,7 +43,7 @@ proc feedthrough_chains {block} {
             }
             if {[llength $loads] != 1} break
             set inst [[lindex $loads 0] getInst]
-            if {![string match BUF* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} break
+            if {![string match BUF* [[$inst getMaster] getName]]} break
             lappend cells $inst
             set net [[$inst getFirstOutput] getNet]
             if {$net eq "NULL"} break
@@ -52,8 +52,9 @@ proc feedthrough_chains {block} {
     return $found
 }
 
-# Worst setup and hold slack at the given pins, at each corner, in ps.
-proc feedthrough_slacks {pins} {
+# Worst setup and hold slack at the given pins, at each corner, in ps, less the offset of each key where
+# offsets are given (feedthrough_offsets).
+proc feedthrough_slacks {pins {offsets {}}} {
     global corners
     set slacks {}
     foreach corner $corners {
@@ -65,10 +66,48 @@ proc feedthrough_slacks {pins} {
                 set slack [get_property $path slack]
                 if {$worst eq "" || $slack < $worst} { set worst $slack }
             }
+            if {[dict exists $offsets $corner,$side]} {
+                set worst [expr {$worst - [dict get $offsets $corner,$side]}]
+            }
             dict set slacks $corner,$side $worst
         }
     }
     return $slacks
+}
+
+# The flow times mode func, and sign-off times mode shift too, where a scan input's hold read 11.7 ps
+# worse at SS and 10.2 ps worse at FF on every scan input of S13, while its setup had about 9 ns to spare:
+# the modes count from other clock arrivals, which moves each check by a constant. So each chain's
+# figures in every other mode are taken once, on the chains as they stand, and the flow mode's figures
+# are lowered by the largest amount that any mode reads worse: {port {key offset ...} ...}. The flow
+# mode's constraints are read again after.
+proc feedthrough_offsets {chains} {
+    global sdc_files flow_mode feedthrough_modes
+    set own {}
+    foreach chain $chains {
+        dict set own [lindex $chain 0] [feedthrough_slacks [lindex $chain 2]]
+    }
+    set offsets {}
+    foreach chain $chains {
+        dict set offsets [lindex $chain 0] {}
+    }
+    foreach mode $feedthrough_modes {
+        if {$mode eq $flow_mode} continue
+        read_constraints [dict get $sdc_files $mode]
+        set_propagated_clock [all_clocks]
+        foreach chain $chains {
+            set port [lindex $chain 0]
+            dict for {key slack} [feedthrough_slacks [lindex $chain 2]] {
+                set offset [expr {max(0.0, [dict get $own $port $key] - $slack)}]
+                if {![dict exists $offsets $port $key] || $offset > [dict get $offsets $port $key]} {
+                    dict set offsets $port $key $offset
+                }
+            }
+        }
+    }
+    read_constraints [dict get $sdc_files $flow_mode]
+    set_propagated_clock [all_clocks]
+    return $offsets
 }
 
 # The candidate cell for the driver that leaves the most slack on the worse side: {score master slacks}, or
@@ -76,7 +115,7 @@ proc feedthrough_slacks {pins} {
 # estimate from the global route: after a swap alone the timer estimated the driver's long net as if
 # placed, about 20 ps fast, and chose a BUFx2 that read setup +1.6 ps once estimated in full (run T4).
 # The driver is left as the best.
-proc feedthrough_best {driver pins} {
+proc feedthrough_best {driver pins offsets} {
     global feedthrough_buffers feedthrough_max_slew
     set best ""
     set ::feedthrough_slews {}
@@ -91,7 +130,7 @@ proc feedthrough_best {driver pins} {
         }
         lappend ::feedthrough_slews [format "%s %.1f" $cell $slew]
         if {$slew > $feedthrough_max_slew} continue
-        set slacks [feedthrough_slacks $pins]
+        set slacks [feedthrough_slacks $pins $offsets]
         set score [tcl::mathfunc::min {*}[dict values $slacks]]
         if {$best eq "" || $score > [lindex $best 0]} {
             set best [list $score $master $slacks]
@@ -150,8 +189,8 @@ proc balance_feedthroughs {block report} {
     set channel [open $report w]
     puts $channel "# Feed-through ports by pass: the buffer that drives the partition pins, its cell before and after, the"
     puts $channel "# buffers taken out ahead of it and the delay cells put there, and the worst setup and hold slack in ps at"
-    puts $channel "# SS and at FF, before and after, on a global route of the placement that the pass starts from"
-    puts $channel "# (flow/ppm_sync/feedthrough.tcl)."
+    puts $channel "# SS and at FF, before and after, on a global route of the placement that the pass starts from, each the"
+    puts $channel "# worst of the modes (flow/ppm_sync/feedthrough.tcl)."
     foreach {layer adjustment} $route_adjustments {
         set_global_routing_layer_adjustment $layer $adjustment
     }
@@ -164,13 +203,15 @@ proc balance_feedthroughs {block report} {
         }
         global_route
         estimate_parasitics -global_routing
+        set offsets [feedthrough_offsets $chains]
         set moved 0
         set marked {}
         foreach chain $chains {
             lassign $chain port cells pins
             set driver [lindex $cells end]
             set first [$driver getMaster]
-            set before [feedthrough_slacks $pins]
+            set offset [dict get $offsets $port]
+            set before [feedthrough_slacks $pins $offset]
             # In the first pass, the buffers that hold repair put ahead of the driver are taken out.
             set removed 0
             if {$pass == 1} {
@@ -178,7 +219,7 @@ proc balance_feedthroughs {block report} {
                 feedthrough_strip $block $port $cells
                 set cells [list $driver]
             }
-            set best [feedthrough_best $driver $pins]
+            set best [feedthrough_best $driver $pins $offset]
             if {$best eq ""} {
                 close $channel
                 error "no buffer cell keeps the slew at $pins under $feedthrough_max_slew ps (cell, ps: [join $::feedthrough_slews {, }])"
@@ -192,7 +233,7 @@ proc balance_feedthroughs {block report} {
                 if {min([dict get $slacks slow,min], [dict get $slacks fast,min]) >
                     min([dict get $slacks slow,max], [dict get $slacks fast,max])} break
                 set cell [feedthrough_insert $block $driver $pass$added]
-                set trial [feedthrough_best $driver $pins]
+                set trial [feedthrough_best $driver $pins $offset]
                 if {$trial eq "" || [lindex $trial 0] <= [lindex $best 0]} {
                     feedthrough_remove $driver $cell
                     $driver swapMaster [lindex $best 1]

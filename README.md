@@ -121,7 +121,10 @@ ECO with the stage of release 1.1), E6 and S10 from ccc7511, S11 from
 checkout. Release 1.2 is not declared: its first clean checkout (run C1)
 did not rebuild F9 and stopped the top at global route, and its second (run
 C2, commits 018c965 to 6778dde) signed off both partitions but not the top,
-whose scan chain heads changed a connection that the RTL makes (below).
+whose scan chain heads changed a connection that the RTL makes (below). The
+top built again in C2's clone without the heads (run S13, commit 7013c19)
+passed global route with the scan feed-throughs balanced in its tree stage,
+and its ECO then broke setup on them; it was stopped before GDS (below).
 
 - Port budgets (record `runs/port_budgets.rst`, runs B1 and B2, design
   review DR18). Each partition port group has its own budget, set from the
@@ -211,6 +214,33 @@ whose scan chain heads changed a connection that the RTL makes (below).
     +3.2 ps, 84.75 mW). The heads are taken out again (DR19 open); the top
     without them on F11 stopped at global route on the same feed-through,
     hold -4.5 ps at SS on `scan_in[0]` (run T3).
+- Scan feed-throughs into `u_fold0` (DR19; record
+  `runs/s13_sync_feedthrough.rst`, runs T4 and S13). The top's tree stage
+  now ends with a step of its own (`flow/ppm_sync/feedthrough.tcl`): the
+  hold buffers ahead of each scan input's port buffer come out, the port
+  buffer gets the cell that leaves the most slack on the worse side, a
+  delay cell goes ahead of it where hold is short, in passes on a fresh
+  global route until a pass moves no cell, and the chains stay dont_touch.
+  The tree stage also reads the SDC again after its clock balance: the
+  port budgets count from the register nearest the mean clock arrival, and
+  the one chosen before the balance put the scan inputs 22 ps early (T4).
+  On C2's placement the global route stage then read setup -4.7 ps and
+  hold +10.0 ps (T4-h), and C2's clone moved forward to 7013c19 gave the
+  same databases by checksum through global route (S13: `4_cts` dacca30d,
+  `5_1_grt` ff250602). S13 routed with 0 markers; the setup step on
+  extracted wires read +7.7 ps, and the first hold ECO pass, repairing
+  mode shift with constraints that see no func setup, put hold buffers on
+  nine scan inputs; the second pass read setup -63.8 ps at SS, and the run
+  was stopped. On S13's routed wires each scan input's hold is 11.7 ps
+  worse at SS in mode shift than in func, and the window between func
+  setup and shift hold at SS is 12 to 16 ps; the scan inputs moved by up
+  to 14 ps between the last global route and extraction. The step and the
+  setup step on extracted wires now take each chain's worst over both
+  modes, and the latter sets the chains' threshold flavours and keeps them
+  out of the hold ECO (run once on S13's routed database: threshold swaps
+  alone left hold in mode shift at -20.5 ps on `scan_in[6]`, since S13's
+  chains were balanced in func only). Neither change has been through a
+  full top build.
 - Scratch runs T1 and T2 on C1's partition (record
   `runs/t1_sync_scan_heads.rst`) brought three top flow changes that C2 used:
   setup on extracted wires repaired by threshold-voltage swaps, which change
@@ -340,23 +370,28 @@ Open:
 - Release 1.2 is not declared. S12 with F9 and E6 is signed off at both
   levels, closed and changed, in the build of record, but main's flow no
   longer builds it. The second clean checkout (C2) signed off the partition
-  and its late change (F11, E8) and failed the top's sign-off on the scan
-  chain heads, which are out again. Next: close the top's scan
-  feed-through into `u_fold0` (DR19) without changing the RTL's connection,
-  for example buffers sized along the channel for the 11 ps window, or the
-  partition's scan input pins moved towards the die's west edge (which
-  rebuilds the partition); then run the clean checkout again (about five
-  hours) and `signoff run --release` on all four configurations, and record
-  the new top's figures in `runs/signoff.csv` with `--record`.
+  and its late change (F11, E8); the top on them has not been signed off:
+  with chain heads it failed equiv, rtl and structure (C2), and without
+  them (S13) its ECO broke setup on the scan feed-throughs. Next: close
+  DR19 below, build the top in C2's clone again, run `signoff run
+  --release` on all four configurations, record the new top's figures in
+  `runs/signoff.csv` with `--record`, and run the clean checkout again at
+  the release commit (about five hours).
 - DR19: the top's scan inputs into `u_fold0` are a feed-through between two
-  port budgets, with a window of about 11 ps at SS. C1's top stopped at
-  global route on it (setup -24.3 ps), and so did T3 on F11 (hold -4.5 ps
-  at SS on `scan_in[0]`). Both the partition's own view and its budget view
-  carry setup and hold checks on `scan_in` in mode func (read from C2's
-  views), although mode func holds `scan_en` low, so the window is set by
-  the func budgets of a port that only shift mode uses; a shift-mode budget
-  would need the partition's constraints and views changed, and was not
-  tried.
+  port budgets. On S13's routed wires the window between setup in mode
+  func and hold in mode shift at SS is 12 to 16 ps for each input, and the
+  inputs moved by up to 14 ps between the tree stage's last global route
+  and extraction (`scan_in[6]` from +16.8 / +11.4 ps to +30.8 / -3.4 ps
+  in func, `scan_in[10]` the other way by 12 ps). A balance on
+  global-route estimates therefore does not hold once routed, and
+  threshold swaps on extracted wires move a chain by about 5 ps. Left to
+  try: the balance on extracted wires with cell sizes and delay cells, its
+  changed nets routed by the ECO's rounds (the hold ECO step is shared
+  with the partition, so a hook there rebuilds the partition's ECO); or
+  the partition's scan input pins moved towards the die's west edge, which
+  shortens the wire (a partition rebuild). Mode func times `scan_in`
+  although it holds `scan_en` low, since the partition's flops check SI
+  whatever SE is.
 - `ppm_sync_eco` on C2's changed top (the same chain heads) failed the same
   four checks: equiv, rtl, structure and record. The own checks of both
   designs on C2 ran after the failed sign-offs and are not used, since the
