@@ -166,7 +166,8 @@ $(SYNC)/5_route.odb: $(SYNC)/drt.hash
 # Extraction, then hold repair on the routed database with extracted wires, then the changed nets routed
 # in rounds of their own, and every signal net routed again only where the rounds leave markers
 # (flow/common/eco.tcl says why).
-SYNC_ECO_INPUTS := $(SYNC)/5_route.odb $(SYNC_SESSION) flow/common/eco.tcl flow/ppm_sync/eco.tcl flow/ppm_sync/eco_vt.tcl
+SYNC_ECO_INPUTS := $(SYNC)/5_route.odb $(SYNC_SESSION) flow/common/eco.tcl flow/ppm_sync/eco.tcl flow/ppm_sync/eco_vt.tcl \
+	flow/ppm_sync/feedthrough.tcl
 
 $(SYNC)/eco.hash: $(SYNC_ECO_INPUTS) FORCE_SYNC
 	$(call sync_stamp,$(SYNC_ECO_INPUTS) $(FOLD_VIEW_FILES))
@@ -200,7 +201,8 @@ $(SYNC)/5_3_eco.odb: $(SYNC)/eco.hash
 # repair sees only on estimated wires: on run T1 those registers' clock came 54 ps late at FF once routed.
 # A second pass on the routed and extracted result repairs what that left; with nothing to repair it
 # copies its input. Its reports go to a folder of their own.
-SYNC_ECO2_INPUTS := $(SYNC)/5_3_eco.odb $(SYNC_SESSION) flow/common/eco.tcl flow/ppm_sync/eco.tcl flow/ppm_sync/eco_vt.tcl
+SYNC_ECO2_INPUTS := $(SYNC)/5_3_eco.odb $(SYNC_SESSION) flow/common/eco.tcl flow/ppm_sync/eco.tcl flow/ppm_sync/eco_vt.tcl \
+	flow/ppm_sync/feedthrough.tcl
 SYNC_ECO2_ENV := $(SYNC_ENV) REPORTS=$(SYNC)/reports/5_4 CORNERS="$(SYNC_CORNERS)" BACK_END=1 \
 	ECO_CONFIG=flow/ppm_sync/eco.tcl OUTPUT=$(SYNC)/5_4_eco.odb
 
