@@ -195,9 +195,12 @@ when a clean checkout stopped the top at global route.
        global route with it (setup -4.7 ps, hold +10.0 ps), but its hold
        ECO in mode shift buffered the chains against func setup (-63.8 ps),
        and once routed the inputs had moved by up to 14 ps against a window
-       of 12 to 16 ps between func setup and shift hold. The step now takes
-       both modes and the ECO keeps the chains; a balance after routing with
-       sizes and delay cells, or the partition's scan pins moved west, is
-       still to do.
+       of 12 to 16 ps between func setup and shift hold. With both modes
+       in the step, global route read -32.5 ps on an input that the step
+       had left at +5.5 ps (T4-i): the routes move too much for a balance.
+       The window is narrow only against the ``scan_in`` budgets; the
+       partition's own view leaves about 230 ps more setup and 46 ps more
+       hold room at the pin. Next: those budgets set again, and the
+       partition built again.
      - run C2 (the failing sign-off); the top's global route on C2's
        partition without the heads (run T3); runs T4 and S13

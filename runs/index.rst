@@ -340,8 +340,17 @@ the die for the top.
      - die 326.430 x 217.620 um
    * - T4
      - ppm_sync
-     - C2's scanned placement, the scan feed-throughs balanced in the tree stage in passes (try h): global route
+     - C2's scanned placement, the scan feed-throughs balanced in the tree stage in passes, mode func (try h): global route
      - -4.7
+     - not read
+     - +10.0
+     - 0
+     - not run
+     - die 326.430 x 217.620 um
+   * - T4-i
+     - ppm_sync
+     - as T4, the step taking both modes: stopped by the flow at global route (setup on scan_in[1])
+     - -32.5
      - not read
      - +10.0
      - 0

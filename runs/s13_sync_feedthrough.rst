@@ -122,3 +122,29 @@ mode's figures are read once on the chains as they stand, and the flow mode's fi
 reads worse. The setup step on extracted wires no longer releases the chains: it gives each chain's cells
 the threshold flavours, one outline, that leave the most slack on the worse side in either mode, and
 leaves them dont_touch, so that the hold ECO does not buffer them in mode shift against func setup.
+
+Run T4, try i: both modes in the tree stage's step
+--------------------------------------------------
+
+The scratch copy again (``3_scan.odb`` and views as above), with the step taking each chain's worst over
+modes func and shift (commit 9275790), 01:53 to 02:15 UTC. The step's third pass changed the cell of
+one chain (``scan_in[11]``, BUFx3 to BUFx6f), and the global route stage read setup -32.5 ps at SS on
+``scan_in[1]``, which the third pass had read at +5.5 ps and left as it was, and hold +10.0 ps; the flow's
+gate stopped it. The routes of these nets in the channel move by tens of ps with small placement
+changes, so a balance on one global route does not carry to the next, nor to the routed wires.
+
+The window is narrow only against the budgets. F11's views at SS (``build/ppm_fold/views`` of C2) put
+the checks at ``u_fold0``'s ``scan_in[0]`` at:
+
+=====================  =================================  =============
+view                   setup check (ps, over input slew)  hold check
+=====================  =================================  =============
+own                    -133.0 to -88.1                    197.8 to 157.1
+budget                 116.7                              244.0
+=====================  =================================  =============
+
+Sign-off reads the own views; the top's flow, and the budget check, hold the top to the budgets
+(``-max 485``, ``-min 10``), which leave the partition about 230 ps of setup room and 46 ps of hold room
+at that pin unused. Setting the ``scan_in`` group's budgets again from the top's figures without chain
+heads, with margins that use that room, widens the top's window; it changes the partition's
+constraints, so the partition is built again. That is the next step for DR19.

@@ -384,14 +384,23 @@ Open:
   and extraction (`scan_in[6]` from +16.8 / +11.4 ps to +30.8 / -3.4 ps
   in func, `scan_in[10]` the other way by 12 ps). A balance on
   global-route estimates therefore does not hold once routed, and
-  threshold swaps on extracted wires move a chain by about 5 ps. Left to
-  try: the balance on extracted wires with cell sizes and delay cells, its
-  changed nets routed by the ECO's rounds (the hold ECO step is shared
-  with the partition, so a hook there rebuilds the partition's ECO); or
-  the partition's scan input pins moved towards the die's west edge, which
-  shortens the wire (a partition rebuild). Mode func times `scan_in`
-  although it holds `scan_en` low, since the partition's flops check SI
-  whatever SE is.
+  threshold swaps on extracted wires move a chain by about 5 ps. With both
+  modes in the tree stage's step (T4-i), the third pass still changed one
+  chain's cell, and the global route stage then read setup -32.5 ps on
+  `scan_in[1]`, which the step had read at +5.5 ps: the routes of these
+  100 um nets in the channel swing by tens of ps with small placement
+  changes. Main's top flow therefore stops at global route on C2's
+  placement. The window is narrow only against the budgets: F11's own view
+  at SS puts the setup check at `scan_in[0]` at -133 to -88 ps over input
+  slew and the hold check at 198 to 157 ps, against 116.7 ps and 244.0 ps
+  in its budget view (`-max 485`, `-min 10`), so the partition itself has
+  about 230 ps more setup room and 46 ps more hold room there than its
+  budgets give. Next: set the `scan_in` group's budgets again from the
+  top's figures on the routed top without heads, with margins that use
+  that room (the partition's constraints change, so the partition is
+  built again), after which the top's own repair has a wide window and
+  the step may not be needed. Mode func times `scan_in` although it holds
+  `scan_en` low, since the partition's flops check SI whatever SE is.
 - `ppm_sync_eco` on C2's changed top (the same chain heads) failed the same
   four checks: equiv, rtl, structure and record. The own checks of both
   designs on C2 ran after the failed sign-offs and are not used, since the
