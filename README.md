@@ -293,10 +293,10 @@ Closed:
   of both levels, and the changed instances (114 added, 225 removed, 11
   resized, 1 moved, 78 rewired; `runs/excerpts/e4_changed_instances.txt`;
   E3 on F6 in `runs/excerpts/e3_changed_instances.txt`).
-- CI (`.ci/run`, which calls `make ci`) passed with an empty HOME in 701 s at
-  8 threads on a clone of cf11eda (the flow's own mirroring pass at both
-  levels, the top's scan stitch without chain heads); the later commits of
-  this state change only the README and `runs/`.
+- CI (`.ci/run`, which calls `make ci`) passed with an empty HOME in 740 s at
+  8 threads on a clone of b37528d, beside a partition build on the same
+  machine; the later commits of this state change only the README, `doc/`
+  and `runs/`.
 - The top on F8 is signed off as S7 on main and as S8 in release 1.1, and
   so is each with the changed partition E4 (records `runs/s7_sync_on_f8.rst`
   and `runs/release_1_1.rst`).
@@ -401,6 +401,11 @@ Open:
   built again), after which the top's own repair has a wide window and
   the step may not be needed. Mode func times `scan_in` although it holds
   `scan_en` low, since the partition's flops check SI whatever SE is.
+  Branch `scan-in-budgets` (commit 7110903, not merged) raises the
+  `scan_in` group's `-max` to 585 ps (125 ps over the top's figure) in both
+  modes' partition constraints; a partition build from a clone of it was
+  started and has no result in this state. The integration note's budget
+  table and the hand-off SDCs follow once it is merged.
 - `ppm_sync_eco` on C2's changed top (the same chain heads) failed the same
   four checks: equiv, rtl, structure and record. The own checks of both
   designs on C2 ran after the failed sign-offs and are not used, since the
