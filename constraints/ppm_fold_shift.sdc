@@ -71,8 +71,11 @@ set_output_delay {*}$outside -max 265 [get_ports rep_valid]
 set_output_delay {*}$outside -min -20 [get_ports rep_valid]
 
 # scan
-# scan_in: 459.2 ps at SS (u_fold0), 28.1 ps at FF (u_fold0)
-set_input_delay {*}$outside -max 485 [get_ports {scan_in[*]}]
+# scan_in: 459.2 ps at SS (u_fold0), 28.1 ps at FF (u_fold0). -max is widened by 125 ps, not 25: into
+# u_fold0 the top drives scan_in from its port through a 100 um feed-through, whose route moved its delay
+# by tens of ps between runs (design review DR19), and this partition's own view leaves about 230 ps of
+# setup room at these pins beyond the old budget of 485.
+set_input_delay {*}$outside -max 585 [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 10 [get_ports {scan_in[*]}]
 # scan_out: 312.0 ps at SS (u_fold1), -57.3 ps at SS (u_fold3)
 set_output_delay {*}$outside -max 340 [get_ports {scan_out[*]}]
