@@ -257,6 +257,13 @@ slot_valid      320         105         251.3 u_fold1  218.4 u_fold2  177.8 u_fo
 slot_wrap       260         20          214.8 u_fold1  73.7 u_fold3   137.4 u_fold1  38.8 u_fold3 
 ==============  ==========  ==========  =============  =============  =============  =============
 
+Both tables give the budgets of their runs. Since commit 7110903 the
+``scan_in`` group's ``-max`` budget is 585 ps, 125 ps over its worst figure
+of run B1: into ``u_fold0`` the top drives ``scan_in`` from its port over a
+100 um feed-through whose route moved its delay by tens of ps between runs
+(design review DR19), and the partition's own view leaves about 230 ps of
+setup room at those pins beyond 485 ps.
+
 Each partition hand-off SDC counts its budgets from the reference register
 below, in the partition's own frame, with its port driver. An input's
 ``-max`` is its group's budget plus the late arrival and its ``-min`` the
