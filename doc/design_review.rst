@@ -200,7 +200,9 @@ when a clean checkout stopped the top at global route.
        had left at +5.5 ps (T4-i): the routes move too much for a balance.
        The window is narrow only against the ``scan_in`` budgets; the
        partition's own view leaves about 230 ps more setup and 46 ps more
-       hold room at the pin. Next: those budgets set again, and the
-       partition built again.
+       hold room at the pin. The ``scan_in`` ``-max`` budget is now 585
+       ps: the partition on it (F12) signs off, and the top's global route
+       on it (T5) reads no scan input among its worst paths. Open until the
+       top on F12 signs off.
      - run C2 (the failing sign-off); the top's global route on C2's
-       partition without the heads (run T3); runs T4 and S13
+       partition without the heads (run T3); runs T4, S13, F12 and T5

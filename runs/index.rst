@@ -356,6 +356,24 @@ the die for the top.
      - 0
      - not run
      - die 326.430 x 217.620 um
+   * - F12
+     - ppm_fold
+     - scan_in -max 585 (commit 7110903), from a clean clone: SIGNOFF PASS
+     - +29.6
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 4,126.6 um2 of cells
+   * - T5
+     - ppm_sync
+     - C2's scanned placement on F12's views: global route
+     - +0.2
+     - not read
+     - +10.0
+     - 0
+     - not run
+     - die 326.430 x 217.620 um
    * - S13
      - ppm_sync
      - on F11 in C2's clone at 7013c19, T4-h's databases through global route; stopped after the first hold ECO pass, whose mode-shift repair buffered the scan inputs (setup -63.8 ps on extracted wires)
@@ -436,6 +454,6 @@ Records:
 * ``clean_1_2_c2.rst`` (runs C2, F11, E8, T3): the second clean checkout for release 1.2, in parts with the
   clone moved forward between them, both partition sign-offs passing, the top's sign-off failing on the
   chain heads, and the top without them stopped at global route.
-* ``s13_sync_feedthrough.rst`` (runs T4, S13): the scan feed-throughs into ``u_fold0`` balanced in the
-  top's tree stage (DR19), the SDC read again after the tree's balance, and the top built again on F11 in
-  C2's clone.
+* ``s13_sync_feedthrough.rst`` (runs T4, S13, F12, T5): the scan feed-throughs into ``u_fold0`` balanced in the
+  top's tree stage (DR19), the SDC read again after the tree's balance, the top built again on F11 in
+  C2's clone, the partition on the wider scan_in budget (F12), and the top's global route on it (T5).

@@ -1,5 +1,5 @@
-Runs T4 and S13: the scan feed-throughs into u_fold0 balanced in the top's tree stage
-=====================================================================================
+Runs T4, S13, F12 and T5: the scan feed-throughs into u_fold0
+=============================================================
 
 DR19: each top chain runs from ``scan_in[i]`` on the west edge into ``u_fold0``'s ``scan_in[i]``, about
 100 um east, a feed-through timed between the top's input budget and the partition's. T3 (record
@@ -148,3 +148,27 @@ Sign-off reads the own views; the top's flow, and the budget check, hold the top
 at that pin unused. Setting the ``scan_in`` group's budgets again from the top's figures without chain
 heads, with margins that use that room, widens the top's window; it changes the partition's
 constraints, so the partition is built again. That is the next step for DR19.
+
+Run F12: the partition on the new scan_in budget
+------------------------------------------------
+
+A clone of commit 7110903 (``scan_in -max 585`` in both modes' partition constraints) in
+``/var/cache/release_1.3a`` with an empty HOME: ``make -k -j2 THREADS=8 signoff-fold``, 02:19 to 04:05 UTC.
+Its databases differ from F11's from placement on (``3_place`` 4ab202f1, ``4_cts`` 1b71754b, ``5_1_grt``
+c9a05c90), since every stage reads the constraints. Global route read setup +7.6 ps and hold +15.0 ps
+(F11: +7.6, +14.8), detailed route 0 markers, the hold ECO added 9 cells and routed its 18 nets clean in
+one attempt. ``signoff run signoff/ppm_fold.toml``: SIGNOFF PASS, 28 checks; setup +29.6 ps, hold +7.7 ps,
+cell area 4,126.6 um2, wire length 175,530 um, 15.7 mW; the record check passed against
+``runs/signoff.csv``. The LEF is F11's byte for byte. At ``scan_in[0]`` the budget view at SS now puts the
+setup check at 16.2 ps (116.7 before) and the hold check at 244.7 ps; the own view at -93.7 to -84.2 ps
+and 163.2 to 154.6 ps over input slew.
+
+Run T5: the top's tree stage and global route on F12
+----------------------------------------------------
+
+A scratch copy of main with the flow of b37528d, C2's ``3_scan.odb`` (ad3e51fe) and F12's views, 8
+threads, 03:45 to 04:19 UTC. The feed-through step read every scan input at +92 to +113 ps of setup and
++10.4 to +28.4 ps of hold at SS, the worse of both modes, and added one delay cell ahead of three of
+them; its third pass still changed one chain. Global route read setup +0.2 ps (``order[0]_reg`` into
+``u_fold0``'s ``cfg_order``) and hold +10.0 ps, with no scan input among the worst paths, and passed the
+flow's gate. The top was not taken further in this state.

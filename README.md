@@ -372,8 +372,8 @@ Open:
   longer builds it. The second clean checkout (C2) signed off the partition
   and its late change (F11, E8); the top on them has not been signed off:
   with chain heads it failed equiv, rtl and structure (C2), and without
-  them (S13) its ECO broke setup on the scan feed-throughs. Next: close
-  DR19 below, build the top in C2's clone again, run `signoff run
+  them (S13) its ECO broke setup on the scan feed-throughs. Next: the top
+  and the late change on F12 (DR19 below), run `signoff run
   --release` on all four configurations, record the new top's figures in
   `runs/signoff.csv` with `--record`, and run the clean checkout again at
   the release commit (about five hours).
@@ -389,23 +389,24 @@ Open:
   chain's cell, and the global route stage then read setup -32.5 ps on
   `scan_in[1]`, which the step had read at +5.5 ps: the routes of these
   100 um nets in the channel swing by tens of ps with small placement
-  changes. Main's top flow therefore stops at global route on C2's
-  placement. The window is narrow only against the budgets: F11's own view
+  changes. On F11 main's top flow therefore stopped at global route on
+  C2's placement. The window is narrow only against the budgets: F11's own view
   at SS puts the setup check at `scan_in[0]` at -133 to -88 ps over input
   slew and the hold check at 198 to 157 ps, against 116.7 ps and 244.0 ps
   in its budget view (`-max 485`, `-min 10`), so the partition itself has
   about 230 ps more setup room and 46 ps more hold room there than its
-  budgets give. Next: set the `scan_in` group's budgets again from the
-  top's figures on the routed top without heads, with margins that use
-  that room (the partition's constraints change, so the partition is
-  built again), after which the top's own repair has a wide window and
-  the step may not be needed. Mode func times `scan_in` although it holds
+  budgets give, and the budget is where the fix goes (below). Mode func times `scan_in` although it holds
   `scan_en` low, since the partition's flops check SI whatever SE is.
-  Branch `scan-in-budgets` (commit 7110903, not merged) raises the
-  `scan_in` group's `-max` to 585 ps (125 ps over the top's figure) in both
-  modes' partition constraints; a partition build from a clone of it was
-  started and has no result in this state. The integration note's budget
-  table and the hand-off SDCs follow once it is merged.
+  Commit 7110903 raises the `scan_in` group's `-max` to 585 ps (125 ps
+  over the top's figure) in both modes' partition constraints. The
+  partition built on it from a clean clone (F12) gives SIGNOFF PASS for
+  `ppm_fold` (28 checks; setup +29.6 ps, hold +7.7 ps, 15.7 mW, the same
+  LEF as F11), and the top's tree stage and global route on F12's views
+  (T5) read setup +0.2 ps and hold +10.0 ps with no scan input among the
+  worst paths; each scan input had +92 to +113 ps of setup and +10 to +28
+  ps of hold in the tree stage's step. The top has not been routed on
+  F12, the late change (`ppm_fold_eco`) has not been made on it, and the
+  hand-off SDCs have not been written again.
 - `ppm_sync_eco` on C2's changed top (the same chain heads) failed the same
   four checks: equiv, rtl, structure and record. The own checks of both
   designs on C2 ran after the failed sign-offs and are not used, since the
