@@ -293,10 +293,10 @@ Closed:
   of both levels, and the changed instances (114 added, 225 removed, 11
   resized, 1 moved, 78 rewired; `runs/excerpts/e4_changed_instances.txt`;
   E3 on F6 in `runs/excerpts/e3_changed_instances.txt`).
-- CI (`.ci/run`, which calls `make ci`) passed with an empty HOME in 740 s at
-  8 threads on a clone of b37528d, beside a partition build on the same
-  machine; the later commits of this state change only the README, `doc/`
-  and `runs/`.
+- CI (`.ci/run`, which calls `make ci`) passed with an empty HOME in 718 s at
+  8 threads on a clone of 0e21d01 (the partition's new `scan_in` budget
+  included), beside a top routing run on the same machine; the later
+  commits of this state change only the README and `runs/`.
 - The top on F8 is signed off as S7 on main and as S8 in release 1.1, and
   so is each with the changed partition E4 (records `runs/s7_sync_on_f8.rst`
   and `runs/release_1_1.rst`).
