@@ -171,4 +171,16 @@ threads, 03:45 to 04:19 UTC. The feed-through step read every scan input at +92 
 +10.4 to +28.4 ps of hold at SS, the worse of both modes, and added one delay cell ahead of three of
 them; its third pass still changed one chain. Global route read setup +0.2 ps (``order[0]_reg`` into
 ``u_fold0``'s ``cfg_order``) and hold +10.0 ps, with no scan input among the worst paths, and passed the
-flow's gate. The top was not taken further in this state.
+flow's gate. Detailed routing of that database (04:20 to 04:55 UTC) left 0 markers, and on its
+extracted wires, before any ECO, against F12's budget views, every scan input reads:
+
+=====================  ===================  ===================
+figure (ps)            mode func            mode shift
+=====================  ===================  ===================
+setup at SS            +103.1 to +125.8     (about 9.2 ns)
+hold at SS             +0.8 to +18.8        +4.4 to +22.3
+hold at FF             +6.4 to +16.8        +7.2 to +17.5
+=====================  ===================  ===================
+
+The worst are ``scan_in[7]`` and ``scan_in[6]`` (func hold +0.8 and +0.9 ps at SS), which the hold ECO
+leaves as they are, since the chains stay dont_touch there. The top was not taken further in this state.

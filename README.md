@@ -404,8 +404,10 @@ Open:
   LEF as F11), and the top's tree stage and global route on F12's views
   (T5) read setup +0.2 ps and hold +10.0 ps with no scan input among the
   worst paths; each scan input had +92 to +113 ps of setup and +10 to +28
-  ps of hold in the tree stage's step. The top has not been routed on
-  F12, the late change (`ppm_fold_eco`) has not been made on it, and the
+  ps of hold in the tree stage's step. Routed (0 markers) and extracted,
+  before any ECO, every scan input read setup +103 to +126 ps at SS and
+  hold +0.8 ps or more in both modes and corners. The top has not been
+  taken through its ECO and sign-off on F12, the late change (`ppm_fold_eco`) has not been made on it, and the
   hand-off SDCs have not been written again.
 - `ppm_sync_eco` on C2's changed top (the same chain heads) failed the same
   four checks: equiv, rtl, structure and record. The own checks of both
