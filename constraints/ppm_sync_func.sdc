@@ -5,11 +5,10 @@ set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # MODE
 # Hold scan_en low, so that the scan threads between partitions are not timed
-# at the functional clock. The flow sets flow_scan_free to leave it free, so
-# that hold repair also sees the shift paths.
-if {![info exists ::flow_scan_free] || !$::flow_scan_free} {
-    set_case_analysis 0 [get_ports scan_en]
-}
+# at the functional clock. The electrical repair (flow/common/repair.tcl) and
+# the scan hold repair of the tree stage (flow/ppm_sync/cts.tcl) lift the case
+# with unset_case_analysis for their own passes and set it again after.
+set_case_analysis 0 [get_ports scan_en]
 
 # PORT ELECTRICALS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
