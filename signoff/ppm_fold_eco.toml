@@ -12,8 +12,15 @@ gds = "build/eco_layout/final.gds"
 [frozen]
 start = "build/ppm_fold/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-except = ["u_search.history[15][*]_reg", "u_search.tap_subtract_reg"]
-reason = "the changed window no longer reads the last history stage, and synthesis merges tap_subtract into tap_window"
+# Bits [39:20] of history word 15 are stage 31 of 32, which the changed window no longer reads.
+# Bits [19:0] are stage 30, which it still reads, and stay under the check.
+except = ["u_search.history[15][20]_reg", "u_search.history[15][21]_reg", "u_search.history[15][22]_reg", "u_search.history[15][23]_reg",
+          "u_search.history[15][24]_reg", "u_search.history[15][25]_reg", "u_search.history[15][26]_reg", "u_search.history[15][27]_reg",
+          "u_search.history[15][28]_reg", "u_search.history[15][29]_reg", "u_search.history[15][30]_reg", "u_search.history[15][31]_reg",
+          "u_search.history[15][32]_reg", "u_search.history[15][33]_reg", "u_search.history[15][34]_reg", "u_search.history[15][35]_reg",
+          "u_search.history[15][36]_reg", "u_search.history[15][37]_reg", "u_search.history[15][38]_reg", "u_search.history[15][39]_reg",
+          "u_search.tap_subtract_reg"]
+reason = "the changed window no longer reads history stage 31 (history[15][39:20]), and synthesis merges tap_subtract into tap_window"
 
 [[mode]]
 name = "func"
