@@ -60,7 +60,8 @@ data position 16 *j* + *i* of data beat *j* (*j* = 0 to M/16 - 1). Guard slots
 never leave. On a data beat ``out_valid`` is high and ``out_ctrl`` low.
 ``out_sym`` is high on data beat 0 of every symbol, and ``out_cw`` is high on
 data beat 0 of the first symbol of a codeword while the frame is locked.
-Between two ``out_sym`` flags there are exactly M data slots.
+Between two ``out_sym`` flags there are exactly M data slots, except that a
+restart or reset can cut the symbol in flight short.
 
 The latency is constant. A data beat whose last real sample is on ``in_`` in
 cycle *t* is on ``out_`` in cycle *t* + 6. The beat holding the last real
@@ -111,8 +112,9 @@ A status packet reports the acquisition state. It is raised on three events:
 * frame start: data beat 0 of symbol 0 of a frame is in stage D while an
   alignment is active (once a frame, counted from the first symbol of the
   last fold),
-* lock gained: the state machine enters LOCKED,
-* lock lost: the state machine leaves LOCKED.
+* lock gained: the done pulse that enters LOCKED,
+* lock lost: the check pulse that leaves it (the event is in the pulse's
+  cycle).
 
 The packet's fields are captured one cycle after the event, from the register
 values in that cycle. The block holds one pending packet. A newer packet
@@ -186,7 +188,8 @@ bits     field
 [2]      an alignment is active
 [3]      takeover: candidate B has taken over since the last pick
 [4]      an alignment change is pending
-[5]      the current frame is a locked frame (``out_cw`` is sent in it)
+[5]      locked frame: set at the end of a frame start's cycle in LOCKED, 0 whenever the
+         state is not LOCKED (``out_cw`` is sent in a locked frame)
 [7:6]    primary hypothesis
 [9:8]    secondary hypothesis
 [17:10]  primary symbol phase
@@ -228,7 +231,8 @@ Where two requests can meet on one resource, the outcome is fixed as follows.
 
 * A data beat and a read response never meet on the output, because a control
   beat completes no data beat. A status packet waits for a free output cycle,
-  which comes at least once in every five cycles while beats flow.
+  which comes at least once in every nine cycles unless read responses fill
+  them.
 * A read request while a status packet is pending: the read response keeps its
   fixed cycle and the status packet takes the next free cycle.
 * Control beats back to back are served in order, one per cycle. A write in
@@ -237,7 +241,8 @@ Where two requests can meet on one resource, the outcome is fixed as follows.
   and carries no data into either level. A control beat in cycle *t* + 1 is
   still served, and a read in cycle *t* + 1 sees the restarted state. Slot
   beats from cycle *t* + 2 on run under the new setting. Data beats whose
-  source beat came before the write still leave.
+  source beat came before the write still leave, composed under the old
+  setting.
 * A restarting write during a partition's window pass or report cancels them.
   A report already on ``rep_data`` is cut off, and the top never takes a cut
   report.
