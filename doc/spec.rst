@@ -42,7 +42,8 @@ Normal operation runs as follows.
    (energy, phase) pairs as candidates A and B.
 #. The aligners switch to A (primary, which also drives the output) and B
    (secondary) between two output symbols. Data beats leave from then on.
-#. The fold runs for F frames. If B's peak is higher, B takes over and the fold
+#. The fold runs for F frames after one frame that fills the correlators. If
+   B's peak is higher, B takes over and the fold
    runs again. If A's peak reaches ACQ_THRESH, the frame is locked and
    ``out_cw`` marks every codeword start.
 #. While locked, the correlation at the locked offset is checked once a frame,
@@ -125,9 +126,9 @@ and computes slip\ :sub:`k+1` for the new base, one beat ahead:
 #. If sum >= 2\ :sup:`24`, the candidate is +1 and frac becomes
    sum - 2\ :sup:`24`. If sum < 0, the slip is -1 and frac becomes
    sum + 2\ :sup:`24`. Otherwise the slip is 0 and frac becomes sum.
-#. +1 inhibit: a +1 candidate is dropped when some alignment X on hypothesis
-   *h* (active primary, active secondary, pending primary or pending
-   secondary) has rel = (base\ :sub:`k+1` - p\ :sub:`X`) mod L with
+#. +1 inhibit: a +1 candidate is dropped when a primary X on hypothesis *h*
+   (the active primary or the pending primary) has
+   rel = (base\ :sub:`k+1` - p\ :sub:`X`) mod L with
    rel mod 16 = 15 and rel < M - 16. Then slip\ :sub:`k+1` = 0 and frac keeps
    its old value, so this beat's increment is lost.
 
@@ -140,13 +141,23 @@ whose lane 0 ends a data beat would skip the last position of the next data
 beat, and one source beat would complete two data beats. At M = 16 the
 condition never holds. While the residue of rel mod 16 stays at 15 the +1 is
 retried and inhibited on every beat until lane 0 leaves the data region, so at
-most M/16 - 1 increments are lost for every 16 slips and every alignment on
-the hypothesis. With r in slots per beat and both alignments on one
-hypothesis, the tracker's rate falls short by a fraction of at most 7 x abs(r) / 8,
-about 9 x 10\ :sup:`-4` at abs(r) = 2\ :sup:`-10`. The tracking rule absorbs that
-drift. At the rates of the slips run (up to 0.38 slot per beat) the loss
-is large, which the run accepts because it checks the beat path and not the
-fit of the rate.
+most M/16 - 1 increments are lost for every 16 slips. With r in slots per
+beat, the tracker's rate falls short by a fraction of at most 7 x abs(r) / 16,
+about 4 x 10\ :sup:`-4` at abs(r) = 2\ :sup:`-10`. A pending primary on the
+same hypothesis adds to this only until its switch, within about one symbol.
+The tracking rule absorbs that drift. At the rates of the slips run (up to
+0.38 slot per beat) the loss is large, which the run accepts because it checks
+the beat path and not the fit of the rate.
+
+Secondaries do not inhibit. At M = 128, where rel mod 16 changes only with a
+slip, two alignments on one hypothesis whose phases differ by 48 to 112 slots
+would between them block every beat of the symbol, and the tracker would stop.
+A secondary can therefore meet a +1 slip on a beat whose lane 0 ends its data
+beat *j* (*j* < M/16 - 1). That beat owns the last positions of data beats
+*j* and *j* + 1, and it completes only data beat *j* + 1, whose last position
+is the skipped one and is sent as 0. Data beat *j* of that symbol never
+reaches correlator B, whose marker counts in it keep the values of the symbol
+before.
 
 A slip is known when the beat before it is accepted, so every unit sees at
 beat *k* where beat *k* + 1 starts. The frac registers and the adders do not
@@ -178,7 +189,9 @@ when all of these hold in cycle *u*:
 
 #. a pending alignment exists and ``armed`` is set,
 #. there is no active alignment, or the active primary's rel\ :sub:`k` is in
-   S = {M, ..., L - 1} ∪ {0}.
+   S = {M, ..., L - 1} ∪ {0},
+#. for a pending alignment of kind track, the pending primary's
+   rel\ :sub:`k` is in S as well.
 
 Beat *k* and all later beats are then processed under the new alignment. At the
 end of cycle *u* the pending alignment moves to active and ``armed`` is
@@ -193,9 +206,14 @@ without a loop. ``armed`` guarantees that slip\ :sub:`k` was computed with the
 new alignment already known to the inhibit.
 
 Condition 2 means that the old primary has completed its last symbol and has
-not sampled any position of the next one. Every output symbol of the old
-alignment is therefore whole, and when the new alignment is the old one moved
-by one slot the symbol count continues without a lost or repeated symbol.
+not sampled any position of the next one, so every output symbol of the old
+alignment is whole. Condition 3 means that beat *k* starts no data beat of the
+new primary's symbol either. When the new alignment is the old one moved by
+one slot, the symbol count therefore continues without a lost or repeated
+symbol. Without condition 3, a +1 step at M = 16 could switch at the old
+primary's first guard slot (rel\ :sub:`k` = 16), where the new primary's
+rel\ :sub:`k` is 15, and beat *k* would complete data beat 0 of the symbol
+that beat *k* - 1 has just completed.
 
 After a switch each aligner waits for its own symbol start: completed data
 beats are suppressed until data beat 0 of a symbol completes under the new
@@ -215,7 +233,9 @@ alignment X, beat *k* completes data beat *j* when its last position
 With slip\ :sub:`k` = -1 the position in lane 15 completes one beat later,
 where it is sampled again. With slip\ :sub:`k` = +1 a data beat whose last
 position is skipped completes at beat *k*, on its last real sample. Because of
-the inhibit, at most one data beat completes per slot beat for each alignment.
+the inhibit, at most one data beat completes per slot beat for the primary.
+Where the condition holds for two data beats of the secondary, the later one
+completes (Hypothesis trackers).
 
 Aligner
 ~~~~~~~
@@ -270,7 +290,7 @@ Counters and events in stage D (only while an alignment is active):
 * Lock-check tag: the last data beat of symbol *n*\ :sub:`A` is tagged when
   the state is LOCKED and the locked-frame flag is set in that cycle.
 * Fold tag: the last data beat of a symbol is tagged with its *n* and *f* when
-  the fold-active flag is set and *f* < F.
+  the fold-active flag is set, and marked for the SRAM when 1 <= *f* <= F.
 
 *n*\ :sub:`A` is the frame offset of the last completed fold (OFFSET[11:0]).
 
@@ -294,7 +314,7 @@ that cycle.
   cleared together with their pulses in flight, a fold in progress is aborted
   with its done pulse, *n*, *f*, the report buffers and the read-only registers
   are cleared, and pending status events and a pending status packet are
-  dropped.
+  dropped (a packet that enters stage O at that edge still leaves).
 * ``cfg_restart`` is high on the partition pins in cycle *t* + 3 (cycle *r*).
   Each partition restarts at the end of cycle *t* + 4. The first slot beat of
   the new setting (on ``in_`` in cycle *t* + 2) is on the ``slot_`` pins in
@@ -437,7 +457,8 @@ collector takes a report in cycle *y* when the entry register held words in
 cycles *y* - 4 to *y* and was low in cycle *y* - 5, and that low cycle came
 after the last restart or reset. For a report whose frame ended in cycle *c*,
 *y* = *c* + 517. A taken report updates the partition's report buffer
-(REPORT_E\ *h*, REPORT_PHASE) in any state.
+(REPORT_E\ *h*, REPORT_PHASE) in any state, except in the cycle of a restart,
+which clears it.
 
 Picker and acquisition state machine
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -457,7 +478,8 @@ Transitions, with the cycle of each register update:
 * WAIT: a report taken in cycle *y* while the state is WAIT is fresh. When the
   fourth fresh report is taken in cycle *y*, the picker compares the eight
   (E, phase) pairs as they stand at the end of *y* and registers its result at
-  the end of cycle *y* + 2. The pairs are ordered by E, then by partition
+  the end of cycle *y* + 2. A report taken in cycle *y* + 1 or *y* + 2 is not
+  in the pick, and the pick clears its fresh bit. The pairs are ordered by E, then by partition
   index, then best before second. A is the first and B the second. (A, B)
   becomes the pending alignment of kind acquire, A primary and B secondary, the
   state becomes SWITCH and the fresh flags and the takeover flag are cleared.
@@ -465,8 +487,10 @@ Transitions, with the cycle of each register update:
   always leads to a fresh pick and a new fold.
 * SWITCH: the switch is made at beat *k* in cycle *u*, and the state becomes
   FOLD at the end of *u*.
-* FOLD: the fold covers F frames of N symbols, counted from the first symbol
-  sent under the new alignment. Its result comes with the done pulse in cycle
+* FOLD: the fold covers frames 1 to F of the symbol count, which starts at the
+  first symbol sent under the new alignment. Frame 0 only fills the
+  correlators, because the acquire clear leaves C(*n*) of its first 15 symbols
+  short of 16 marker symbols. Its result comes with the done pulse in cycle
   *d*, and at the end of *d* PEAKS and OFFSET[11:0] take its peaks and
   offsets (in any state) and:
 
@@ -499,7 +523,7 @@ Other reports are ignored outside WAIT, but always update the report buffers.
 
 ``out_cw`` is sent only in locked frames, which begin at the first frame start
 after LOCKED is entered. When LOCKED is entered at the done pulse, the fold's
-frame F has usually started, so the first ``out_cw`` falls in frame F + 1.
+frame F + 1 has usually started, so the first ``out_cw`` falls in frame F + 2.
 
 An acquire switch clears both correlators in the cycle in which beat *k* is in
 stage D, before that cycle's data beat is added. A track switch leaves them
@@ -532,25 +556,49 @@ cancel the pulse.
 Marker fold
 ~~~~~~~~~~~
 
-The fold takes one entry per primary symbol of the fold: correlator A's pulse,
-with the symbol's *n* and *f*, and correlator B's value from a pulse in the
-same cycle, or else B's held value. The held value is loaded by every pulse of
-correlator B and set to 0 by the acquire clear, which wins over a pulse in the
-same cycle. A symbol belongs to the fold when its last data beat is in D with
-*f* < F after the first symbol of the fold and before the done pulse (a
-fold-active flag set by that first symbol and cleared by the done pulse).
+The fold pairs the primary's symbols with the secondary's. After the acquire
+clear, each primary symbol whose last data beat is in D while the fold-active
+flag is set is numbered *s* = 0, 1, 2, and so on (the flag is set by the first
+symbol sent after the switch and cleared by the done pulse). Each secondary
+symbol whose last data beat is in D in or after the clear cycle is numbered
+the same way, so the pulses of earlier secondary symbols that are still under
+way are not counted. Entry *s* takes correlator A's pulse of primary symbol
+*s*, with its *n* and *f*, and correlator B's value of secondary symbol *s*.
+An entry with 1 <= *f* <= F is written to the SRAM.
+
+With both on one hypothesis, secondary symbol *s* ends less than a symbol from
+primary symbol *s*, either before or after it. The pairing keeps a balance
+(the count of secondary pulses less the count of entries made), the last two
+secondary values and at most one held primary pulse. In each cycle the balance
+first counts a secondary pulse of that cycle, and then at most one entry is
+made:
+
+* A held primary pulse is made into an entry when the balance is at least 1 or
+  a new primary pulse comes. The new pulse is then held.
+* Otherwise a new primary pulse is made into an entry at once when the balance
+  is at least 1, and else it is held.
+* The entry takes the newest secondary value when the balance is 1, the one
+  before it when the balance is 2, and 0 otherwise.
+* The balance drops by 1 when an entry is made. It saturates at +2,047 and
+  -2,048, and the clear, a restart or reset sets it to 0 and drops a held
+  pulse.
+
+Only a secondary on another hypothesis, whose symbols drift against the
+primary's, can be more than two symbols ahead (balance 3 or more, its value
+overwritten) or miss an entry until the next primary pulse (balance 0 or less,
+its late pulse then skipped by the count). Both entries take 0.
 
 One word of the 256x256 SRAM holds 16 symbol offsets: offset *n* is in word
 *n* / 16, lane *n* mod 16, candidate A in bits [16 *lane* + 7 : 16 *lane*] and
 B in bits [16 *lane* + 15 : 16 *lane* + 8], so 256 words cover 4,096 offsets.
 
-* Frame 0 writes C >> FOLD_SHIFT without reading, so old SRAM contents never
+* Frame 1 writes C >> FOLD_SHIFT without reading, so old SRAM contents never
   enter a sum.
-* Frames 1 to F - 1 add C >> FOLD_SHIFT to the stored sum, saturating at 255.
-* In frame F - 1 each candidate's peak and argmax are tracked as words are
+* Frames 2 to F add C >> FOLD_SHIFT to the stored sum, saturating at 255.
+* In frame F each candidate's peak and argmax are tracked as words are
   written, the lowest *n* winning a tie.
-* The done pulse comes exactly 8 cycles after the pulse of symbol N - 1 of
-  frame F - 1, with both peaks and offsets.
+* The done pulse comes exactly 8 cycles after the entry of symbol N - 1 of
+  frame F, with both peaks and offsets.
 
 FOLD_SHIFT is its own register (0 to 4, default 0) and does not follow F.
 Scaling every correlation by F erases a weak marker: with F = 16, single-photon
@@ -743,8 +791,8 @@ slot holds no more counts than the others, the least energy falls on either
 phase by chance:
 
 * An acquire pick one slot early is put right by the marker fold, because the
-  true phase is then candidate B and takes over. Acquisition takes F frames
-  longer.
+  true phase is then candidate B and takes over. Acquisition takes F + 1
+  frames longer.
 * While locked, a report whose best phase moves by one slot is a track step of
   the primary. A step to *p*\ :sub:`0` - 1 drops the correlation, and with it
   the lock.
@@ -895,31 +943,34 @@ interface note for the format and the comparison rules). The runs, selected by
      - M = 16, N = 1,024, ``in_valid`` in every cycle. The channel and
        hypothesis 2 slip once every 1,198 beats (RATE = 14,000), and
        hypothesis 1 (RATE = 0) misses the first slip late in the first frame.
-       Its least energy is then 14 above that of hypothesis 2, which wins at
-       phase 2 across the picker's two pairs. After lock, a window of 2,560
-       cycles (stimulus bit 70) measures throughput and gives the activity
-       for power.
-     - 8,127
+       Its least energy is then 4 above that of hypothesis 2, which wins at
+       phase 2 across the picker's two pairs. Afterpulses of 3 or 4 counts
+       follow every pulse. After lock, a window of 2,560 cycles (stimulus bit
+       70) measures throughput and gives the activity for power.
+     - 9,412
    * - orders
      - M = 32 (hypothesis 0) and M = 64 (hypothesis 3) to lock and
        ``out_cw``, then M = 128 to its first aligned data beats, all by
        restarts in one run. At M = 32 and M = 64 the winner's rate is +0.37
        slot per beat, and gaps before the pick place a +1 slip of the winner
        in the picker's merge cycle.
-     - 39,386
+     - 59,092
    * - slips
      - Rates of +0.37, -0.30, +0.38 and -0.27 slot per beat at M = 16 and
        M = 128 with 15% gaps. Slips of both signs at the first and last
        position of every data beat, and inhibited +1 slips, except +1 slips at
        the first position of data beats 0, 3, 5, 6 and 7 at M = 128, which the
        rates did not produce (the same rotation is exercised at data beats 1,
-       2 and 4 and at M = 16).
-     - 37,662
+       2 and 4 and at M = 16). Then M = 128 with both candidates on tracker 0,
+       64 slots apart, at 2\ :sup:`-6` slot per beat. Over 4,096 beats the
+       tracker makes the 64 +1 slips that its rate gives, and the secondary
+       meets 4 beats that end two of its data beats.
+     - 52,567
    * - reset
      - Reset of 4 cycles at power-up and twice in mid-traffic, the first during
        a window pass, with reads and with slot beats in the first and second
        cycles after each reset, then a new lock.
-     - 10,613
+     - 13,183
    * - restart
      - M = 16 with W = 12 for 13 frames (the ring pointer wraps), then a
        restart while partition 0 sends its report. The last two words reach
@@ -927,7 +978,7 @@ interface note for the format and the comparison rules). The runs, selected by
        reads 0. Then M = 128 with W = 2, won by hypothesis 2 at phase 154,
        whose guard window covers bins 122 to 153 and whose phase lies past
        the search's wrap.
-     - 39,906
+     - 39,903
    * - energy
      - N = 4,096, every count 15, RATE = -7,456,540, W = 2. Energies above
        2\ :sup:`16` and 8 saturated bins. Then M = 128, N = 1,024, W = 1 with
@@ -936,44 +987,56 @@ interface note for the format and the comparison rules). The runs, selected by
        Four short M = 16 segments follow, each won by the partition that
        follows one late slip of the channel, while a rate-0 partition must be
        the secondary. Their pairs use every select of the picker's merge
-       stage.
-     - 29,569
+       stage. Two more folds have B on a hypothesis 0.025 slot per beat away
+       from A's, so B's symbols drift ahead of A's in one and behind in the
+       other, and fold entries find B's value overwritten or not yet come.
+     - 38,413
    * - takeover
      - M = 32. The marker is one slot after the least-energy phase, B takes
        over and locks. A jump of 13 slots then drops lock and a far winner is
-       switched in while beats flow.
-     - 16,275
+       switched in while beats flow. Then M = 16 with A = (0, 8) one slot
+       early and B = (0, 9), and the marker's last symbol ending in lane 15
+       of its beat under A, so B's pulse of that symbol comes a cycle after
+       A's. B's fold sum at the marker end saturates at 255, B takes over and
+       locks at phase 9.
+     - 32,809
    * - fold
      - F = 16 with full-count pulses and FOLD_SHIFT = 4 (peak 240), then F = 16
        with single-photon pulses, one missed marker detection a frame and
-       FOLD_SHIFT = 0. Both peaks (offsets 957 and 605) lie in lane 13 of an
-       odd fold word, which comes from the second word buffer.
-     - 49,349
+       FOLD_SHIFT = 0. Both peaks lie in lane 13 of an odd fold word, which
+       comes from the second word buffer. Then a reset, the reset values
+       (F = 1) and a marker that ends on the second symbol sent after the
+       switch, which locks at offset 1.
+     - 57,631
    * - frame4096
      - N = 4,096 to lock and ``out_cw``.
-     - 20,560
+     - 25,685
    * - wrap1025
      - M = 16, N = 1,025, F = 2, so fold words close on consecutive symbols at
        the frame wrap. Then a restart at M = 32, N = 1,025, F = 2, timed so
        that the one-symbol word 64 closes three cycles after word 63 and the
        fold SRAM write is held a cycle.
-     - 18,045
+     - 23,180
    * - control
      - Reads of every register, unknown opcodes, a write to a read-only
        register, reads and writes between slot beats while data flows, back to
        back control beats, a read while a status packet is pending, and a
        restart with a slot beat in the discard cycle.
-     - 4,850
+     - 6,135
    * - lock
      - Primary on hypothesis 1 at -0.30 slot per beat. One-slot phase steps
        while locked (LOCK_THRESH = 0), from 19 to 0 and back, each loaded
        together with a slot beat, then a fade of one frame's marker with
        LOCK_THRESH = 40, a fresh pick of the same winner, a new fold and a new
        lock. The first pick is steered so that the primary slips -1 in the
-       picker's merge cycle, and two of the steps fall on -1 slips.
-     - 26,522
+       picker's merge cycle, and two of the steps fall on -1 slips. Then
+       M = 16, N = 1,030 and a +1 step while locked, steered so that the old
+       primary's test alone would pass first at its relative position 16.
+       Every channel symbol is sent once and ``out_cw`` stays on the codeword
+       start.
+     - 40,968
 
-The twelve runs take 300,864 cycles together, about 8 s in Verilator.
+The twelve runs take 398,978 cycles together, about 11 s in Verilator.
 
 A second bench, ``ppm_fold_tb``, drives one partition alone with a slipping
 M = 16 stream, resets and a restart. It checks every report word against its

@@ -30,6 +30,7 @@ class Channel:
     def __init__(self, seed, order=0, rate=0, frame=1024, marker_offset=100,
                  pulse_mean=6.0, background=0.05):
         self.rng = random.Random(seed)
+        self.afterpulse_rng = random.Random(seed + 1)
         self.set_order(order)
         self.rate = rate
         self.frame = frame
@@ -41,6 +42,8 @@ class Channel:
         self.frac = 0
         self.symbols = {}
         self.data_positions = None
+        self.pulse_range = None
+        self.afterpulse = None
         self.prepulse = 0.0
         self.full_count = False
         self.weak = False
@@ -92,11 +95,16 @@ class Channel:
             count = 1
             if marker and k == (frame * 7) % 16:
                 count = 0
+        elif self.pulse_range is not None:
+            count = self.rng.randint(*self.pulse_range)
         else:
             count = self.poisson(self.pulse_mean)
         if marker and frame in self.fade:
             count = 0
-        entry = (position, count)
+        after = 0
+        if self.afterpulse is not None and count:
+            after = self.afterpulse_rng.randint(*self.afterpulse)
+        entry = (position, count, after)
         if len(self.symbols) > 4096:
             self.symbols = {s: v for s, v in self.symbols.items() if s >= symbol - 64}
         self.symbols[symbol] = entry
@@ -105,6 +113,7 @@ class Channel:
     def beat(self):
         step = self.steps.pop(self.beats, 0)
         self.position += step
+        self.last_position = self.position
         word = 0
         for lane in range(16):
             if self.all_fifteen:
@@ -113,9 +122,15 @@ class Channel:
                 symbol, place = divmod(self.position + lane, self.length)
                 count = self.poisson(self.background)
                 if place < self.m:
-                    position, pulse = self.pulse(symbol)
+                    position, pulse, after = self.pulse(symbol)
                     if place == position:
                         count += pulse
+                    elif place == position + 1:
+                        count += after
+                elif place == self.m and self.afterpulse is not None:
+                    position, pulse, after = self.pulse(symbol)
+                    if position == self.m - 1:
+                        count += after
                 elif place == self.length - 1 and self.prepulse:
                     count += self.poisson(self.prepulse)
             word |= min(15, count) << (4 * lane)
@@ -149,6 +164,7 @@ class Scenario:
         self.compare_from = 0
         self.notes = []
         self.slip_coverage = None
+        self.trace = None
         self.readback = True
         self.read_queue = []
         self.read_tag = 0x8000
@@ -175,6 +191,9 @@ class Scenario:
         self.expect.append(line)
         self.outputs.append(out)
         self.rst_history.append(rst_n)
+        beat = self.model.stage_i
+        if self.trace is not None and beat is not None and beat["kind"] == "slot":
+            self.trace_symbols(beat)
         self.observe()
 
     # READ-BACK
@@ -222,7 +241,10 @@ class Scenario:
             self.channel.realign(self.realign_phase)
             self.realign_phase = None
         inhibits = [tracker.inhibits for tracker in self.model.trackers]
-        self.apply(valid=1, data=self.channel.beat())
+        word = self.channel.beat()
+        if self.trace is not None:
+            self.trace_positions[self.cycle] = self.channel.last_position
+        self.apply(valid=1, data=word)
         beat = self.model.stage_i
         if self.slip_coverage is None or beat is None or beat["kind"] != "slot" or not self.model.active:
             return
@@ -237,6 +259,28 @@ class Scenario:
             position = (beat["bases"][hypothesis] + (16 if slip > 0 else 15) - phase) % length
             if position < m and position % 16 in (0, 15):
                 self.slip_coverage.add((m, slip, position))
+
+    # SYMBOL TRACE
+    # Each symbol that an aligner completes is traced to the channel symbol of
+    # its last data slot, with the source beat's lane of that slot.
+    def start_trace(self):
+        self.trace = {"prim": [], "sec": []}
+        self.trace_positions = {}
+
+    def trace_symbols(self, beat):
+        position = self.trace_positions.pop(beat["src"], None)
+        if position is None:
+            return
+        m, guard, length = self.model.sizes()
+        for role in ("prim", "sec"):
+            done = beat[role]
+            if done is None or not done["last"]:
+                continue
+            hypothesis, phase = beat["alignment"][role]
+            rel = (beat["bases"][hypothesis] - phase) % length
+            lane = (16 * done["j"] + 15 - rel) % length
+            symbol = (position + lane) // self.channel.length
+            self.trace[role].append((beat["src"], symbol, lane))
 
     def write(self, address, data):
         self.apply(valid=1, ctrl=1, data=pm.control_word(pm.OP_WRITE, address, 0, data))
@@ -391,9 +435,46 @@ def primary_short(ones, zeros):
     return wanted
 
 
+def active_test_passes_at(position):
+    # the first tested beat on which the active primary's test alone passes is
+    # at the active primary's relative position `position`
+    def wanted(trial, track, event_beat):
+        m, guard, length = trial.model.sizes()
+        hypothesis, phase = trial.model.active["prim"]
+        for _ in range(40):
+            tested = trial.model.pending is not None and trial.model.armed
+            trial.traffic(1)
+            beat = trial.model.stage_i
+            if tested and beat is not None and beat["kind"] == "slot" and beat["src"] == trial.cycle - 2:
+                rel = (beat["bases"][hypothesis] - phase) % length
+                if rel >= m or rel == 0:
+                    return rel == position
+        return False
+    return wanted
+
+
+def codeword_symbols(s, since):
+    """Channel symbols of the codeword starts sent from cycle `since` on."""
+    symbols = {src: symbol for src, symbol, lane in s.trace["prim"]}
+    return [symbols[out["src"]] for out in s.outputs[since:] if out is not None and out["cw"]]
+
+
+def replay(stim, window):
+    model = pm.PpmSync(window)
+    outputs = []
+    for word in stim:
+        outputs.append(model.step(word >> 66 & 1, word >> 64 & 1, word >> 65 & 1, word & ((1 << 64) - 1)))
+    return model, outputs
+
+
 # SCENARIOS
 def case_workload():
+    # Afterpulses follow every pulse, so the first guard slot holds counts in
+    # one symbol of 16. Under the late window the phase then wins over the one
+    # before it, and the throughput window of the replayed case keeps one
+    # alignment.
     channel = Channel(11, rate=SLOW_RATE, marker_offset=302)
+    channel.afterpulse = (3, 4)
     s = Scenario("workload", channel, 11)
     start(s)
     rates = [RATE_FAR[0], 0, SLOW_RATE, RATE_FAR[3]]
@@ -409,10 +490,14 @@ def case_workload():
     s.until(lambda: not s.read_queue, 100)
     s.readback = False
     s.window = True
+    window = s.cycle
     s.traffic(2560)
     s.window = False
     s.drain()
     assert s.model.active["prim"] == (2, 2), s.model.active
+    late, outputs = replay(s.stim, "late")
+    switches = [entry for entry in late.log if entry[1] == "switch" and entry[0] > window]
+    assert not switches, switches
     s.notes.append(f"least energies of partitions 1 and 2 {margin} apart at the pick")
     return s
 
@@ -466,16 +551,6 @@ def slip_cases(m):
     return cases
 
 
-def covered(coverage):
-    """A +1 slip at the first position of data beat j counts as covered when it
-    was taken or was inhibited for the secondary, one phase later."""
-    result = set(coverage)
-    for m, slip, position in coverage:
-        if slip == 0 and position % 16 == 0:
-            result.add((m, 1, position))
-    return result
-
-
 def case_slips():
     channel = Channel(13, marker_offset=40)
     s = Scenario("slips", channel, 13)
@@ -493,11 +568,47 @@ def case_slips():
     s.drain()
     for m in (16, 128):
         wanted = slip_cases(m)
-        missing = wanted - covered(s.slip_coverage)
+        missing = wanted - s.slip_coverage
         s.notes.append(f"M = {m}: {len(wanted) - len(missing)} of {len(wanted)} slip cases at "
                        f"data-beat boundaries, missing {sorted(p for _, _, p in missing)}")
         assert all(slip == 1 and position % 16 == 0 for _, slip, position in missing), missing
     s.notes.append(f"inhibited +1 slips {sum(t.inhibits for t in s.model.trackers)}")
+
+    # Both candidates on tracker 0 at M = 128, 64 slots apart, since no pulse
+    # falls on data positions 32 to 63 and both guard windows hold background
+    # alone. The marker is left out, because four of its pulses lie there. The
+    # two residues mod 16 are equal, so if the secondary held off +1 slips as
+    # well, one of the two would block every beat and the tracker would stop at
+    # residue 15.
+    rate = (1 << 18) + 0x123
+    channel.rate = rate
+    channel.data_positions = list(range(32)) + list(range(64, 128))
+    channel.pulse_range = (8, 12)
+    channel.background = 0.002
+    channel.marker_offset = channel.frame
+    s.configure(phase=37, order=3, fold=2, rates=[rate, RATE_FAR[1], RATE_FAR[2], RATE_FAR[3]])
+    pick = s.wait_log("pick", 14000)
+    prim, sec = pick[2]["prim"], pick[2]["sec"]
+    assert prim[0] == sec[0] == 0 and (prim[1] - sec[1]) % 160 in (64, 96), pick
+    s.wait_log("switch", 200)
+    doubles = s.model.aligners[1].doubles
+    beats = slips = 0
+    while beats < 4096:
+        s.traffic(1)
+        beat = s.model.stage_i
+        if beat is not None and beat["kind"] == "slot" and beat["src"] == s.cycle - 2:
+            beats += 1
+            slips += beat["slips"][0] == 1
+    s.drain()
+
+    # At most M/16 - 1 increments are lost each time the primary's residue is 15.
+    expected = beats * rate >> 24
+    lost = (128 // 16 - 1) * (slips // 16 + 1) * rate >> 24
+    doubles = s.model.aligners[1].doubles - doubles
+    assert slips >= expected - lost - 1, (slips, expected, lost)
+    assert doubles > 0
+    s.notes.append(f"M = 128 with both candidates on tracker 0: {slips} +1 slips in {beats} beats "
+                   f"({expected} from the rate), {doubles} double completions of the secondary")
     return s
 
 
@@ -608,7 +719,47 @@ def case_energy():
         margins.append(s.model.buffers[missing]["best_e"] - s.model.buffers[winner]["best_e"])
         s.wait_log("switch", 200)
         s.traffic(20)
+
+    # Candidates on hypotheses whose rates differ by 0.025 slot per beat, so that
+    # B's symbols drift by one against A's in about 640 symbols, ahead of A's and
+    # then behind them. Entries then find B's value overwritten or not yet come.
+    # Up to the pick the stream is silent but for one symbol with every data slot
+    # lit, which gives both hypotheses a sharp window in spite of their rates.
+    # Pulses and the marker then return, so that B's fold sums show its entries.
+    class BurstChannel(Channel):
+        def pulse(self, symbol):
+            if self.quiet:
+                return (0, 0, 0)
+            return super().pulse(symbol)
+
+        def beat(self):
+            word = super().beat()
+            for lane in range(16):
+                symbol, place = divmod(self.last_position + lane, self.length)
+                if self.quiet and symbol == self.burst and place < self.m:
+                    count = 15 if place in (0, self.m - 1) else 10
+                    word |= count << (4 * lane)
+            return word
+
+    s.channel = channel = BurstChannel(24, marker_offset=600, background=0.0)
+    channel.quiet = True
+    channel.burst = None
+    fallbacks = []
+    for rate, counter in ((0x066666, "overwritten"), (-0x066666, "missing")):
+        channel.quiet = True
+        s.configure(phase=5, rates=[0, rate, RATE_FAR[2], RATE_FAR[3]])
+        s.until(lambda: s.realign_phase is None, 100)
+        channel.burst = channel.last_position // channel.length + 100
+        pick = s.wait_log("pick", 4000)
+        assert pick[2]["prim"] == (0, 5) and pick[2]["sec"][0] == 1, pick
+        channel.quiet = False
+        before = getattr(s.model.pairing, counter)
+        s.wait_log("fold done", 4000)
+        s.traffic(20)
+        fallbacks.append(getattr(s.model.pairing, counter) - before)
+    assert all(fallbacks), fallbacks
     s.drain()
+    s.notes.append(f"entries with B overwritten {fallbacks[0]}, with B not yet come {fallbacks[1]}")
     s.notes.append(f"most hits of one bin in a frame {hits}, saturated bins in partition 0 "
                    f"{saturated}, largest best energy {energy}, secondary margins {margins}")
     assert saturated > 0
@@ -639,6 +790,47 @@ def case_takeover():
     s.traffic(300)
     s.drain()
     assert pick[2]["prim"][1] != first["prim"][1], (first, pick)
+
+    # No data pulse falls on the last data slot and the only background is in
+    # the last guard slot, so the window of phase 8 holds one marker pulse and
+    # that of phase 9 more. A = (0, 8) is one slot early and B = (0, 9) is the
+    # true phase, ahead of the other hypotheses' smeared windows. The marker's
+    # last symbol ends in lane 15 of its beat under A, so B's symbol ends in
+    # lane 0 of the next beat and B's pulse comes after A's.
+    channel.background = 0.0
+    channel.pulse_range = (8, 12)
+    channel.data_positions = list(range(15))
+    segment = s.cycle
+    s.configure(phase=9, fold=2, acq=100, lock=1, rates=[0, RATE_FAR[1], RATE_FAR[2], RATE_FAR[3]])
+    s.start_trace()
+    s.until(lambda: s.realign_phase is None, 100)
+
+    # A frame is a whole number of beats, so the lane of A's last data slot in
+    # the marker's last symbol (channel slot 14) is the same in every frame.
+    origin = channel.last_position
+    end = next(symbol for symbol in range(515, 615) if (channel.length * symbol + 14 - origin) % 16 == 15)
+    channel.marker_offset = end - 15
+    lost = s.model.pairing.b_lost
+    pick = s.wait_log("pick", 4000)
+    assert pick[2]["prim"] == (0, 8) and pick[2]["sec"] == (0, 9), pick
+    done = s.wait_log("fold done", 6000)
+    assert s.events("takeover")[-1][0] == done[0]
+
+    # Entry s takes B's symbol s counted from the clear, and A's n of that entry is s mod N.
+    offset = next(index for index, (src, symbol, lane) in enumerate(s.trace["sec"])
+                  if symbol % channel.frame == end) % channel.frame
+    lanes = {lane for src, symbol, lane in s.trace["prim"] if symbol % channel.frame == end}
+    assert lanes == {15}, lanes
+    assert s.model.fold.sums[offset][1] == 255 and s.model.peaks[1] == 255, (offset, s.model.fold.sums[offset])
+    s.notes.append(f"B's fold sum 255 at the marker end, offset {offset}")
+    s.wait_state(pm.LOCKED, 6000)
+    s.wait_cw(3000)
+    codewords = codeword_symbols(s, segment)
+    s.traffic(20)
+    s.drain()
+    assert s.model.active["prim"] == (0, 9), s.model.active
+    assert codewords and codewords[-1] % channel.frame == (end + 1) % channel.frame, (codewords, end)
+    assert s.model.pairing.b_lost == lost
     return s
 
 
@@ -672,6 +864,39 @@ def case_fold():
     assert all(offset % 32 == 29 for offset in offsets), offsets
     s.notes.append(f"peak with full counts {peak_full}, peak of the weak marker {s.model.peaks[0]}, "
                    f"largest fold sum {s.model.fold.max_sum}")
+
+    # Reset values, with the marker ending on the second symbol after the switch.
+    # Its frame 0 correlation sums two marker symbols, so only frame 1 can find it.
+    # Afterpulses follow every pulse, and those of the last data slot land in the
+    # first guard slot, which the frozen window still sees as guard.
+    segment = s.cycle
+    s.reset(4)
+    s.idle(2)
+    channel.weak = False
+    channel.background = 0.005
+    channel.pulse_range = (6, 12)
+    channel.afterpulse = (3, 4)
+    s.realign_phase = 7
+    s.start_trace()
+    trial = copy.deepcopy(s)
+    trial.until(lambda: trial.trace["prim"], 4000)
+    first = trial.trace["prim"][0][1]
+    channel.marker_offset = (first + 1 - 15) % channel.frame
+    s.wait_state(pm.LOCKED, 6000)
+    s.wait_cw(2000)
+    codewords = codeword_symbols(s, segment)
+    s.traffic(20)
+    s.drain()
+    assert s.trace["prim"][0][1] == first, (s.trace["prim"][0], first)
+    assert s.model.offset_a == 1, s.model.offset_a
+    assert len(codewords) == 1 and (codewords[0] - first) % channel.frame == 2, (codewords, first)
+
+    # The same stimulus under the late window locks in the same cycle.
+    late, outputs = replay(s.stim[segment:], "late")
+    late_codewords = [out["src"] + segment for out in outputs if out is not None and out["cw"]]
+    frozen_codewords = [out["src"] for out in s.outputs[segment:] if out is not None and out["cw"]]
+    assert late.offset_a == 1 and late_codewords == frozen_codewords, (late.offset_a, late_codewords)
+    s.notes.append(f"fold offset 1 after the clear, first symbol {first % channel.frame} of the channel frame")
     return s
 
 
@@ -708,15 +933,15 @@ def case_wrap1025():
     def wrap_spacing(trial):
         cycles = {}
         def seen():
-            for cycle, (value, tag) in trial.model.correlators[0].pulses.items():
-                if tag is not None and tag["fold"] and tag["f"] == 1 and tag["n"] >= 1023:
-                    cycles[tag["n"]] = cycle
+            entry = trial.model.fold.last_entry
+            if entry is not None and entry[2] == 2 and entry[1] >= 1023:
+                cycles[entry[1]] = entry[0]
             return len(cycles) == 2
         trial.until(seen, 400)
         return cycles[1024] - cycles[1023]
 
     s.configure(phase=27, order=1, frame=1025, fold=2, rates=[RATE_FAR[0], RATE_FAR[1], RATE_FAR[2], 0x012345])
-    s.until(lambda: s.model.fold_active and s.model.f == 1 and s.model.n >= 1016, 14000)
+    s.until(lambda: s.model.fold_active and s.model.f == 2 and s.model.n >= 1016, 14000)
     for beats in range(12):
         trial = copy.deepcopy(s)
         trial.traffic(beats)
@@ -825,6 +1050,36 @@ def case_lock():
     s.wait_cw(2000)
     s.traffic(20)
     s.drain()
+
+    # A +1 step at M = 16 while locked. At rate 0 the bases stay multiples of 4,
+    # so with phase 8 the old primary's test passes at relative positions 16 and
+    # 0. The steer makes 16 the first, where the new primary's lane 0 ends data
+    # beat 0 of the symbol just sent.
+    channel.rate = 0
+    channel.fade = set()
+    s.configure(phase=8, frame=1030, fold=2, lock=0)
+    s.wait_state(pm.LOCKED, 12000)
+    s.wait_cw(3000)
+    segment = s.cycle
+    s.start_trace()
+    partition = s.model.partitions[0]
+    s.until(lambda: partition.pass_at is not None, 2000)
+    channel.steps[channel.beats + 40] = -1
+    s.until(lambda: partition.pass_at is None, 2000)
+    s.until(lambda: partition.pass_at is not None, 2000)
+    s.steer("track", active_test_passes_at(16))
+    s.wait_log("track", 4000)
+    s.wait_log("switch", 200)
+    assert s.model.active["prim"] == (0, 9), s.model.active
+    s.wait_cw(3000)
+    s.traffic(20)
+    s.drain()
+    symbols = [symbol for src, symbol, lane in s.trace["prim"]]
+    steps = {b - a for a, b in zip(symbols, symbols[1:])}
+    codewords = codeword_symbols(s, segment)
+    assert steps == {1}, steps
+    assert codewords and all(symbol % channel.frame == channel.marker_offset + 16 for symbol in codewords), codewords
+    assert s.model.state == pm.LOCKED
     return s
 
 

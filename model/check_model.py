@@ -26,6 +26,8 @@ def replay(stim, window="frozen"):
     lines = []
     context = []
     epoch = 0
+    acquisition = 0
+    seen = 0
     for word in stim:
         if word >> 71 & 1:
             break
@@ -34,8 +36,17 @@ def replay(stim, window="frozen"):
         out = model.step(rst_n, word >> 64 & 1, word >> 65 & 1, word & ((1 << 64) - 1))
         if not rst_n:
             epoch += 1
+
+        # An acquire switch at the beat of the cycle before starts a new count
+        # of codewords, because its first symbol may repeat or skip one.
+        for entry in model.log[seen:]:
+            if entry[1] == "switch" and entry[2] == "acquire":
+                acquisition += 1
+                if context:
+                    context[-1]["acquisition"] = acquisition
+        seen = len(model.log)
         context.append({"order": model.cfg.order, "frame": model.cfg.frame_len + 1,
-                        "epoch": epoch + restarts})
+                        "epoch": epoch + restarts, "acquisition": acquisition})
         line = NO_SOURCE << 72
         if out is not None:
             if out.get("src") is not None:
@@ -99,6 +110,7 @@ def check_case(name, folder, corrupt, window):
     # whole symbols between out_sym flags, codeword starts a whole number of frames apart
     beats_in_symbol = None
     symbol_epoch = None
+    symbol_acquisition = None
     symbols_since_cw = None
     for t, line in enumerate(expect):
         if line >> 72 == NO_SOURCE:
@@ -110,6 +122,9 @@ def check_case(name, folder, corrupt, window):
             beats_in_symbol = None
             symbols_since_cw = None
             symbol_epoch = epoch
+        if context[source]["acquisition"] != symbol_acquisition:
+            symbols_since_cw = None
+            symbol_acquisition = context[source]["acquisition"]
         if line >> 66 & 1:
             if beats_in_symbol is not None and beats_in_symbol != m // 16:
                 errors.append(f"cycle {t}: symbol of {16 * beats_in_symbol} data slots, M = {m}")

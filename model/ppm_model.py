@@ -8,6 +8,8 @@ REPORT_WORDS = 5
 PICK_DELAY = 2
 CORR_DELAY = 3
 FOLD_DONE_DELAY = 8
+BALANCE_MAX = 2047
+BALANCE_MIN = -2048
 LATENCY = 6
 ACC_MAX = (1 << 16) - 1
 MARKER = [2, 8, 9, 12, 4, 14, 10, 15, 13, 7, 6, 3, 11, 1, 5, 0]
@@ -128,7 +130,7 @@ class Tracker:
         else:
             slip, frac = 0, total
 
-        # +1 inhibit: the next beat's lane 0 ends a data beat of an alignment
+        # +1 inhibit: the next beat's lane 0 ends a data beat of a primary
         if slip == 1:
             for phase in phases:
                 rel = (base_next - phase) % length
@@ -296,9 +298,11 @@ class Collector:
 class Aligner:
     """Builds data beats of one alignment from the current and previous slot beats."""
 
-    def __init__(self):
+    def __init__(self, primary):
+        self.primary = primary
         self.started = False
         self.acquire_mark = False
+        self.doubles = 0
 
     def restart(self, acquire):
         self.started = False
@@ -311,9 +315,14 @@ class Aligner:
         done = [j for j in range(m // 16) if (16 * j + 15 - rel) % length <= 15 + slip]
         if not done:
             return None
+        # Only primaries inhibit a +1 slip, so a secondary can meet a skip that
+        # completes two data beats. It sends the later one, and correlator B
+        # misses the earlier.
         if len(done) > 1:
-            raise AssertionError("two data beats complete in one slot beat")
-        j = done[0]
+            if self.primary:
+                raise AssertionError("two data beats complete in one slot beat")
+            self.doubles += 1
+        j = done[-1]
         if not self.started:
             if j != 0:
                 return None
@@ -348,8 +357,9 @@ class Correlator:
     def clear(self):
         self.partial = [0] * 15
         self.current = [0] * 16
-        self.held = 0
 
+    # The marker counts stay from symbol to symbol, so a data beat that a
+    # secondary misses leaves the last symbol's counts in the sum.
     def feed(self, cycle, data_beat, m, tag=None):
         for k, mark in enumerate(MARKER):
             position = mark * m // 16
@@ -359,8 +369,63 @@ class Correlator:
             return
         value = self.partial[14] + self.current[15]
         self.partial = [self.current[0]] + [self.partial[k - 1] + self.current[k] for k in range(1, 15)]
-        self.current = [0] * 16
         self.pulses[cycle + CORR_DELAY] = (value, tag)
+
+
+class Pairing:
+    """Pairs every primary correlation of the fold with the secondary's own symbol."""
+
+    def __init__(self):
+        self.newest = 0
+        self.older = 0
+        self.missing = 0
+        self.overwritten = 0
+        self.clear()
+
+    def clear(self):
+        self.balance = 0
+        self.held = None
+
+    @property
+    def b_lost(self):
+        return self.missing + self.overwritten
+
+    def step(self, primary, secondary):
+        """primary is (value, tag) of a counted correlator A pulse, secondary the value
+        of a counted correlator B pulse. Returns (tag, A, B) of the entry made, or None."""
+        balance = self.balance
+        if secondary is not None:
+            balance = min(BALANCE_MAX, balance + 1)
+            self.older, self.newest = self.newest, secondary
+
+        entry = None
+        if self.held is not None:
+            if balance >= 1 or primary is not None:
+                entry = self.held
+                self.held = primary
+        elif primary is not None:
+            if balance >= 1:
+                entry = primary
+            else:
+                self.held = primary
+        if entry is None:
+            self.balance = balance
+            return None
+
+        # B's value has not come (0 or less) or was overwritten (3 or more)
+        if balance == 1:
+            value_b = self.newest
+        elif balance == 2:
+            value_b = self.older
+        else:
+            value_b = 0
+            if balance <= 0:
+                self.missing += 1
+            else:
+                self.overwritten += 1
+        self.balance = max(BALANCE_MIN, balance - 1)
+        value_a, tag = entry
+        return tag, value_a, value_b
 
 
 class MarkerFold:
@@ -371,6 +436,7 @@ class MarkerFold:
         self.done = {}
         self.peak = None
         self.max_sum = 0
+        self.last_entry = None
 
     def abort(self):
         self.done = {}
@@ -378,15 +444,16 @@ class MarkerFold:
 
     def entry(self, cycle, tag, corr_a, corr_b, shift, frames, symbols):
         n, f = tag["n"], tag["f"]
+        self.last_entry = (cycle, n, f)
         a = corr_a >> shift
         b = corr_b >> shift
-        if f == 0:
+        if f == 1:
             self.sums[n] = (a, b)
         else:
             old_a, old_b = self.sums.get(n, (0, 0))
             self.sums[n] = (min(255, old_a + a), min(255, old_b + b))
         self.max_sum = max(self.max_sum, *self.sums[n])
-        if f != frames - 1:
+        if f != frames:
             return
         if n == 0 or self.peak is None:
             self.peak = [-1, 0, -1, 0]
@@ -411,8 +478,10 @@ class PpmSync:
         self.trackers = [Tracker() for _ in range(4)]
         self.partitions = [Partition(GUARD_SKIP[window]) for _ in range(4)]
         self.collectors = [Collector() for _ in range(4)]
-        self.aligners = [Aligner(), Aligner()]
+        self.aligners = [Aligner(True), Aligner(False)]
         self.correlators = [Correlator(), Correlator()]
+        self.pairing = Pairing()
+        self.clear_count = 0
         self.fold = MarkerFold()
         self.stage_i = self.stage_t = self.stage_a = self.stage_d = None
         self.stage_o = None
@@ -451,6 +520,7 @@ class PpmSync:
         for correlator in self.correlators:
             correlator.clear()
             correlator.pulses = {}
+        self.pairing.clear()
         self.fold.abort()
 
     def sizes(self):
@@ -525,20 +595,30 @@ class PpmSync:
         # CORRELATION PULSES
         pulse_b = self.correlators[1].pulses.pop(t, None)
         pulse_a = self.correlators[0].pulses.pop(t, None)
-        held_b = self.correlators[1].held
-        next_held = pulse_b[0] if pulse_b is not None else held_b
         next_check_value = self.check_value
+        counted_a = None
         if pulse_a is not None:
             value, tag = pulse_a
-            corr_b = pulse_b[0] if pulse_b is not None else held_b
             if tag is not None and tag["check"] and self.state == LOCKED:
                 next_check_value = value
                 if value < self.cfg.lock_thresh:
                     next_state = WAIT
                     lock_event = EVENT_LOCK_LOST
                     self.log.append((t, "lock lost", value))
-            if tag is not None and tag["fold"]:
-                self.fold.entry(t, tag, value, corr_b, self.cfg.fold_shift, self.cfg.fold, symbols)
+            if tag is not None and tag["pair"]:
+                counted_a = pulse_a
+
+        # Correlator B's pulses count from the last acquire clear on, so the
+        # pulses of earlier symbols still under way are left out.
+        counted_b = None
+        if pulse_b is not None and pulse_b[1] == self.clear_count:
+            counted_b = pulse_b[0]
+
+        # FOLD ENTRY
+        paired = self.pairing.step(counted_a, counted_b)
+        if paired is not None and paired[0]["fold"]:
+            tag, corr_a, corr_b = paired
+            self.fold.entry(t, tag, corr_a, corr_b, self.cfg.fold_shift, self.cfg.fold, symbols)
 
         # FOLD RESULT
         next_peaks = self.peaks
@@ -571,13 +651,13 @@ class PpmSync:
         next_o = None
         next_n, next_f = self.n, self.f
         next_frame_locked = self.frame_locked
-        clear_correlators = False
         if beat_d is not None and beat_d["kind"] == "slot":
             if beat_d["switch"] == "acquire" and self.active:
-                clear_correlators = True
                 for correlator in self.correlators:
                     correlator.partial = [0] * 15
                     correlator.current = [0] * 16
+                self.pairing.clear()
+                self.clear_count += 1
             primary = beat_d["prim"]
             if primary is not None:
                 out_cw = False
@@ -594,8 +674,8 @@ class PpmSync:
                         out_cw = True
                     tag = None
                     if primary["last"]:
-                        tag = {"n": n_now, "f": f_now,
-                               "fold": next_fold_active and f_now < self.cfg.fold,
+                        tag = {"n": n_now, "f": f_now, "pair": next_fold_active,
+                               "fold": next_fold_active and 1 <= f_now <= self.cfg.fold,
                                "check": (self.state == LOCKED and next_frame_locked
                                          and n_now == self.offset_a)}
                         n_now = (n_now + 1) % symbols
@@ -608,7 +688,7 @@ class PpmSync:
                           "src": beat_d["src"]}
             secondary = beat_d["sec"]
             if secondary is not None and self.active:
-                self.correlators[1].feed(t, secondary, m)
+                self.correlators[1].feed(t, secondary, m, self.clear_count)
         elif beat_d is not None and beat_d.get("response") is not None:
             next_o = {"valid": 1, "ctrl": 1, "sym": 0, "cw": 0, "data": beat_d["response"], "src": None}
         send_status = next_o is None and self.status_pending is not None
@@ -698,6 +778,13 @@ class PpmSync:
                     h, p = self.active["prim"]
                     rel = (bases[h] - p) % length
                     ready = rel >= m or rel == 0
+
+                # A track switch also waits for the new primary's guard or first
+                # slot, or a +1 step at M = 16 would send data beat 0 twice.
+                if ready and self.pending["kind"] == "track":
+                    h, p = self.pending["prim"]
+                    rel = (bases[h] - p) % length
+                    ready = rel >= m or rel == 0
                 if ready:
                     alignment = self.pending
                     switch = self.pending["kind"]
@@ -709,7 +796,7 @@ class PpmSync:
                         next_state = FOLD
                     self.log.append((t, "switch", switch, next_active))
             beat = {"kind": "slot", "data": data, "bases": bases, "slips": slips, "wraps": wraps,
-                    "src": t - 1, "switch": switch, "prim": None, "sec": None}
+                    "src": t - 1, "switch": switch, "alignment": alignment, "prim": None, "sec": None}
             if alignment is not None:
                 beat["prim"] = self.aligners[0].complete(alignment["prim"], beat, self.previous, m, length)
                 beat["sec"] = self.aligners[1].complete(alignment["sec"], beat, self.previous, m, length)
@@ -717,8 +804,8 @@ class PpmSync:
             phases = [[] for _ in range(4)]
             for entry in (self.active, self.pending):
                 if entry is not None:
-                    for h, p in (entry["prim"], entry["sec"]):
-                        phases[h].append(p)
+                    h, p = entry["prim"]
+                    phases[h].append(p)
             for h, tracker in enumerate(self.trackers):
                 tracker.advance(self.cfg.rates[h], m, length, phases[h])
             self.previous = beat
@@ -757,7 +844,6 @@ class PpmSync:
         self.peaks = next_peaks
         self.offset_a = next_offset
         self.check_value = next_check_value
-        self.correlators[1].held = 0 if clear_correlators else next_held
         if send_status:
             self.status_pending = None
         if new_status is not None:

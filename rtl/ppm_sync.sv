@@ -406,6 +406,8 @@ module ppm_sync
     .beat_first          (beat_index[0] == 3'd0),
     .beat_last           (beat_last[0]),
     .beat_start          (beat_start),
+    .secondary_valid     (beat_valid[1]),
+    .secondary_last      (beat_last[1]),
     .correlator_clear    (correlator_clear),
     .correlation_a_valid (correlation_valid[0]),
     .correlation_a       (correlation[0]),

@@ -117,40 +117,38 @@ module sync_alignment (
   logic [1:0] synced;
 
   // INHIBIT
-  // Each alignment is tested for all three slips of its tracker, so the slip
-  // register only selects at the end.
-  logic [2:0] active_blocks [2];
-  logic [2:0] pending_blocks [2];
+  // Only the primaries hold off a +1 slip. With the secondaries included, two
+  // alignments on one hypothesis at M = 128 can block every beat of a symbol
+  // and stop the tracker. The secondary then completes only the later of two
+  // data beats, which costs correlator B one data beat.
+  logic [2:0] active_blocks;
+  logic [2:0] pending_blocks;
 
   always_comb begin
-    for (int slot = 0; slot < 2; slot++) begin
-      active_blocks[slot] = {blocks_up(active_relative[slot], 2'b01),
-                             blocks_up(active_relative[slot], 2'b00),
-                             blocks_up(active_relative[slot], 2'b11)};
-      pending_blocks[slot] = {blocks_up(pending_relative[slot], 2'b01),
-                              blocks_up(pending_relative[slot], 2'b00),
-                              blocks_up(pending_relative[slot], 2'b11)};
-    end
+    active_blocks = {blocks_up(active_relative[0], 2'b01),
+                     blocks_up(active_relative[0], 2'b00),
+                     blocks_up(active_relative[0], 2'b11)};
+    pending_blocks = {blocks_up(pending_relative[0], 2'b01),
+                      blocks_up(pending_relative[0], 2'b00),
+                      blocks_up(pending_relative[0], 2'b11)};
   end
 
   always_comb begin
     for (int tracker = 0; tracker < 4; tracker++) begin
       logic [1:0] select;
       select = slip[tracker] == 2'b01 ? 2'd2 : slip[tracker] == 2'b11 ? 2'd0 : 2'd1;
-      inhibit[tracker] = 1'b0;
-      for (int slot = 0; slot < 2; slot++) begin
-        if (active_valid && active_hypothesis[slot] == 2'(tracker) && active_blocks[slot][select]) begin
-          inhibit[tracker] = 1'b1;
-        end
-        if (pending_valid && pending_hypothesis[slot] == 2'(tracker) && pending_blocks[slot][select]) begin
-          inhibit[tracker] = 1'b1;
-        end
-      end
+      inhibit[tracker] = (active_valid && active_hypothesis[0] == 2'(tracker) && active_blocks[select])
+                         || (pending_valid && pending_hypothesis[0] == 2'(tracker) && pending_blocks[select]);
     end
   end
 
   // SWITCH TEST
-  assign switch_now = accept && pending_valid && armed && (!active_valid || active_relative[0] <= 0);
+  // A track switch also waits for the new primary to sit in the guard or on
+  // its first slot. After a +1 step at M = 16 the beat at the old primary's
+  // first guard slot would otherwise complete data beat 0 of the same symbol
+  // a second time.
+  assign switch_now = accept && pending_valid && armed && (!active_valid || active_relative[0] <= 0)
+                      && (!pending_track || pending_relative[0] <= 0);
 
   // COMPLETION
   completion_t active_completion [2];

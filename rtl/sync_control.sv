@@ -15,6 +15,8 @@ module sync_control (
   input  logic        beat_first,
   input  logic        beat_last,
   input  logic        beat_start,
+  input  logic        secondary_valid,     // secondary data beat in stage D
+  input  logic        secondary_last,
   input  logic        correlator_clear,
   input  logic        correlation_a_valid,
   input  logic [7:0]  correlation_a,
@@ -109,6 +111,7 @@ module sync_control (
   // A symbol's correlation pulse comes three cycles after its last data beat
   // is in stage D, so the symbol's fold and lock tags travel alongside.
   typedef struct packed {
+    logic        pair;
     logic        fold;
     logic        check;
     logic [11:0] index;
@@ -121,12 +124,15 @@ module sync_control (
   tag_t tags [3];
   tag_t pulse_tag;           // tag alongside the correlation pulse
 
+  // Frame 0 of the fold only fills the correlators, because the acquire clear
+  // leaves its first 15 correlations short of whole.
   always_comb begin
-    tag_now.fold = counting && beat_last && fold_active && frame_now < 12'(fold_count);
+    tag_now.pair = counting && beat_last && fold_active;
+    tag_now.fold = tag_now.pair && frame_now != 12'd0 && frame_now <= 12'(fold_count);
     tag_now.check = counting && beat_last && state == LOCKED && locked_frame_now && symbol_now == frame_offset;
     tag_now.index = symbol_now;
-    tag_now.first_frame = frame_now == 12'd0;
-    tag_now.last_frame = frame_now == 12'(fold_count) - 12'd1;
+    tag_now.first_frame = frame_now == 12'd1;
+    tag_now.last_frame = frame_now == 12'(fold_count);
     tag_now.frame_end = frame_wrap;
   end
 
@@ -144,25 +150,85 @@ module sync_control (
 
   assign pulse_tag = tags[2];
 
-  // FOLD FEED
-  logic [7:0] last_correlation_b;
+  // SECONDARY PULSES
+  // Pulses of secondary symbols that ended before the acquire clear are still
+  // under way for two cycles after it and are not counted.
+  logic [2:0] secondary_tags;
+  logic       secondary_pulse;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || correlator_clear) begin
-      last_correlation_b <= 8'd0;
-    end else if (correlation_b_valid) begin
-      last_correlation_b <= correlation_b;
+    if (!rst_n || restart) begin
+      secondary_tags <= '0;
+    end else begin
+      secondary_tags[0] <= active_valid && secondary_valid && secondary_last;
+      secondary_tags[1] <= secondary_tags[0] && !correlator_clear;
+      secondary_tags[2] <= secondary_tags[1] && !correlator_clear;
     end
   end
 
-  assign fold_valid = correlation_a_valid && pulse_tag.fold;
-  assign fold_index = pulse_tag.index;
-  assign fold_last_in_word = pulse_tag.index[3:0] == 4'hF || pulse_tag.frame_end;
-  assign fold_first_frame = pulse_tag.first_frame;
-  assign fold_last_frame = pulse_tag.last_frame;
-  assign fold_frame_end = pulse_tag.frame_end;
-  assign fold_correlation_a = correlation_a;
-  assign fold_correlation_b = correlation_b_valid ? correlation_b : last_correlation_b;
+  assign secondary_pulse = correlation_b_valid && secondary_tags[2];
+
+  // PAIRING
+  // Entry s of the fold takes correlator B's value of the secondary's own
+  // symbol s. The balance counts secondary pulses less entries made, and the
+  // last two secondary values are kept. An entry waits for its secondary pulse
+  // until the next primary pulse, which only a secondary on another
+  // hypothesis can miss.
+  logic              primary_pulse;
+  logic signed [11:0] balance;
+  logic signed [11:0] balance_now;
+  logic [7:0]        newest_b;
+  logic [7:0]        older_b;
+  logic [7:0]        newest_now;
+  logic [7:0]        older_now;
+  logic              held;
+  tag_t              held_tag;
+  logic [7:0]        held_a;
+  logic              entry;
+  logic              entry_held;
+  tag_t              entry_tag;
+  logic [7:0]        entry_a;
+  logic [7:0]        entry_b;
+
+  assign primary_pulse = correlation_a_valid && pulse_tag.pair;
+  assign balance_now = (secondary_pulse && balance != 12'sh7FF) ? balance + 12'sd1 : balance;
+  assign newest_now = secondary_pulse ? correlation_b : newest_b;
+  assign older_now = secondary_pulse ? newest_b : older_b;
+  assign entry_held = held && (balance_now > 0 || primary_pulse);
+  assign entry = entry_held || (!held && primary_pulse && balance_now > 0);
+  assign entry_tag = held ? held_tag : pulse_tag;
+  assign entry_a = held ? held_a : correlation_a;
+  assign entry_b = balance_now == 12'sd1 ? newest_now : balance_now == 12'sd2 ? older_now : 8'd0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || restart || correlator_clear) begin
+      balance <= 12'sd0;
+      held <= 1'b0;
+    end else begin
+      balance <= (entry && balance_now != -12'sd2048) ? balance_now - 12'sd1 : balance_now;
+      held <= primary_pulse && (held || balance_now <= 0) || held && !entry;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (secondary_pulse) begin
+      newest_b <= correlation_b;
+      older_b <= newest_b;
+    end
+    if (primary_pulse && (held || balance_now <= 0)) begin
+      held_tag <= pulse_tag;
+      held_a <= correlation_a;
+    end
+  end
+
+  assign fold_valid = entry && entry_tag.fold;
+  assign fold_index = entry_tag.index;
+  assign fold_last_in_word = entry_tag.index[3:0] == 4'hF || entry_tag.frame_end;
+  assign fold_first_frame = entry_tag.first_frame;
+  assign fold_last_frame = entry_tag.last_frame;
+  assign fold_frame_end = entry_tag.frame_end;
+  assign fold_correlation_a = entry_a;
+  assign fold_correlation_b = entry_b;
 
   // The fold runs from the first data beat after an acquire switch to its
   // done pulse.
