@@ -9,7 +9,10 @@ Findings DR12 to DR16 were found later, against the same plan, and are handled
 in the same way. DR17 was found when the late change (the guard window that
 skips its first slot) was worked through before its ECO. DR18 was found when
 the top's side of every partition port was measured after closure, DR19
-when a clean checkout stopped the top at global route.
+when a clean checkout stopped the top at global route. DR20 to DR23 were
+found when the acquisition rules were worked through against the
+specification's own claims after RTL freeze, and each was fixed in the RTL,
+the model and the specification together.
 
 .. list-table::
    :header-rows: 1
@@ -206,3 +209,46 @@ when a clean checkout stopped the top at global route.
        top on F12 signs off.
      - run C2 (the failing sign-off); the top's global route on C2's
        partition without the heads (run T3); runs T4, S13, F12 and T5
+   * - DR20
+     - Reset values (F = 1). The acquire clear empties both correlators, so in
+       frame 0 of the fold C(*n*) for *n* < 15 sums only *n* + 1 marker
+       symbols. On the fold case's last segment (a marker ending at fold
+       offset 1) the previous RTL locked at offset 713.
+     - serious
+     - The fold covers frames 1 to F of the symbol count, and frame 0 only
+       fills the correlators.
+     - case=fold (F = 1, lock at offset 1)
+   * - DR21
+     - M = 16, locked, a +1 track step. The switch test looked at the old
+       primary alone, so the switch could fall on the old primary's first
+       guard slot (rel 16), where the new primary's rel is 15 and the beat
+       completes data beat 0 of the symbol just sent. The symbol left twice
+       and ``out_cw`` fell a symbol early from then on.
+     - serious
+     - A track switch also needs the new primary's rel\ :sub:`k` in S.
+     - case=lock (+1 step at M = 16 with the switch steered to rel 16)
+   * - DR22
+     - M = 128, A and B on tracker 0 with phases 64 slots apart. rel mod 16
+       changes only with a slip, and the two alignments between them blocked
+       all ten beat positions of the +1 inhibit. On the slips case's last
+       segment the previous rules give 12 of the rate's 64 slips in 4,096
+       beats (model).
+     - serious
+     - Only the primaries inhibit a +1 slip. The secondary completes the
+       later of two data beats, and correlator B misses the earlier one.
+     - case=slips (64 of 64 slips over 4,096 beats, 4 double completions)
+   * - DR23
+     - M = 16, A = (0, 8) one slot early and B = (0, 9). When A's symbol *n*
+       ends in lane 15, B's ends in lane 0 of the next beat and pulses a
+       cycle later, so fold entry *n* took C\ :sub:`B`\ (*n* - 1) and the
+       marker's value never entered B's fold. On the takeover case's last
+       segment the previous pairing gave B a peak of 76 instead of 255, and
+       no takeover followed.
+     - serious
+     - Fold entry *s* takes B's correlation of B's own symbol *s*, paired by
+       count from the acquire clear with one held A pulse and the last two B
+       values. Only a secondary on another hypothesis can miss its pairing,
+       and those entries take 0.
+     - case=takeover (B's sum 255, takeover, lock at phase 9); case=energy
+       (both fallbacks); ``make formal-feed`` (the fold feed keeps its rules
+       with the pairing)

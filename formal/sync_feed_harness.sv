@@ -149,29 +149,48 @@ module sync_feed_harness (
     return (index == dut.frame_length) ? 12'd0 : index + 12'd1;
   endfunction
 
+  function automatic logic [11:0] advance(input logic [11:0] index, input logic [1:0] count);
+    logic [11:0] result;
+    result = successor(index);
+    for (int step = 0; step < 3; step++) begin
+      if (2'(step) < count) begin
+        result = successor(result);
+      end
+    end
+    return result;
+  endfunction
+
   function automatic entry_t tag_entry(input logic [11:0] index, input logic first, input logic last,
                                        input logic final_symbol);
     return '{1'b1, index, first, last && final_symbol};
   endfunction
 
-  // ahead[k] is the entry ahead of tag stage k, and youngest the entry ahead of stage D.
+  // ahead[k] is the entry ahead of tag stage k, and youngest the entry ahead of stage D. A
+  // primary pulse held for its secondary pulse sits between tag stage 2 and the feed.
   entry_t tag [3];
   entry_t ahead [3];
+  entry_t held;
   entry_t youngest;
   logic   fold_tag [3];
+  logic   pair_tag [3];
+  logic   fold_held;
   logic   tags_empty;
 
   always_comb begin
     for (int stage = 0; stage < 3; stage++) begin
       fold_tag[stage] = dut.u_control.tags[stage].fold;
+      pair_tag[stage] = dut.u_control.tags[stage].pair;
       tag[stage] = tag_entry(dut.u_control.tags[stage].index, dut.u_control.tags[stage].first_frame,
                              dut.u_control.tags[stage].last_frame, dut.u_control.tags[stage].frame_end);
     end
-    ahead[2] = '{feed_started, feed_index, feed_first, feed_final};
+    fold_held = dut.u_control.held && dut.u_control.held_tag.fold;
+    held = tag_entry(dut.u_control.held_tag.index, dut.u_control.held_tag.first_frame,
+                     dut.u_control.held_tag.last_frame, dut.u_control.held_tag.frame_end);
+    ahead[2] = fold_held ? held : '{feed_started, feed_index, feed_first, feed_final};
     ahead[1] = fold_tag[2] ? tag[2] : ahead[2];
     ahead[0] = fold_tag[1] ? tag[1] : ahead[1];
     youngest = fold_tag[0] ? tag[0] : ahead[0];
-    tags_empty = !fold_tag[0] && !fold_tag[1] && !fold_tag[2];
+    tags_empty = !fold_tag[0] && !fold_tag[1] && !fold_tag[2] && !fold_held;
   end
 
   // Tag stage of the control against the entry ahead of it.
@@ -192,6 +211,7 @@ module sync_feed_harness (
   logic starting;                // a data beat that starts a fold is on its way
   logic waiting;                 // the next data beat sent will start a fold
   logic acquire_pending;
+  logic clear_on_way;            // an acquire switch's clear has not yet reached stage D
   logic fold_open;
 
   assign starting = dut.u_input.u_alignment.beat_start || dut.u_pipeline.transit_start
@@ -199,6 +219,8 @@ module sync_feed_harness (
   assign waiting = dut.active_valid && !dut.u_input.u_alignment.synced[0]
                 && !dut.u_input.u_alignment.last_switch_track;
   assign acquire_pending = dut.pending_valid && !dut.pending_track;
+  assign clear_on_way = dut.u_input.u_alignment.beat_clear || dut.u_pipeline.transit_clear
+                     || dut.u_pipeline.align_clear || dut.u_pipeline.beat_clear;
   assign fold_open = dut.u_control.fold_started;
 
   always_comb begin
@@ -213,17 +235,25 @@ module sync_feed_harness (
       end
     end
 
-    // Each tag with the fold flag has its correlation pulse on the way.
-    if (fold_tag[0]) begin
+    // Each paired tag has its correlation pulse on the way.
+    if (pair_tag[0]) begin
       assert (dut.u_corr_a.input_valid && dut.u_corr_a.input_last);
     end
-    if (fold_tag[1]) begin
+    if (pair_tag[1]) begin
       assert (dut.u_corr_a.symbol_done);
     end
-    if (fold_tag[2]) begin
+    if (pair_tag[2]) begin
       assert (dut.u_corr_a.corr_valid);
     end
+    for (int stage = 0; stage < 3; stage++) begin
+      if (fold_tag[stage]) begin
+        assert (pair_tag[stage]);
+      end
+    end
 
+    if (fold_held) begin
+      check_tag('{feed_started, feed_index, feed_first, feed_final}, held, dut.u_control.held_tag.frame_end);
+    end
     for (int stage = 0; stage < 3; stage++) begin
       if (fold_tag[stage]) begin
         check_tag(ahead[stage], tag[stage], dut.u_control.tags[stage].frame_end);
@@ -237,38 +267,61 @@ module sync_feed_harness (
       assert (!feed_started || feed_final);
     end
 
-    // While a fold runs, the symbol counter holds the next entry's index.
+    // While a fold runs, every primary symbol gets a paired tag, and a held pulse is older than
+    // every paired tag in flight.
+    if (fold_open) begin
+      if (pair_tag[0]) begin
+        assert (dut.u_control.symbol == successor(dut.u_control.tags[0].index));
+      end
+      if (pair_tag[1]) begin
+        assert (dut.u_control.symbol == advance(dut.u_control.tags[1].index, 2'(pair_tag[0])));
+      end
+      if (pair_tag[2]) begin
+        assert (dut.u_control.symbol == advance(dut.u_control.tags[2].index, 2'(pair_tag[0]) + 2'(pair_tag[1])));
+      end
+      if (dut.u_control.held) begin
+        assert (dut.u_control.symbol == advance(dut.u_control.held_tag.index,
+                                                2'(pair_tag[0]) + 2'(pair_tag[1]) + 2'(pair_tag[2])));
+      end
+    end
+
+    // While a fold runs, the symbol counter holds the next entry's index. Frame 0 of the count
+    // only fills the correlators, so the entries are frames 1 to F.
     if (fold_open) begin
       assert (dut.u_control.state == 2'd2);
       assert (!dut.pending_valid);
       assert (!waiting);
       assert (!starting);
-      if (dut.u_control.frame < 12'(dut.fold_count)) begin
+      if (dut.u_control.frame <= 12'(dut.fold_count)) begin
         if (!youngest.valid || youngest.final_entry) begin
-          assert (dut.u_control.symbol == 12'd0);
-          assert (dut.u_control.frame == 12'd0);
+          assert (dut.u_control.frame == 12'd0 || (dut.u_control.frame == 12'd1 && dut.u_control.symbol == 12'd0));
           assert (tags_empty);
           assert (final_delay == 8'd0);
         end else begin
+          assert (dut.u_control.frame != 12'd0);
           assert (dut.u_control.symbol == successor(youngest.index));
           if (dut.u_control.symbol != 12'd0) begin
-            assert ((dut.u_control.frame == 12'd0) == youngest.first);
+            assert ((dut.u_control.frame == 12'd1) == youngest.first);
           end
         end
       end else begin
-        assert (dut.u_control.frame == 12'(dut.fold_count));
+        assert (dut.u_control.frame == 12'(dut.fold_count) + 12'd1);
         assert (youngest.valid && youngest.final_entry);
         assert (!tags_empty || final_delay != 8'd0);
 
-        // The next frame cannot end before the done pulse, since at most one symbol ends a cycle.
+        // The next frame cannot end before the done pulse, since at most one symbol ends a cycle
+        // and a held pulse waits for one more primary pulse at most.
         for (int stage = 0; stage < 3; stage++) begin
           if (fold_tag[stage]) begin
             assert (dut.u_control.symbol <= 12'(stage));
           end
         end
+        if (fold_held) begin
+          assert (dut.u_control.symbol <= 12'd4);
+        end
         for (int stage = 0; stage < 8; stage++) begin
           if (final_delay[stage]) begin
-            assert (dut.u_control.symbol <= 12'(stage + 3));
+            assert (dut.u_control.symbol <= 12'(stage + 5));
           end
         end
       end
@@ -281,9 +334,14 @@ module sync_feed_harness (
     end
 
     // A fold starts only from an acquire switch, which the state machine makes only between folds.
+    // The switch's clear reaches stage D no later than the fold's first beat and empties the
+    // pairing.
     if (dut.active_valid && (starting || waiting)) begin
       assert (dut.u_control.state == 2'd2);
       assert (!dut.pending_valid);
+      if (!clear_on_way) begin
+        assert (!dut.u_control.held);
+      end
     end
     if (acquire_pending) begin
       assert (dut.u_control.state == 2'd1);
@@ -306,22 +364,23 @@ module sync_feed_harness (
 
 `ifdef REACH
   // REACHABILITY
-  // A frame has at least 1,024 symbols, so a frame wrap lies beyond the depth of a cover run.
-  // The covers show the first entries of a fold, a closed word, an abort and the fold after it.
+  // A frame has at least 1,024 symbols, and frame 0 of a fold only fills the correlators, so the
+  // first SRAM entry of a fold lies beyond the depth of a cover run. The covers show the pairing
+  // in frame 0 instead: the first entry, a held primary pulse, an abort and an entry after it.
   logic aborted;                 // a restart or reset has cut a fold short
 
   always_ff @(posedge clk) begin
-    if ((!fold_rst_n || abort) && feed_started) begin
+    if ((!fold_rst_n || abort) && dut.u_control.fold_started) begin
       aborted <= 1'b1;
     end
   end
 
   always_comb begin
-    cover (feed_accept && !feed_started && sym_index == 12'd0 && first_frame);
-    cover (feed_accept && feed_started && sym_index == 12'd1);
-    cover (feed_accept && feed_started && sym_index == 12'd15 && sym_last_in_word);
-    cover (abort && feed_started);
-    cover (aborted && feed_accept && sym_index == 12'd1);
+    cover (dut.u_control.entry && dut.u_control.entry_tag.index == 12'd0 && !dut.u_control.entry_tag.fold);
+    cover (dut.u_control.entry && dut.u_control.entry_tag.index == 12'd1);
+    cover (dut.u_control.held && dut.u_control.entry);
+    cover (abort && dut.u_control.fold_started);
+    cover (aborted && dut.u_control.entry && dut.u_control.entry_tag.index == 12'd1);
   end
 `endif
 

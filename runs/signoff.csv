@@ -1,5 +1,5 @@
 name,figure,value
-ppm_fold,bench_cycles,8127
+ppm_fold,bench_cycles,9412
 ppm_fold,bench_latency_cycles,6
 ppm_fold,bench_slots_per_cycle,16
 ppm_fold,cell_area_um2,4143.97
@@ -14,7 +14,7 @@ ppm_fold,setup_slack_ns,0.02076
 ppm_fold,synth_cells,27699
 ppm_fold,timed_endpoints,18528
 ppm_fold,wire_length_um,175237
-ppm_fold_eco,bench_cycles,8127
+ppm_fold_eco,bench_cycles,9412
 ppm_fold_eco,bench_latency_cycles,6
 ppm_fold_eco,bench_slots_per_cycle,16
 ppm_fold_eco,cell_area_um2,4128.39
@@ -29,7 +29,7 @@ ppm_fold_eco,setup_slack_ns,0.020368
 ppm_fold_eco,synth_cells,27670
 ppm_fold_eco,timed_endpoints,18444
 ppm_fold_eco,wire_length_um,177620
-ppm_sync,bench_cycles,8127
+ppm_sync,bench_cycles,9412
 ppm_sync,bench_latency_cycles,6
 ppm_sync,bench_slots_per_cycle,16
 ppm_sync,cell_area_um2,3926.31
@@ -44,7 +44,7 @@ ppm_sync,setup_slack_ns,0.006128
 ppm_sync,synth_cells,24148
 ppm_sync,timed_endpoints,18442
 ppm_sync,wire_length_um,220290
-ppm_sync_eco,bench_cycles,8127
+ppm_sync_eco,bench_cycles,9412
 ppm_sync_eco,bench_latency_cycles,6
 ppm_sync_eco,bench_slots_per_cycle,16
 ppm_sync_eco,cell_area_um2,3926.31
