@@ -90,9 +90,10 @@ puts "clock slew: [dict size $leaves] leaf drivers swapped, $over register and c
 # The tree stage balanced the scan inputs into u_fold0 and marked their chains dont_touch
 # (flow/ppm_sync/feedthrough.tcl). On extracted wires their timing is final, so each chain's cells get the
 # threshold flavours, LVT or SLVT, one outline, that leave the most slack on the worse side at SS and FF
-# in either mode. They stay dont_touch through the hold ECO, whose repair in mode shift does not see
-# setup in mode func: in S13 it put 13 hold buffers on the scan inputs in mode shift and took func setup
-# at SS to -63.8 ps.
+# in either mode. The chains are then released to the hold ECO. Under the scan_in -max budget of 585 ps
+# every scan input keeps more than 100 ps of setup on extracted wires, while the routes come out about
+# 30 ps faster than the tree stage's global route estimated, so hold delay on them costs no setup
+# that matters (S14: hold -27.4 ps and setup +146.4 ps at SS on scan_in[5]).
 source flow/ppm_sync/feedthrough.tcl
 proc flavours {master} {
     if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} [$master getName] -> stem flavour]} {
@@ -139,7 +140,6 @@ foreach chain $chains {
     lassign $best score choice slacks
     foreach inst $cells master $choice {
         $inst swapMaster $master
-        $inst setDoNotTouch 1
     }
     set line [format "feed-through %-12s %s" $port [join [lmap master $choice {$master getName}] " "]]
     foreach figures [list $chain_before $slacks] {
@@ -152,7 +152,7 @@ foreach chain $chains {
 
 # The worst path's cells are swapped one at a time, the one with the longest stage first, while the worst
 # setup slack is under the margin. A swap that takes the hold slack at the cell's output under the hold
-# margin, or lower where it already was, is undone. Cells marked dont_touch (the scan feed-throughs) are
+# margin, or lower where it already was, is undone. Cells marked dont_touch are
 # left as they are.
 set tried {}
 set limit 200
