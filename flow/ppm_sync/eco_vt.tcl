@@ -90,7 +90,7 @@ puts "clock slew: [dict size $leaves] leaf drivers swapped, $over register and c
 # The tree stage balanced the scan inputs into u_fold0 and marked their chains dont_touch
 # (flow/ppm_sync/feedthrough.tcl). On extracted wires their timing is final, so each chain's cells get the
 # threshold flavours, LVT or SLVT, one outline, that leave the most slack on the worse side at SS and FF
-# in either mode. The chains are then released to the hold ECO. Under the scan_in -max budget of 585 ps
+# in either mode. The chains, cells and nets, are then released to the hold ECO. Under the scan_in -max budget of 585 ps
 # every scan input keeps more than 100 ps of setup on extracted wires, while the routes come out about
 # 30 ps faster than the tree stage's global route estimated, so hold delay on them costs no setup
 # that matters (S14: hold -27.4 ps and setup +146.4 ps at SS on scan_in[5]).
@@ -140,6 +140,9 @@ foreach chain $chains {
     lassign $best score choice slacks
     foreach inst $cells master $choice {
         $inst swapMaster $master
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"} { [$iterm getNet] setDoNotTouch 0 }
+        }
     }
     set line [format "feed-through %-12s %s" $port [join [lmap master $choice {$master getName}] " "]]
     foreach figures [list $chain_before $slacks] {
