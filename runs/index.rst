@@ -383,6 +383,33 @@ the die for the top.
      - 0
      - 0
      - die 326.430 x 217.620 um
+   * - F13
+     - ppm_fold
+     - main at d3540fe on a new machine, F12's databases by checksum through global route: SIGNOFF PASS (29 checks)
+     - +29.6
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 4,126.6 um2 of cells
+   * - E10
+     - ppm_fold_eco
+     - the late change on F13, frozen check narrowed to history stage 31: SIGNOFF PASS (30 checks)
+     - +29.6
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 4,110.6 um2 of cells
+   * - S14
+     - ppm_sync
+     - the top at 45dea58 (acquisition mends) on F13: detailed route, hold ECO with the scan feed-throughs released (a0f5c16)
+     - +4.3 (global route)
+     - not read
+     - +7.8 (global route)
+     - 0
+     - 0
+     - die 326.430 x 217.620 um
 
 Records:
 
@@ -457,3 +484,5 @@ Records:
 * ``s13_sync_feedthrough.rst`` (runs T4, S13, F12, T5): the scan feed-throughs into ``u_fold0`` balanced in the
   top's tree stage (DR19), the SDC read again after the tree's balance, the top built again on F11 in
   C2's clone, the partition on the wider scan_in budget (F12), and the top's global route on it (T5).
+* ``s14_sync_acquisition.rst``: F13, E10 and S14, both levels after the acquisition mends; the scan
+  feed-throughs released to the top's hold ECO.

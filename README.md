@@ -267,12 +267,78 @@ and its ECO then broke setup on them; it was stopped before GDS (below).
   does. The hand-off sets for F9, E6 and S12 pass their check (`make
   views`; the 12 top SDCs agree within 0.002 ps on 322 slacks each).
 
+## On main after commit 45dea58: acquisition mends
+
+Four rules of the acquisition gave results that the specification's own
+claims rule out, and were mended after RTL freeze in the RTL, the reference
+model and the specification together (commit 45dea58, design review DR20 to
+DR23):
+
+- The marker fold covers frames 1 to F of the symbol count. Frame 0 only
+  fills the correlators, because the acquire clear leaves C(n) of its first
+  15 symbols short of 16 marker symbols (DR20).
+- A track switch also needs the new primary's relative position in the
+  guard or on its first slot, so a +1 step at M = 16 no longer sends one
+  symbol twice (DR21).
+- Only the primaries hold off a +1 slip. Two alignments on one hypothesis
+  at M = 128 had stopped the tracker; the secondary now completes the later
+  of two data beats, and correlator B misses the earlier one (DR22).
+- Fold entry s takes correlator B's value of the secondary's own symbol s,
+  paired by count from the acquire clear, so a takeover no longer fails when
+  B's pulse comes a cycle after A's (DR23).
+
+Each fault has a segment in an existing bench case (fold, lock, slips,
+takeover), and the energy case covers both pairing fallbacks. All twelve
+runs pass on the new RTL (398,978 cycles) and each case with a new segment
+fails on the RTL before 45dea58. `make formal-feed` proves the new fold feed
+against the marker fold's rules. The top's `func` SDC now holds `scan_en`
+low without a condition, and the late change's frozen check excepts only
+the 20 flops of history stage 31 and `tap_subtract`.
+
+Runs on this state (record `runs/s14_sync_acquisition.rst`), on a new
+machine with an empty HOME:
+
+- F13, the partition from main: its databases are F12's by checksum through
+  global route. SIGNOFF PASS for `ppm_fold` (29 checks): setup +29.6 ps at
+  SS, hold +7.7 ps, 15.82 mW. The bench's cycle count (9,412, was 8,127) is
+  recorded in `runs/signoff.csv` for all four configurations.
+- E10, the late change on F13, with the narrowed frozen check: SIGNOFF PASS
+  for `ppm_fold_eco` (30 checks): setup +29.6 ps, hold +7.6 ps, 15.82 mW.
+- S14, the top at 45dea58 on F13: placement +27.3 ps, tree stage +9.2 /
+  +7.6 ps, global route +4.3 / +7.8 ps, detailed route 0 markers. On
+  extracted wires the scan inputs into `u_fold0` came out about 30 ps
+  faster than the tree stage's global route estimated (hold down to -27.4
+  ps at SS on `scan_in[5]`, with setup +100 to +146 ps). Commits dd51fe3
+  and a0f5c16 release those chains, cells and nets, to the hold ECO, which
+  then repaired them (func +0.6 ps, shift +3.2 ps after its first repair).
+- S14's hold ECO, final stage and sign-off had not ended at this commit.
+- CI (`.ci/run` with an empty HOME, 8 threads) passed in 631 s on a clone
+  of d3540fe. The clone lay outside the project's folder, so its lock check
+  found no lock to compare (N/A); `signoff lock` in the checkout passes.
+
 ## What is closed and what is open
 
 Closed:
-- Specification, interface note, design review table (DR1 to DR18, each with
-  the case or run that covers it; DR19 is open), bit-exact model with both guard windows,
-  thirteen bench cases and a partition bench; RTL freeze.
+- Specification, interface note, design review table (DR1 to DR18 and DR20
+  to DR23, each with the case or run that covers it; DR19 is open),
+  bit-exact model with both guard windows, thirteen bench cases and a
+  partition bench; RTL freeze.
+- The acquisition mends after freeze (commit 45dea58, DR20 to DR23): fold
+  frames 1 to F, fold entries paired with the secondary's own symbols, the
+  track switch test on the new primary, and the +1 inhibit on the primaries
+  alone. Each has a case segment that fails on the RTL before it, and
+  `make formal-feed` proves the fold feed with the pairing (done, rules and
+  reach pass; the bad task fails as it must).
+- The top's `func` SDC holds `scan_en` low without a condition, as the
+  partition's does, and the hand-off copies that line.
+- The late change's frozen check excepts only the 20 flops of history stage
+  31 and `tap_subtract`, and E10 signs off with it.
+- Interface and specification state eight outcomes that were open or wrong:
+  the free output cycle for a status packet (once in nine cycles unless read
+  responses fill them), a symbol cut short by a restart or reset, STATUS[5],
+  the cycle of lock events, data beats across a restart, a packet entering
+  stage O at a restart, a report in the cycle of a restart, and reports
+  after the fourth fresh one.
 - Hold buffers by class: the partition's chains are stitched again by clock
   leaf after the tree and its SRAMs are clocked 100 ps ahead, which took its
   hold buffers from 2,414 (F4) to 704 (F6): scan hops 1,572 to 80, SRAM inputs
@@ -334,6 +400,27 @@ Closed:
   sign-off installation (`make views-bad` shows the check failing).
 
 Open:
+- The top after the acquisition mends (S14) is being built; its sign-off,
+  the changed top with E10 (`ppm_sync_eco`), the own checks and the
+  hand-off sets on it are not yet run. Until then no top database of the
+  current RTL is signed off: S12 and S8 are of the RTL before 45dea58.
+- A secondary at M = 32 to 128 that meets a +1 slip where two of its data
+  beats end completes only the later one, so correlator B misses one data
+  beat of that symbol (its marker counts there keep the values of the
+  symbol before). This is the price of keeping the tracker moving (DR22);
+  the slips case shows 4 such beats in 4,096 at M = 128 with both
+  candidates on one tracker.
+- Fold entries whose secondary is on another hypothesis take 0 once B's
+  symbols drift more than two ahead or one behind the primary's (the
+  energy case shows both). Such a B cannot win a takeover on its marker.
+- The feed proof's reach covers no longer reach an SRAM entry of the fold,
+  since frame 0 (at least 1,024 symbols) lies beyond the cover depth; they
+  show the pairing's entries in frame 0 instead, and the bench shows the
+  SRAM entries.
+- The partition's view rule in make goes by date, so a fresh checkout over a
+  copied build writes the views again (S14's clone did, from the same
+  database). `designs/ppm_sync_eco.json` names `build/eco` paths, so `make
+  eco-sim` runs only in the default build folder.
 - Mutant 95 at the top is proved equivalent from the zero state in mode
   `func` only: a start from any state followed by the specification's reset,
   and shift mode, are not covered. Sign-off still lists it as a survivor
@@ -372,11 +459,12 @@ Open:
   longer builds it. The second clean checkout (C2) signed off the partition
   and its late change (F11, E8); the top on them has not been signed off:
   with chain heads it failed equiv, rtl and structure (C2), and without
-  them (S13) its ECO broke setup on the scan feed-throughs. Next: the top
-  and the late change on F12 (DR19 below), run `signoff run
-  --release` on all four configurations, record the new top's figures in
-  `runs/signoff.csv` with `--record`, and run the clean checkout again at
-  the release commit (about five hours).
+  them (S13) its ECO broke setup on the scan feed-throughs. The partition
+  and its late change are now signed off again as F13 and E10 (F12's
+  databases). Next: the top S14 through sign-off, closed and changed, `signoff
+  run --release` on all four configurations, the top's new figures in
+  `runs/signoff.csv` with `--record`, the hand-off sets (`make views`), and
+  the clean checkout again at the release commit (about five hours).
 - DR19: the top's scan inputs into `u_fold0` are a feed-through between two
   port budgets. On S13's routed wires the window between setup in mode
   func and hold in mode shift at SS is 12 to 16 ps for each input, and the
