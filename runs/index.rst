@@ -403,10 +403,10 @@ the die for the top.
      - 4,110.6 um2 of cells
    * - S14
      - ppm_sync
-     - the top at 45dea58 (acquisition mends) on F13: detailed route, hold ECO with the scan feed-throughs released (a0f5c16)
-     - +4.3 (global route)
-     - not read
-     - +7.8 (global route)
+     - the top at 45dea58 (acquisition mends) on F13, hold ECO with the scan feed-throughs released (a0f5c16): final; sign-off 27 checks pass, levels and record fail (the partition's own run was in another build folder)
+     - +18.6
+     - 0
+     - +3.3 (FF)
      - 0
      - 0
      - die 326.430 x 217.620 um

@@ -76,3 +76,35 @@ mode              before repair (worst corner, ps)        after repair
 func              -12.9 at ``u_fold0/scan_in[5]``         +0.6 at ``u_fold2/slot_valid``, 9 buffers
 shift             -5.0 at ``u_fold0/scan_in[9]``          +3.2, 10 buffers
 ================  ======================================  ======================================
+
+The second ECO pass read setup +18.2 ps and hold +3.3 ps on extracted wires and added nothing. The final
+stage's report (``6_summary.txt``):
+
+======  =======  ==========  =========
+mode    corner   setup (ps)  hold (ps)
+======  =======  ==========  =========
+func    slow     +18.2       +9.5
+func    fast     +114.4      +3.3
+shift   slow     (9,109)     +3.4
+shift   fast     (9,205)     +3.4
+======  =======  ==========  =========
+
+Sign-off of S14
+---------------
+
+``signoff run`` in the clone, 20:00 to 20:45 UTC: 27 checks pass for ``ppm_sync`` (setup +18.6 ps,
+hold +3.3 ps, 24,321 synthesized cells, 3,945.9 um2 of cells, 224,210 um of wire; slack, clocks, DRC,
+LVS, IR, gate simulation, equiv and rtl among them), and the same 27 for ``ppm_sync_eco`` with E10's GDS
+merged (``make sync-eco-late``: 73 cells mapped). Both fail two checks:
+
+* levels: "ppm_fold: no run of its own has judged this GDS". The partition's sign-off ran in main's
+  build folder, and the clone holds a copy of its build tree without the sign-off folder.
+* record: power 22.6 mW against 85.0 mW recorded. Without the partition's own run the power check
+  counts the four ``ppm_fold`` instances at 0 (``power/instances.tsv``), so the figure is the top alone.
+
+The partition's sign-offs are run again in the clone, and the top's after them. The lock check reads N/A
+in the clone, which lies outside the project's folder; ``signoff lock`` in the checkout passes.
+
+.. image:: images/s14_sync_routed.png
+
+S14 on F13, M3 to M7 (``scripts/layout_picture.py`` on ``final.gds``).

@@ -311,7 +311,16 @@ machine with an empty HOME:
   ps at SS on `scan_in[5]`, with setup +100 to +146 ps). Commits dd51fe3
   and a0f5c16 release those chains, cells and nets, to the hold ECO, which
   then repaired them (func +0.6 ps, shift +3.2 ps after its first repair).
-- S14's hold ECO, final stage and sign-off had not ended at this commit.
+- S14's second ECO pass read setup +18.2 ps and hold +3.3 ps and changed
+  nothing. Sign-off of S14 in its clone: 27 checks pass for `ppm_sync`
+  (setup +18.6 ps at SS, hold +3.3 ps at FF, 24,321 cells synthesized,
+  3,945.9 um2 of cells, DRC, LVS, IR, clocks, gate simulation, equiv and
+  rtl included), and the same 27 for `ppm_sync_eco` with E10's GDS merged.
+  Both fail levels and record: the partition's own sign-off ran in main's
+  build folder, not in the clone's, so levels finds no run of its own for
+  the partition's GDS there, and the power figure then holds the top alone
+  (22.6 mW against 85.0 mW recorded with the partitions). The partition's
+  sign-offs are being run again in the clone, and the top's after them.
 - CI (`.ci/run` with an empty HOME, 8 threads) passed in 631 s on a clone
   of d3540fe. The clone lay outside the project's folder, so its lock check
   found no lock to compare (N/A); `signoff lock` in the checkout passes.
@@ -400,10 +409,12 @@ Closed:
   sign-off installation (`make views-bad` shows the check failing).
 
 Open:
-- The top after the acquisition mends (S14) is being built; its sign-off,
-  the changed top with E10 (`ppm_sync_eco`), the own checks and the
-  hand-off sets on it are not yet run. Until then no top database of the
-  current RTL is signed off: S12 and S8 are of the RTL before 45dea58.
+- The top after the acquisition mends (S14) is routed and closed, but not
+  yet signed off: its sign-off, closed and changed, failed only levels and
+  record, because the partition's own runs were in another build folder
+  (above). The own checks and the hand-off sets on S14 are not yet run. No
+  top database of the current RTL is signed off: S12 and S8 are of the RTL
+  before 45dea58.
 - A secondary at M = 32 to 128 that meets a +1 slip where two of its data
   beats end completes only the later one, so correlator B misses one data
   beat of that symbol (its marker counts there keep the values of the
