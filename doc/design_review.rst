@@ -184,7 +184,7 @@ the model and the specification together.
        and on C1's partition the top stopped at global route (setup -24.3 ps
        at SS on ``scan_in[7]``, hold -3.4 ps at FF on ``scan_in[8]``).
      - serious
-     - Open. A first fix started each chain at a top flop beside
+     - Closed by S14. A first fix started each chain at a top flop beside
        ``u_fold0``'s scan input (run T1). It closed timing, but it changes
        the connection that the RTL makes (``u_fold0.scan_in`` is the port),
        and sign-off's equivalence, RTL and structure checks failed on it
@@ -205,10 +205,15 @@ the model and the specification together.
        partition's own view leaves about 230 ps more setup and 46 ps more
        hold room at the pin. The ``scan_in`` ``-max`` budget is now 585
        ps: the partition on it (F12) signs off, and the top's global route
-       on it (T5) reads no scan input among its worst paths. Open until the
-       top on F12 signs off.
+       on it (T5) reads no scan input among its worst paths. Once routed,
+       the feed-throughs came out about 30 ps faster than the global route
+       estimate (S14: hold -27.4 ps, setup +146.4 ps at SS on
+       ``scan_in[5]``), so the ECO on extracted wires now releases the
+       chains, cells and nets, to its hold repair. S14 on F13 (F12's
+       databases) signs off with them.
      - run C2 (the failing sign-off); the top's global route on C2's
-       partition without the heads (run T3); runs T4, S13, F12 and T5
+       partition without the heads (run T3); runs T4, S13, F12 and T5;
+       S14's sign-off
    * - DR20
      - Reset values (F = 1). The acquire clear empties both correlators, so in
        frame 0 of the fold C(*n*) for *n* < 15 sums only *n* + 1 marker

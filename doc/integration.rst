@@ -257,7 +257,30 @@ slot_valid      320         105         251.3 u_fold1  218.4 u_fold2  177.8 u_fo
 slot_wrap       260         20          214.8 u_fold1  73.7 u_fold3   137.4 u_fold1  38.8 u_fold3 
 ==============  ==========  ==========  =============  =============  =============  =============
 
-Both tables give the budgets of their runs. Since commit 7110903 the
+The check on S14, the top after the acquisition mends on F13 with the ``scan_in`` ``-max`` budget of
+585 ps (``make targets`` in the build of S14, commit a0f5c16), also finds every pin of the four
+placements within its budgets at SS and FF in both modes. The worst figures, in ps:
+
+==============  ==========  ==========  =============  =============  =============  =============
+port group      budget max  budget min  SS max         SS min         FF max         FF min
+==============  ==========  ==========  =============  =============  =============  =============
+cfg_frame_syms  380         70          336.3 u_fold0  160.9 u_fold3  189.4 u_fold0  89.9 u_fold3
+cfg_order       445         155         391.2 u_fold2  256.9 u_fold2  242.2 u_fold0  171.4 u_fold3
+cfg_restart     245         55          163.9 u_fold0  135.3 u_fold2  101.4 u_fold0  71.5 u_fold2
+cfg_window      400         45          325.2 u_fold0  129.8 u_fold3  185.6 u_fold0  74.3 u_fold3
+rep_data        260         -65         235.4 u_fold1  -36.0 u_fold3  143.3 u_fold1  -25.1 u_fold3
+rep_valid       265         -20         239.4 u_fold1  24.3 u_fold3   146.0 u_fold1  7.0 u_fold3
+rst_n           425         125         353.5 u_fold0  272.5 u_fold3  195.5 u_fold0  145.5 u_fold3
+scan_en         450         0           untimed        untimed        untimed        untimed
+scan_in         585         10          512.9 u_fold0  59.2 u_fold0   447.4 u_fold0  42.8 u_fold0
+scan_out        340         -75         287.2 u_fold1  -60.0 u_fold3  182.7 u_fold1  -41.0 u_fold3
+slot_base       405         15          312.5 u_fold0  69.4 u_fold2   214.5 u_fold1  34.9 u_fold2
+slot_data       475         20          399.6 u_fold0  72.9 u_fold1   267.0 u_fold0  35.2 u_fold1
+slot_valid      320         105         265.3 u_fold1  214.0 u_fold2  166.0 u_fold1  126.9 u_fold2
+slot_wrap       260         20          195.4 u_fold0  70.4 u_fold2   100.9 u_fold0  36.3 u_fold2
+==============  ==========  ==========  =============  =============  =============  =============
+
+The three tables give the budgets of their runs. Since commit 7110903 the
 ``scan_in`` group's ``-max`` budget is 585 ps, 125 ps over its worst figure
 of run B1: into ``u_fold0`` the top drives ``scan_in`` from its port over a
 100 um feed-through whose route moved its delay by tens of ps between runs

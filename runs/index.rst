@@ -403,7 +403,7 @@ the die for the top.
      - 4,110.6 um2 of cells
    * - S14
      - ppm_sync
-     - the top at 45dea58 (acquisition mends) on F13, hold ECO with the scan feed-throughs released (a0f5c16): final; sign-off 27 checks pass, levels and record fail (the partition's own run was in another build folder)
+     - the top at 45dea58 (acquisition mends) on F13, hold ECO with the scan feed-throughs released (a0f5c16): SIGNOFF PASS for ppm_sync and ppm_sync_eco (29 checks each) once the partition's own runs were in the same build folder
      - +18.6
      - 0
      - +3.3 (FF)

@@ -102,8 +102,22 @@ merged (``make sync-eco-late``: 73 cells mapped). Both fail two checks:
 * record: power 22.6 mW against 85.0 mW recorded. Without the partition's own run the power check
   counts the four ``ppm_fold`` instances at 0 (``power/instances.tsv``), so the figure is the top alone.
 
-The partition's sign-offs are run again in the clone, and the top's after them. The lock check reads N/A
-in the clone, which lies outside the project's folder; ``signoff lock`` in the checkout passes.
+The partition's sign-offs were run again in the clone (21:00 to 21:35 UTC): F13 SIGNOFF PASS for
+``ppm_fold`` (28 checks) and E10 SIGNOFF PASS for ``ppm_fold_eco`` (29 checks), with the same figures as
+in main's build. The top's then gave:
+
+================  ==================  ==================
+figure            ``ppm_sync``        ``ppm_sync_eco``
+================  ==================  ==================
+verdict           SIGNOFF PASS, 29    SIGNOFF PASS, 29
+setup at SS       +18.6 ps            +18.6 ps
+hold at FF        +3.3 ps             +3.3 ps
+power             85.88 mW            85.86 mW
+record            pass (17 of 17)     pass
+================  ==================  ==================
+
+The lock check reads N/A in the clone, which lies outside the project's folder; ``signoff lock`` in the
+checkout passes.
 
 .. image:: images/s14_sync_routed.png
 

@@ -312,15 +312,28 @@ machine with an empty HOME:
   and a0f5c16 release those chains, cells and nets, to the hold ECO, which
   then repaired them (func +0.6 ps, shift +3.2 ps after its first repair).
 - S14's second ECO pass read setup +18.2 ps and hold +3.3 ps and changed
-  nothing. Sign-off of S14 in its clone: 27 checks pass for `ppm_sync`
-  (setup +18.6 ps at SS, hold +3.3 ps at FF, 24,321 cells synthesized,
-  3,945.9 um2 of cells, DRC, LVS, IR, clocks, gate simulation, equiv and
-  rtl included), and the same 27 for `ppm_sync_eco` with E10's GDS merged.
-  Both fail levels and record: the partition's own sign-off ran in main's
-  build folder, not in the clone's, so levels finds no run of its own for
-  the partition's GDS there, and the power figure then holds the top alone
-  (22.6 mW against 85.0 mW recorded with the partitions). The partition's
-  sign-offs are being run again in the clone, and the top's after them.
+  nothing. In S14's clone, with the partition's sign-offs run again there
+  (F13: SIGNOFF PASS for `ppm_fold`, 28 checks; E10: SIGNOFF PASS for
+  `ppm_fold_eco`, 29 checks), S14 gives SIGNOFF PASS for `ppm_sync` (29
+  checks; setup +18.6 ps at SS, hold +3.3 ps at FF, 85.88 mW, 24,321 cells
+  synthesized, 3,945.9 um2 of cells) and, with E10's GDS merged, SIGNOFF
+  PASS for `ppm_sync_eco` (29 checks; 85.86 mW). Both record checks pass
+  against `runs/signoff.csv`. The lock check reads N/A there, since the
+  clone lies outside the project's folder; `signoff lock` in the checkout
+  passes. The first sign-off of S14 in the clone, before the partition's
+  own runs were there, failed levels and record (the partitions' power
+  counted at 0, 22.6 mW).
+- Own checks of the closed design on S14 with F13, in the same build
+  folder: `make -k targets` passes every item (flat timing in both modes:
+  setup +18.6 ps at SS, hold +12.3 ps at SS and +3.3 ps at FF; clock offset
+  of the partitions against the top +17.7 ps at SS and +7.8 ps at FF;
+  routed utilization of the partition 47.48%; SLVT 0% and 1.55%; die
+  aspect 1.500, channels 11.88 and 11.97 um; IR sum 1.656% VDD and 1.596%
+  VSS; the view safe at SS and FF; every partition pin within its budget
+  at SS and FF in both modes, `scan_in` at 512.9 ps against 585). The
+  four-state run passes on both final netlists. `make -j2 views` builds
+  the four hand-off sets on F13, E10 and S14 with every SDC check passing.
+  The own checks of the changed design were not run on S14.
 - CI (`.ci/run` with an empty HOME, 8 threads) passed in 631 s on a clone
   of d3540fe. The clone lay outside the project's folder, so its lock check
   found no lock to compare (N/A); `signoff lock` in the checkout passes.
@@ -328,8 +341,7 @@ machine with an empty HOME:
 ## What is closed and what is open
 
 Closed:
-- Specification, interface note, design review table (DR1 to DR18 and DR20
-  to DR23, each with the case or run that covers it; DR19 is open),
+- Specification, interface note, design review table (DR1 to DR23, each with the case or run that covers it),
   bit-exact model with both guard windows, thirteen bench cases and a
   partition bench; RTL freeze.
 - The acquisition mends after freeze (commit 45dea58, DR20 to DR23): fold
@@ -342,6 +354,12 @@ Closed:
   partition's does, and the hand-off copies that line.
 - The late change's frozen check excepts only the 20 flops of history stage
   31 and `tap_subtract`, and E10 signs off with it.
+- DR19, the scan feed-throughs into `u_fold0`: the partition's `scan_in`
+  `-max` budget of 585 ps (F12, F13) leaves more than 100 ps of setup on
+  them, and the top's hold ECO now repairs their hold on extracted wires
+  (the routes come out about 30 ps faster than the tree stage's global
+  route estimates). S14 signs off with them (records
+  `runs/s13_sync_feedthrough.rst` and `runs/s14_sync_acquisition.rst`).
 - Interface and specification state eight outcomes that were open or wrong:
   the free output cycle for a status packet (once in nine cycles unless read
   responses fill them), a symbol cut short by a restart or reset, STATUS[5],
@@ -409,12 +427,11 @@ Closed:
   sign-off installation (`make views-bad` shows the check failing).
 
 Open:
-- The top after the acquisition mends (S14) is routed and closed, but not
-  yet signed off: its sign-off, closed and changed, failed only levels and
-  record, because the partition's own runs were in another build folder
-  (above). The own checks and the hand-off sets on S14 are not yet run. No
-  top database of the current RTL is signed off: S12 and S8 are of the RTL
-  before 45dea58.
+- S14 with F13 and E10 is signed off at both levels, closed and changed, in
+  one build folder (a clone of 45dea58 with the flow of a0f5c16), not from
+  a clean checkout. Release 1.2 is not declared: `signoff run --release`,
+  the clean checkout at the release commit and the repeat of the top's tree
+  stage are not run.
 - A secondary at M = 32 to 128 that meets a +1 slip where two of its data
   beats end completes only the later one, so correlator B misses one data
   beat of that symbol (its marker counts there keep the values of the
@@ -461,10 +478,11 @@ Open:
 - F9's hold ECO was made with the stage of release 1.1. The committed
   stage leaves the partition's path as it was (F8's ECO run again gave its
   database byte for byte), but F9's ECO has not been run again with it.
-- The hand-off sets are built on F9, E6 and S12 in the build of record
-  (`make views`, every SDC check passing), not from a clean checkout; the
-  integration note gives their references and the budget check's worst
-  figures on S12.
+- The hand-off sets are built on F13, E10 and S14 in S14's build folder
+  (`make -j2 views`, every SDC check passing), not from a clean checkout.
+  The integration note gives the budget check's worst figures on S14, but
+  its tables of the partition's reference registers are still those of F9
+  and E6.
 - Release 1.2 is not declared. S12 with F9 and E6 is signed off at both
   levels, closed and changed, in the build of record, but main's flow no
   longer builds it. The second clean checkout (C2) signed off the partition
@@ -476,38 +494,6 @@ Open:
   run --release` on all four configurations, the top's new figures in
   `runs/signoff.csv` with `--record`, the hand-off sets (`make views`), and
   the clean checkout again at the release commit (about five hours).
-- DR19: the top's scan inputs into `u_fold0` are a feed-through between two
-  port budgets. On S13's routed wires the window between setup in mode
-  func and hold in mode shift at SS is 12 to 16 ps for each input, and the
-  inputs moved by up to 14 ps between the tree stage's last global route
-  and extraction (`scan_in[6]` from +16.8 / +11.4 ps to +30.8 / -3.4 ps
-  in func, `scan_in[10]` the other way by 12 ps). A balance on
-  global-route estimates therefore does not hold once routed, and
-  threshold swaps on extracted wires move a chain by about 5 ps. With both
-  modes in the tree stage's step (T4-i), the third pass still changed one
-  chain's cell, and the global route stage then read setup -32.5 ps on
-  `scan_in[1]`, which the step had read at +5.5 ps: the routes of these
-  100 um nets in the channel swing by tens of ps with small placement
-  changes. On F11 main's top flow therefore stopped at global route on
-  C2's placement. The window is narrow only against the budgets: F11's own view
-  at SS puts the setup check at `scan_in[0]` at -133 to -88 ps over input
-  slew and the hold check at 198 to 157 ps, against 116.7 ps and 244.0 ps
-  in its budget view (`-max 485`, `-min 10`), so the partition itself has
-  about 230 ps more setup room and 46 ps more hold room there than its
-  budgets give, and the budget is where the fix goes (below). Mode func times `scan_in` although it holds
-  `scan_en` low, since the partition's flops check SI whatever SE is.
-  Commit 7110903 raises the `scan_in` group's `-max` to 585 ps (125 ps
-  over the top's figure) in both modes' partition constraints. The
-  partition built on it from a clean clone (F12) gives SIGNOFF PASS for
-  `ppm_fold` (28 checks; setup +29.6 ps, hold +7.7 ps, 15.7 mW, the same
-  LEF as F11), and the top's tree stage and global route on F12's views
-  (T5) read setup +0.2 ps and hold +10.0 ps with no scan input among the
-  worst paths; each scan input had +92 to +113 ps of setup and +10 to +28
-  ps of hold in the tree stage's step. Routed (0 markers) and extracted,
-  before any ECO, every scan input read setup +103 to +126 ps at SS and
-  hold +0.8 ps or more in both modes and corners. The top has not been
-  taken through its ECO and sign-off on F12, the late change (`ppm_fold_eco`) has not been made on it, and the
-  hand-off SDCs have not been written again.
 - `ppm_sync_eco` on C2's changed top (the same chain heads) failed the same
   four checks: equiv, rtl, structure and record. The own checks of both
   designs on C2 ran after the failed sign-offs and are not used, since the
