@@ -333,7 +333,8 @@ machine with an empty HOME:
   at SS and FF in both modes, `scan_in` at 512.9 ps against 585). The
   four-state run passes on both final netlists. `make -j2 views` builds
   the four hand-off sets on F13, E10 and S14 with every SDC check passing.
-  The own checks of the changed design were not run on S14.
+  The scan shift simulation passes: 12 chains of 1,866 flops, 0 of 256 bits
+  wrong on each. The own checks of the changed design were not run on S14.
 - CI (`.ci/run` with an empty HOME, 8 threads) passed in 631 s on a clone
   of d3540fe. The clone lay outside the project's folder, so its lock check
   found no lock to compare (N/A); `signoff lock` in the checkout passes.
