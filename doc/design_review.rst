@@ -9,7 +9,7 @@ Findings DR12 to DR16 were found later, against the same plan, and are handled
 in the same way. DR17 was found when the late change (the guard window that
 skips its first slot) was worked through before its ECO. DR18 was found when
 the top's side of every partition port was measured after closure, DR19
-when a clean checkout stopped the top at global route. DR20 to DR23 were
+when a clean checkout stopped the top at global route. DR20 to DR24 were
 found when the acquisition rules were worked through against the
 specification's own claims after RTL freeze, and each was fixed in the RTL,
 the model and the specification together.
@@ -257,3 +257,18 @@ the model and the specification together.
      - case=takeover (B's sum 255, takeover, lock at phase 9); case=energy
        (both fallbacks); ``make formal-feed`` (the fold feed keeps its rules
        with the pairing)
+   * - DR24
+     - M = 32, A = (0, 26) and B = (0, 27) on one hypothesis at 2\ :sup:`-6`
+       slot per beat. The acquire switch beat has a +1 slip and B's rel 15,
+       so it passes the ends of B's data beats 0 and 1 and completes data
+       beat 1 while B waits for its symbol start. That symbol was never sent,
+       the pairing counted B from the next one, and every fold entry *s* took
+       B's symbol *s* + 1: B's marker end summed at offset 158 instead of
+       159.
+     - serious
+     - A beat that passes the end of data beat 0 starts the symbol, also
+       where it completes data beat 1. Correlator B then misses data beat 0
+       of that symbol, as it misses the earlier data beat of any double
+       completion.
+     - case=fold (last segment: B's sum 255 at offset 159, no entry at 0,
+       takeover, lock at phase 27)

@@ -157,7 +157,9 @@ beat *j* (*j* < M/16 - 1). That beat owns the last positions of data beats
 *j* and *j* + 1, and it completes only data beat *j* + 1, whose last position
 is the skipped one and is sent as 0. Data beat *j* of that symbol never
 reaches correlator B, whose marker counts in it keep the values of the symbol
-before.
+before. Where *j* = 0 and the secondary waits for its symbol start, the beat
+starts the symbol with data beat 1 (Alignment switch test), so the secondary's
+symbols are counted whatever beat passes their data beat 0.
 
 A slip is known when the beat before it is accepted, so every unit sees at
 beat *k* where beat *k* + 1 starts. The frac registers and the adders do not
@@ -216,10 +218,14 @@ rel\ :sub:`k` is 15, and beat *k* would complete data beat 0 of the symbol
 that beat *k* - 1 has just completed.
 
 After a switch each aligner waits for its own symbol start: completed data
-beats are suppressed until data beat 0 of a symbol completes under the new
-alignment. From that beat on every completed data beat is sent. So the first
-data beat of a new alignment carries ``out_sym``, and the correlators only see
-whole symbols.
+beats are suppressed until a beat passes the end of data beat 0 of a symbol
+under the new alignment. From that beat on every completed data beat is sent.
+That beat completes data beat 0, or, for a secondary whose beat owns the last
+positions of data beats 0 and 1 on a +1 slip, data beat 1 (Data-beat
+completion). So the first data beat of a new alignment carries ``out_sym``,
+correlator A only sees whole symbols, and correlator B sees every symbol from
+the first one that starts under the new alignment, without its data beat 0
+in that case.
 
 Data-beat completion
 ~~~~~~~~~~~~~~~~~~~~
@@ -235,7 +241,9 @@ where it is sampled again. With slip\ :sub:`k` = +1 a data beat whose last
 position is skipped completes at beat *k*, on its last real sample. Because of
 the inhibit, at most one data beat completes per slot beat for the primary.
 Where the condition holds for two data beats of the secondary, the later one
-completes (Hypothesis trackers).
+completes (Hypothesis trackers). Where the earlier of the two is data beat 0,
+the beat also starts the secondary's symbol if it is waiting for its symbol
+start.
 
 Aligner
 ~~~~~~~
@@ -567,7 +575,9 @@ way are not counted. Entry *s* takes correlator A's pulse of primary symbol
 An entry with 1 <= *f* <= F is written to the SRAM.
 
 With both on one hypothesis, secondary symbol *s* ends less than a symbol from
-primary symbol *s*, either before or after it. The pairing keeps a balance
+primary symbol *s*, either before or after it. This holds also where a +1
+slip passes the end of the secondary's first data beat 0 after the switch,
+since that beat starts secondary symbol 0 (Alignment switch test). The pairing keeps a balance
 (the count of secondary pulses less the count of entries made), the last two
 secondary values and at most one held primary pulse. In each cycle the balance
 first counts a secondary pulse of that cycle, and then at most one entry is
@@ -1006,8 +1016,16 @@ interface note for the format and the comparison rules). The runs, selected by
        FOLD_SHIFT = 0. Both peaks lie in lane 13 of an odd fold word, which
        comes from the second word buffer. Then a reset, the reset values
        (F = 1) and a marker that ends on the second symbol sent after the
-       switch, which locks at offset 1.
-     - 57,631
+       switch, which locks at offset 1. Then M = 32, F = 2, FOLD_SHIFT = 0,
+       ACQ_THRESH = 1 with the channel and hypothesis 0 at 2\ :sup:`-6` slot
+       per beat and no pulse on the last data slot or in the guard, so
+       A = (0, 26) and B = (0, 27) on the true phase. 449 idle cycles after
+       the partitions' first frame ends place the acquire switch on a +1 slip
+       that passes the ends of B's data beats 0 and 1 while B waits for its
+       symbol start. B's fold sum saturates at 255 on its marker end (offset
+       159), no entry takes 0, B takes over and locks at phase 27 with
+       ``out_cw`` on the codeword start.
+     - 79,130
    * - frame4096
      - N = 4,096 to lock and ``out_cw``.
      - 25,685
@@ -1036,7 +1054,7 @@ interface note for the format and the comparison rules). The runs, selected by
        start.
      - 40,968
 
-The twelve runs take 398,978 cycles together, about 11 s in Verilator.
+The twelve runs take 447,501 cycles together, about 11 s in Verilator.
 
 A second bench, ``ppm_fold_tb``, drives one partition alone with a slipping
 M = 16 stream, resets and a restart. It checks every report word against its

@@ -16,6 +16,7 @@ SATURATING_RATE = -7456540
 SLOW_RATE = 14000
 RATE_UP = 0x5EB851
 RATE_DOWN = -0x4CCCCD
+RATE_SLIP = 272283    # about 2^-6 slot per beat
 READ_REPORTS = [pm.REPORT_E0, pm.REPORT_E0 + 1, pm.REPORT_E0 + 2, pm.REPORT_E0 + 3, pm.REPORT_PHASE]
 READ_FOLD = [pm.PEAKS, pm.OFFSET, pm.STATUS]
 
@@ -222,6 +223,17 @@ class Scenario:
     def queue_reads(self, addresses, delay):
         for address in addresses:
             self.read_queue.append((self.cycle + delay, address))
+
+    def trial(self):
+        """A copy to try stimulus on, without the lines written so far."""
+        kept = {name: getattr(self, name) for name in ("stim", "expect", "outputs", "rst_history")}
+        for name in kept:
+            setattr(self, name, kept[name][-1:])
+        try:
+            return copy.deepcopy(self)
+        finally:
+            for name, value in kept.items():
+                setattr(self, name, value)
 
     # STIMULUS STEPS
     def reset(self, cycles=4, traffic=False):
@@ -897,6 +909,79 @@ def case_fold():
     frozen_codewords = [out["src"] for out in s.outputs[segment:] if out is not None and out["cw"]]
     assert late.offset_a == 1 and late_codewords == frozen_codewords, (late.offset_a, late_codewords)
     s.notes.append(f"fold offset 1 after the clear, first symbol {first % channel.frame} of the channel frame")
+
+    # Both candidates on one hypothesis at M = 32 with a positive rate. No pulse
+    # falls on the last data slot or in the guard, so the window a slot before
+    # the true phase ties with that of the true phase at 0, and the picker takes
+    # A a slot early and B on the true phase. The phase and the idle
+    # cycles after the partitions' first frame ends place the acquire switch on
+    # a beat with a +1 slip where B's rel is 15, so the beat passes the ends of
+    # B's data beats 0 and 1 while B waits for its symbol start. That beat
+    # starts B's symbol, so B's symbols are counted from the one whose data
+    # beat 0 it passed, and entry s takes B's symbol s.
+    segment = s.cycle
+    s.reset(4)
+    s.idle(2)
+    channel.afterpulse = None
+    channel.background = 0.0
+    channel.prepulse = 0.0
+    channel.data_positions = list(range(31))
+    channel.pulse_range = (8, 12)
+    channel.rate = RATE_SLIP
+    channel.marker_offset = 600
+    rates = [RATE_SLIP, -RATE_SLIP, RATE_SLIP + (1 << 21), RATE_SLIP - (1 << 21)]
+
+    def before_switch(trial, phase):
+        trial.configure(phase=phase, order=1, fold=2, shift=0, rates=rates, acq=1)
+        trial.start_trace()
+        trial.until(lambda: trial.realign_phase is None, 100)
+        trial.until(lambda: all(p.frames_written >= 1 for p in trial.model.partitions), 8000)
+
+    def placement(phase):
+        # Trackers move only on slot beats, so the beat that an idle count makes
+        # the switch beat is read from one run without idles.
+        trial = s.trial()
+        before_switch(trial, phase)
+        beats = []
+        count = len(trial.events("switch"))
+        while len(trial.events("switch")) == count:
+            trial.traffic(1)
+            beat = trial.model.stage_i
+            if beat is not None and beat["kind"] == "slot":
+                beats.append(beat)
+        pick = trial.events("pick")[-1][2]
+        if pick["prim"] != (0, phase - 1) or pick["sec"] != (0, phase):
+            return None
+        m, guard, length = trial.model.sizes()
+        for back, beat in enumerate(reversed(beats)):
+            rel = (beat["bases"][0] - pick["sec"][1] + guard) % length - guard
+            if back and beat["slips"][0] == 1 and rel == 15:
+                return back
+        return None
+
+    phase, gaps = next((phase, gaps) for phase in range(27, 40) for gaps in [placement(phase)] if gaps is not None)
+    before_switch(s, phase)
+    late_starts = s.model.aligners[1].late_starts
+    s.idle(gaps)
+    lost = s.model.pairing.b_lost
+    switch = s.wait_log("switch", 4200)[0]
+    done = s.wait_log("fold done", 12000)
+    s.wait_state(pm.LOCKED, 12000)
+    s.wait_cw(3000)
+    s.traffic(20)
+    s.drain()
+    # The codeword's first data beat is sent before its symbol ends.
+    codewords = [next(symbol for src, symbol, lane in s.trace["prim"] if src >= out["src"])
+                 for out in s.outputs[segment:] if out is not None and out["cw"]]
+    # B's symbols from the one its switch beat starts (source cycle switch - 1)
+    counted = [symbol for src, symbol, lane in s.trace["sec"] if src >= switch - 1]
+    offset = next(index for index, symbol in enumerate(counted) if symbol % channel.frame == 615) % channel.frame
+    assert done[2][2:] == (255, offset), (done, offset)
+    assert s.model.pairing.b_lost == lost, (s.model.pairing.b_lost, lost)
+    assert s.model.aligners[1].late_starts == late_starts + 1
+    assert s.model.active["prim"] == (0, phase), s.model.active
+    assert codewords and codewords[-1] % channel.frame == 616, codewords
+    s.notes.append(f"phase {phase}, {gaps} idle cycles before the switch; B's fold argmax {offset} at its marker end")
     return s
 
 

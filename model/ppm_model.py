@@ -303,6 +303,7 @@ class Aligner:
         self.started = False
         self.acquire_mark = False
         self.doubles = 0
+        self.late_starts = 0
 
     def restart(self, acquire):
         self.started = False
@@ -323,10 +324,14 @@ class Aligner:
                 raise AssertionError("two data beats complete in one slot beat")
             self.doubles += 1
         j = done[-1]
+        # A symbol starts with its data beat 0, also where a double completion
+        # passes data beat 0 and sends data beat 1.
         if not self.started:
-            if j != 0:
+            if done[0] != 0:
                 return None
             self.started = True
+            if j != 0:
+                self.late_starts += 1
         # Count positions from the data beat's end without wrapping, so that a
         # sample of the previous symbol never lands in this one (L = 20 < 32).
         start = rel + (16 * j + 15 - rel) % length - 15

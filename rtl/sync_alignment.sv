@@ -38,6 +38,7 @@ module sync_alignment (
     logic       complete;
     logic [2:0] index;
     logic       last;
+    logic       passes_first;   // a +1 slip also passes the end of data beat 0
     logic [4:0] current_shift;
     logic [4:0] previous_shift;
   } completion_t;
@@ -101,6 +102,7 @@ module sync_alignment (
     result.complete = last_owned >= 0 && (full || !(code == 2'b11 && last_owned[3:0] == 4'hF));
     result.index = full ? last_index : last_owned[6:4];
     result.last = result.index == last_index;
+    result.passes_first = code == 2'b01 && last_owned == 10'sd16;
     offset = full ? 10'sd15 : relative_t'({6'd0, last_owned[3:0]}) - slip_value(code);
     result.current_shift = 5'(offset + 10'sd1);
     result.previous_shift = 5'(10'sd16 + slip_value(previous_code) - offset);
@@ -166,7 +168,7 @@ module sync_alignment (
       used[slot] = switch_now ? pending_completion[slot] : active_completion[slot];
       synced_now[slot] = synced[slot] && !switch_now;
       send[slot] = accept && (active_valid || switch_now) && used[slot].complete
-                   && (used[slot].index == 3'd0 || synced_now[slot]);
+                   && (used[slot].index == 3'd0 || used[slot].passes_first || synced_now[slot]);
     end
   end
 
@@ -287,6 +289,11 @@ module sync_alignment (
   end
 
   // SYMBOL START WAIT
+  // A symbol starts with the completion of its data beat 0, or with data beat
+  // 1 where a +1 slip passes the end of data beat 0 in the same beat. Only a
+  // secondary meets that, and correlator B then misses data beat 0 as it
+  // misses any earlier data beat of a double completion; the secondary's
+  // symbol count stays with its symbols.
   always_ff @(posedge clk) begin
     if (!rst_n || restart) begin
       synced <= 2'b00;
