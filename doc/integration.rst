@@ -187,7 +187,7 @@ the reference, late for ``-max`` and early for ``-min``. At the top the
 reference register is clocked from the partition's clock pin, with no port
 driver and with the top's clock slew. The partition's view session measures
 it so and writes it beside the views (``ppm_fold_reference_SS.txt`` and the
-others). On F9 it reads 278.8 ps late at SS, against 293.7 ps in the
+others). On F13 it reads 280.8 ps late at SS, against 294.6 ps in the
 partition's own sign-off, which counts the port driver of the partition's
 SDC in as well. The budgets are the worst figures of S7 and S8 with 25 ps
 added on ``-max`` and 15 ps taken off ``-min``, rounded outward to 5 ps.
@@ -233,54 +233,31 @@ slot_valid      320         105         293.9 u_fold1  211.3 u_fold3  177.8 u_fo
 slot_wrap       260         20          230.5 u_fold1  66.7 u_fold3   134.2 u_fold1  37.1 u_fold2 
 ==============  ==========  ==========  =============  =============  =============  =============
 
-The same check on S12, the top on F9 closed against the budget views, counted
-from the reference as the top clocks it (``make targets-budgets`` in the build
-of S12, commit 3b628a1), finds every pin of the four placements within its
-budgets at SS and FF in both modes. The worst figures, in ps:
-
-==============  ==========  ==========  =============  =============  =============  =============
-port group      budget max  budget min  SS max         SS min         FF max         FF min       
-==============  ==========  ==========  =============  =============  =============  =============
-cfg_frame_syms  380         70          336.3 u_fold0  162.6 u_fold3  194.0 u_fold1  89.0 u_fold3 
-cfg_order       445         155         378.2 u_fold0  255.4 u_fold2  260.5 u_fold0  164.0 u_fold2
-cfg_restart     245         55          160.7 u_fold2  127.4 u_fold0  90.1 u_fold1   70.1 u_fold3 
-cfg_window      400         45          345.2 u_fold0  157.9 u_fold3  184.0 u_fold0  81.5 u_fold3 
-rep_data        260         -65         203.3 u_fold1  -48.9 u_fold1  118.7 u_fold1  -32.3 u_fold1
-rep_valid       265         -20         183.7 u_fold1  33.8 u_fold2   106.1 u_fold1  7.6 u_fold2  
-rst_n           425         125         352.6 u_fold1  285.8 u_fold2  221.2 u_fold1  169.8 u_fold2
-scan_en         450         0           untimed        untimed        untimed        untimed      
-scan_in         485         10          447.9 u_fold0  47.0 u_fold0   424.2 u_fold0  37.2 u_fold0 
-scan_out        340         -75         264.4 u_fold1  -53.1 u_fold3  164.9 u_fold1  -43.0 u_fold3
-slot_base       405         15          361.3 u_fold0  65.2 u_fold2   246.9 u_fold0  34.1 u_fold2 
-slot_data       475         20          378.7 u_fold1  84.1 u_fold1   224.5 u_fold1  40.6 u_fold0 
-slot_valid      320         105         251.3 u_fold1  218.4 u_fold2  177.8 u_fold1  132.4 u_fold2
-slot_wrap       260         20          214.8 u_fold1  73.7 u_fold3   137.4 u_fold1  38.8 u_fold3 
-==============  ==========  ==========  =============  =============  =============  =============
-
-The check on S14, the top after the acquisition mends on F13 with the ``scan_in`` ``-max`` budget of
-585 ps (``make targets`` in the build of S14, commit a0f5c16), also finds every pin of the four
-placements within its budgets at SS and FF in both modes. The worst figures, in ps:
+The same check on S15, the top on F13 closed against the budget views, counted
+from the reference as the top clocks it (``make targets`` in the build of S15,
+commit 0929ea5), finds every pin of the four placements within its budgets at
+SS and FF in both modes. The worst figures, in ps:
 
 ==============  ==========  ==========  =============  =============  =============  =============
 port group      budget max  budget min  SS max         SS min         FF max         FF min
 ==============  ==========  ==========  =============  =============  =============  =============
-cfg_frame_syms  380         70          336.3 u_fold0  160.9 u_fold3  189.4 u_fold0  89.9 u_fold3
-cfg_order       445         155         391.2 u_fold2  256.9 u_fold2  242.2 u_fold0  171.4 u_fold3
-cfg_restart     245         55          163.9 u_fold0  135.3 u_fold2  101.4 u_fold0  71.5 u_fold2
-cfg_window      400         45          325.2 u_fold0  129.8 u_fold3  185.6 u_fold0  74.3 u_fold3
-rep_data        260         -65         235.4 u_fold1  -36.0 u_fold3  143.3 u_fold1  -25.1 u_fold3
-rep_valid       265         -20         239.4 u_fold1  24.3 u_fold3   146.0 u_fold1  7.0 u_fold3
-rst_n           425         125         353.5 u_fold0  272.5 u_fold3  195.5 u_fold0  145.5 u_fold3
+cfg_frame_syms  380         70          330.5 u_fold0  155.1 u_fold3  193.8 u_fold0  88.1 u_fold2
+cfg_order       445         155         407.7 u_fold2  264.4 u_fold2  239.4 u_fold0  172.8 u_fold2
+cfg_restart     245         55          174.4 u_fold1  137.9 u_fold3  107.1 u_fold1  69.2 u_fold3
+cfg_window      400         45          309.9 u_fold0  112.9 u_fold3  167.7 u_fold0  64.1 u_fold3
+rep_data        260         -65         219.5 u_fold1  -41.1 u_fold0  141.2 u_fold1  -27.4 u_fold0
+rep_valid       265         -20         243.3 u_fold0  34.5 u_fold3   139.3 u_fold0  8.2 u_fold3
+rst_n           425         125         332.9 u_fold0  263.0 u_fold2  201.8 u_fold0  142.6 u_fold2
 scan_en         450         0           untimed        untimed        untimed        untimed
-scan_in         585         10          512.9 u_fold0  59.2 u_fold0   447.4 u_fold0  42.8 u_fold0
-scan_out        340         -75         287.2 u_fold1  -60.0 u_fold3  182.7 u_fold1  -41.0 u_fold3
-slot_base       405         15          312.5 u_fold0  69.4 u_fold2   214.5 u_fold1  34.9 u_fold2
-slot_data       475         20          399.6 u_fold0  72.9 u_fold1   267.0 u_fold0  35.2 u_fold1
-slot_valid      320         105         265.3 u_fold1  214.0 u_fold2  166.0 u_fold1  126.9 u_fold2
-slot_wrap       260         20          195.4 u_fold0  70.4 u_fold2   100.9 u_fold0  36.3 u_fold2
+scan_in         585         10          450.7 u_fold0  54.9 u_fold0   426.2 u_fold0  38.5 u_fold0
+scan_out        340         -75         252.2 u_fold1  -42.2 u_fold3  153.4 u_fold1  -33.5 u_fold3
+slot_base       405         15          326.7 u_fold0  65.6 u_fold2   222.9 u_fold1  35.5 u_fold2
+slot_data       475         20          380.4 u_fold1  81.9 u_fold1   240.9 u_fold1  39.4 u_fold1
+slot_valid      320         105         235.7 u_fold1  188.4 u_fold2  163.4 u_fold1  124.3 u_fold2
+slot_wrap       260         20          212.3 u_fold0  76.7 u_fold3   146.5 u_fold0  42.1 u_fold3
 ==============  ==========  ==========  =============  =============  =============  =============
 
-The three tables give the budgets of their runs. Since commit 7110903 the
+Both tables give the budgets of their runs. Since commit 7110903 the
 ``scan_in`` group's ``-max`` budget is 585 ps, 125 ps over its worst figure
 of run B1: into ``u_fold0`` the top drives ``scan_in`` from its port over a
 100 um feed-through whose route moved its delay by tens of ps between runs
@@ -292,53 +269,53 @@ below, in the partition's own frame, with its port driver. An input's
 ``-max`` is its group's budget plus the late arrival and its ``-min`` the
 budget plus the early arrival; an output's ``-max`` is the budget less the
 late arrival and its ``-min`` the budget less the early arrival. The tables
-give the reference for F9 and E6 (``make -j2 views``, parts ``ppm_fold``
-and ``ppm_fold_eco``, in the build of those runs), in ps. Mode ``shift``
-now reads the same register as ``func``.
+give the reference for F13 and E10 (``make -j2 views``, parts ``ppm_fold``
+and ``ppm_fold_eco``, in the build of S15), in ps. Mode ``shift`` reads the
+same register as ``func``.
 
-Closed partition (``ppm_fold``, F9):
+Closed partition (``ppm_fold``, F13):
 
 =========  ======  ==========================  =======  =======
 mode       corner  reference register          early    late
 =========  ======  ==========================  =======  =======
-``func``   SS      ``bin_values[178]_reg``     254.090  293.715
-``func``   TT      ``bin_values[2103]_reg``    188.156  217.069
-``func``   FF      ``bin_values[83]_reg``      151.233  173.709
-``shift``  SS      ``bin_values[178]_reg``     254.090  293.715
-``shift``  TT      ``bin_values[2103]_reg``    188.156  217.069
-``shift``  FF      ``bin_values[83]_reg``      151.233  173.709
+``func``   SS      ``bin_values[198]_reg``     254.460  294.639
+``func``   TT      ``bin_values[2163]_reg``    188.488  217.484
+``func``   FF      ``bin_values[162]_reg``     151.382  174.048
+``shift``  SS      ``bin_values[198]_reg``     254.460  294.639
+``shift``  TT      ``bin_values[2163]_reg``    188.488  217.484
+``shift``  FF      ``bin_values[162]_reg``     151.382  174.048
 =========  ======  ==========================  =======  =======
 
-Changed partition (``ppm_fold_eco``, E6):
+Changed partition (``ppm_fold_eco``, E10):
 
 =========  ======  =================================  =======  =======
 mode       corner  reference register                 early    late
 =========  ======  =================================  =======  =======
-``func``   SS      ``u_search.tap_leaving[2]_reg``    253.792  296.313
-``func``   TT      ``bin_values[517]_reg``            188.986  217.885
-``func``   FF      ``bin_values[1489]_reg``           151.852  174.334
-``shift``  SS      ``u_search.tap_leaving[2]_reg``    253.792  296.313
-``shift``  TT      ``bin_values[517]_reg``            188.986  217.885
-``shift``  FF      ``bin_values[1489]_reg``           151.852  174.334
+``func``   SS      ``bin_values[1788]_reg``           254.409  294.042
+``func``   TT      ``u_window_sum.held[88]_reg``      187.308  217.986
+``func``   FF      ``bin_values[339]_reg``            151.142  173.612
+``shift``  SS      ``bin_values[1788]_reg``           254.409  294.042
+``shift``  TT      ``u_window_sum.held[88]_reg``      187.308  217.986
+``shift``  FF      ``bin_values[339]_reg``            151.142  173.612
 =========  ======  =================================  =======  =======
 
-The top's hand-off tables below come from S12 (``make -j2 views`` in the
-build of S12, commit 3b628a1 with ``runs/signoff.csv`` changed, 14:40 to
-15:19 UTC on 2026-12-28), in ps. Mode ``shift`` reads the same reference
-register as ``func``: ``u_fold_sram.fresh_word[125]_reg`` at SS,
-``u_fold_sram.buffer_word[483]_reg`` at TT and ``check_value[6]_reg`` at FF.
+The top's hand-off tables below come from S15 (``make -j2 views`` in the
+build of S15, commit 0929ea5, 04:59 to 05:41 UTC on 2026-12-30), in ps. Mode
+``shift`` reads the same reference register as ``func``:
+``u_fold_sram.read_word[73]_reg`` at SS, ``u_fold_sram.fresh_word[192]_reg``
+at TT and ``g_report[0].u_report.second_energy[15]_reg`` at FF.
 
 Closed top (``ppm_sync``):
 
 =========  ======  =======  =======  =========  =========  ==========  ==========
 mode       corner  early    late     input max  input min  output max  output min
 =========  ======  =======  =======  =========  =========  ==========  ==========
-``func``   SS      506.009  579.826  944.826    506.009    -124.826    -506.009
-``func``   TT      382.986  435.563  800.563    382.986    19.437      -382.986
-``func``   FF      312.449  354.159  719.159    312.449    100.841     -312.449
-``shift``  SS      506.009  579.826  944.826    506.009    -124.826    -506.009
-``shift``  TT      382.986  435.563  800.563    382.986    19.437      -382.986
-``shift``  FF      312.449  354.159  719.159    312.449    100.841     -312.449
+``func``   SS      507.058  581.205  946.205    507.058    -126.205    -507.058
+``func``   TT      383.393  437.839  802.839    383.393    17.161      -383.393
+``func``   FF      313.072  356.122  721.122    313.072    98.878      -313.072
+``shift``  SS      507.058  581.205  946.205    507.058    -126.205    -507.058
+``shift``  TT      383.393  437.839  802.839    383.393    17.161      -383.393
+``shift``  FF      313.072  356.122  721.122    313.072    98.878      -313.072
 =========  ======  =======  =======  =========  =========  ==========  ==========
 
 The changed top has the same figures as the closed top, because it is the
@@ -350,7 +327,7 @@ Liberty in a mount namespace in which ``/opt/signoff`` is empty. The worst
 setup and hold slack of the design and of every data port must agree within
 0.1 ps with the committed SDC on the layout. In the build of release 1.1 all
 24 SDCs agreed within 0.002 ps, on 274 slacks for each partition SDC and 322
-for each top SDC; in the build of S12 the 12 top SDCs agreed within 0.002 ps
+for each top SDC; in the build of S15 the 12 top SDCs agreed within 0.002 ps
 on 322 slacks each. ``make views-bad`` shows the check failing on the committed SDCs and
 on input budgets moved by 0.2 ps.
 

@@ -40,8 +40,10 @@ signoff-eco-fold: signoff-fold
 	$(MAKE) eco-cases fold-eco-late fold-eco-late-views
 	signoff run signoff/ppm_fold_eco.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ppm_fold_eco
 
+# The changed top is judged against the patched copy of the current RTL and cases, so they are made
+# again here too: a top built after an RTL change with only sync-eco-late kept the copy of the RTL before it.
 signoff-eco-sync: signoff-sync signoff-eco-fold
-	$(MAKE) sync-eco-late
+	$(MAKE) eco-rtl eco-cases sync-eco-late
 	signoff run signoff/ppm_sync_eco.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ppm_sync_eco
 
 signoff-eco-own: signoff-eco-sync

@@ -410,6 +410,15 @@ the die for the top.
      - 0
      - 0
      - die 326.430 x 217.620 um
+   * - S15
+     - ppm_sync
+     - the top at 0929ea5 (secondary's symbol start, DR24) on F13: SIGNOFF PASS with ``--release`` for ppm_sync and ppm_sync_eco (30 checks each); a clean checkout of 0929ea5 gave the same placement, tree stage and global route databases by md5
+     - +12.7
+     - 0
+     - +5.4 (FF)
+     - 0
+     - 0
+     - die 326.430 x 217.620 um
 
 Records:
 
@@ -486,3 +495,5 @@ Records:
   C2's clone, the partition on the wider scan_in budget (F12), and the top's global route on it (T5).
 * ``s14_sync_acquisition.rst``: F13, E10 and S14, both levels after the acquisition mends; the scan
   feed-throughs released to the top's hold ECO.
+* ``s15_sync_symbol_start.rst``: S15, the top after the secondary's symbol start (DR24), signed off at both
+  levels with F13 and E10 under the release bars; the changed top's RTL copy made again before its sign-off.

@@ -113,3 +113,70 @@ Not done
   ``u_pipeline.g_aligner[0].u_aligner.current[0]_reg/SI``; the ECO's
   margin is 3 ps on the wires before its final route.
 * ``runs/signoff.csv`` was not renewed for S8.
+
+Figures of release 1.1 against release 1.0
+-------------------------------------------
+
+The release's figures and its comparison with release 1.0, as the README gave them while release 1.1
+was the latest release (tables kept in the README's form).
+
+::
+
+    The table gives release 1.1's figures.
+
+    | target | specification | closed design | changed design | run |
+    |---|---|---|---|---|
+    | throughput | 16 slots per cycle | 16.0 | 16.0 | bench `case=workload` |
+    | latency, last slot in to beat out | constant, at most 7 cycles | 6, equal for every beat | 6 | bench |
+    | setup at SS 0.63 V 100 C, 5% OCV, 27 ps | no negative slack at 909 ps | partition +20.8 ps; top +34.8 ps; flat +22.8 ps | partition +20.4 ps; top +34.8 ps; flat +22.4 ps | F8, S8, E4, `make targets` |
+    | hold at FF, 8 ps | no negative slack | partition +12.1 ps; top +1.3 ps; flat +1.3 ps | partition +9.8 ps; top +1.3 ps; flat +1.3 ps | F8, S8, E4 |
+    | hold at SS, 8 ps | no negative slack | partition +34.5 ps; top +6.0 ps; flat +3.2 ps | partition +34.2 ps; top +6.0 ps; flat +3.2 ps | F8, S8, E4 |
+    | flat timing, both modes, SS and FF | closes across both levels | pass; every loaded driver annotated | pass | `scripts/flat_timing.tcl` on one joined SPEF |
+    | clock, partitions against top | balanced | mean offset +2.7 ps at SS, -2.6 ps at FF | +2.8 and -2.5 ps | flat timing |
+    | partition utilization at RTL freeze | 46% | 45.99% of the frozen netlist at floorplan; 47.63% routed (own band 44 to 48%) | 47.50% routed | F8, E4, `scripts/target_utilization.py` |
+    | hold buffers | | partition 791; top 1,072 (705 functional, 210 port, 108 scan, 49 partition, 0 SRAM) | | `scripts/hold_buffer_classes.py` |
+    | die outline, goal | about 1.5:1, at most 71,038 um2 | 326.430 x 217.620 um (1.500) | the same database | S8, `scripts/target_outline.py` |
+    | channels between partitions | at most 12 um | 11.88 and 11.97 um | the same | S8 |
+    | SLVT share | at most 32% of cells | partition 0%, top 1.50% (395 cells) | partition 0% | `scripts/target_vt.py` |
+    | static IR drop | 3% per rail | partition 0.384% VDD, 0.359% VSS; top 1.265%, 1.230%; sum 1.649% VDD, 1.589% VSS | sum 1.650%, 1.589% | `scripts/target_ir.py` |
+    | power on the workload | | top with partitions 84.7 mW | 84.8 mW | S8 sign-off |
+    | function checks | bench, coverage, mutants, gate simulation | partition 100% lines and branches, mutants 29/30 and 19/20 (survivors proved equivalent, `make formal`); top 99.82% and 99.52%, 30/30 and 19/20; gate simulation 24/24 | the same, with the afterpulse case | sign-off |
+    | scan shift simulation | every chain shifts | partition 12 chains of 377 and 378 flops; top 12 chains of 1,857 to 1,862 flops | top 12 chains of 1,830 to 1,862 flops | `scripts/scan_shift_sim.py` |
+    | four-state run | no unknown control output after reset | pass on the RTL and both final netlists | pass on both final netlists | `scripts/xprop_sim.sh` |
+    | partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks (frozen included) | F8, E4 |
+    | top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 29 checks | S8 |
+
+    ![routed top level, S8](runs/images/s8_sync_routed.png)
+
+    S8 on F8, M3 to M7 shown (`scripts/layout_picture.py` on the release's GDS).
+    S7's picture, which differs in its wiring only, is in the S7 record.
+
+    Against release 1.0:
+
+    | figure | release 1.0 (F6, S5) | release 1.1 (F8, S8) |
+    |---|---|---|
+    | partition utilization, routed | 48.38% (missed) | 47.63% (pass) |
+    | partition setup at SS, hold at FF | +28.5 ps, +10.3 ps | +20.8 ps, +12.1 ps |
+    | partition clock tree (tree buffers, dummy loads) | 730 BUFx12, 301 inverters | 431 BUFx12, none |
+    | partition clock pins, worst slew at TT | 20.4 ps | 33.9 ps (sign-off allows 60) |
+    | partition hold buffers | 704 | 791 |
+    | partition power on the workload | 16.14 mW | 15.73 mW |
+    | top hold buffers | 3,676 | 1,072 |
+    | top setup at SS, hold at FF | +31.8 ps, +7.7 ps | +34.8 ps, +1.3 ps (hold +6.0 ps at SS) |
+    | top power on the workload | 86.5 mW | 84.7 mW |
+    | `make targets-view` | fails at SS (30 fs) | passes |
+    | flat timing, SS and FF, both modes | pass, setup +30.6 ps, hold +7.7 ps | pass, setup +22.8 ps, hold +3.2 ps at SS and +1.3 ps at FF |
+    | clock offset, partitions against top | +7.2 ps at SS, +1.5 ps at FF | +2.7 ps at SS, -2.6 ps at FF |
+    | static IR drop, both levels summed | 1.683% VDD, 1.621% VSS | 1.649% VDD, 1.589% VSS |
+
+    Between the releases main ran S6 (the top's chains stitched by clock leaf
+    after its tree, a hold ECO in both modes with a slew repair on extracted
+    wires; record `runs/s6_sync_leaf_scan.rst`), F8 (clock leaves of 16
+    registers and no dummy loads, which brings the partition's routed
+    utilization into the own band; record `runs/f7_fold_clock_leaves.rst`), E4
+    (the late change on F8) and S7 (the top on F8, whose hold ECO routes every
+    signal net again in a session of its own; record `runs/s7_sync_on_f8.rst`).
+    F7, the first try at a smaller tree, used leaves of 32 registers and routed
+    at 47.50%, but a leaf in a dense region held 45 registers and sign-off's
+    clocks check failed at 77 ps on its far clock pin at TT (limit 60). F8 keeps
+    leaves of 16 and splits the 18 largest.

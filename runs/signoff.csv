@@ -32,30 +32,30 @@ ppm_fold_eco,wire_length_um,177620
 ppm_sync,bench_cycles,9412
 ppm_sync,bench_latency_cycles,6
 ppm_sync,bench_slots_per_cycle,16
-ppm_sync,cell_area_um2,3926.31
+ppm_sync,cell_area_um2,3929.97
 ppm_sync,core_area_um2,68752.1
 ppm_sync,die_area_um2,71037.7
 ppm_sync,excepted_endpoints,0
 ppm_sync,exceptions,2
-ppm_sync,hold_slack_ns,0.003851
+ppm_sync,hold_slack_ns,0.005376
 ppm_sync,period_ns,0.909
-ppm_sync,power_mw,84.9638
-ppm_sync,setup_slack_ns,0.006128
-ppm_sync,synth_cells,24148
-ppm_sync,timed_endpoints,18442
-ppm_sync,wire_length_um,220290
+ppm_sync,power_mw,85.8264
+ppm_sync,setup_slack_ns,0.012719
+ppm_sync,synth_cells,24410
+ppm_sync,timed_endpoints,18646
+ppm_sync,wire_length_um,218723
 ppm_sync_eco,bench_cycles,9412
 ppm_sync_eco,bench_latency_cycles,6
 ppm_sync_eco,bench_slots_per_cycle,16
-ppm_sync_eco,cell_area_um2,3926.31
+ppm_sync_eco,cell_area_um2,3929.97
 ppm_sync_eco,core_area_um2,68752.1
 ppm_sync_eco,die_area_um2,71037.7
 ppm_sync_eco,excepted_endpoints,0
 ppm_sync_eco,exceptions,2
-ppm_sync_eco,hold_slack_ns,0.003851
+ppm_sync_eco,hold_slack_ns,0.005376
 ppm_sync_eco,period_ns,0.909
-ppm_sync_eco,power_mw,85.0323
-ppm_sync_eco,setup_slack_ns,0.006128
-ppm_sync_eco,synth_cells,24148
-ppm_sync_eco,timed_endpoints,18442
-ppm_sync_eco,wire_length_um,220290
+ppm_sync_eco,power_mw,85.8043
+ppm_sync_eco,setup_slack_ns,0.012719
+ppm_sync_eco,synth_cells,24410
+ppm_sync_eco,timed_endpoints,18646
+ppm_sync_eco,wire_length_um,218723
