@@ -230,9 +230,7 @@ Concurrent requests
 Where two requests can meet on one resource, the outcome is fixed as follows.
 
 * A data beat and a read response never meet on the output, because a control
-  beat completes no data beat. A status packet waits for a free output cycle,
-  which comes at least once in every nine cycles unless read responses fill
-  them.
+  beat completes no data beat. A status packet waits for a free output cycle.
 * A read request while a status packet is pending: the read response keeps its
   fixed cycle and the status packet takes the next free cycle.
 * Control beats back to back are served in order, one per cycle. A write in
